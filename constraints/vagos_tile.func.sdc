@@ -1,0 +1,62 @@
+# ============================================================================
+# vagos_tile.func.sdc
+# Tile functional mode, scan held off
+# ============================================================================
+
+# ============================================================================
+# Clock
+# ============================================================================
+create_clock -name core_clk -period 833.3 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# ============================================================================
+# Mode
+# ============================================================================
+# Scan shift is off in functional mode: entry clock gates follow their write enables
+set_case_analysis 0 [get_ports scan_en]
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports clk]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 5 [all_outputs]
+
+# ============================================================================
+# Port budgets from the mean clock arrival
+# ============================================================================
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# Write ports
+set_input_delay {*}$outside -max 450 [get_ports {wr_valid_i[*] wr_slot_i[*]}]
+set_input_delay {*}$outside -min 0   [get_ports {wr_valid_i[*] wr_slot_i[*]}]
+
+# Result tags
+set_input_delay {*}$outside -max 300 [get_ports {res_valid_i[*] res_tag_i[*]}]
+set_input_delay {*}$outside -min 0   [get_ports {res_valid_i[*] res_tag_i[*]}]
+
+# Reset
+set_input_delay {*}$outside -max 300 [get_ports rst_ni]
+set_input_delay {*}$outside -min 0   [get_ports rst_ni]
+
+# Free count
+set_output_delay {*}$outside -max 400 [get_ports {free_o[*]}]
+set_output_delay {*}$outside -min 0   [get_ports {free_o[*]}]
+
+# Issue
+set_output_delay {*}$outside -max 425 [get_ports {iss_valid_o iss_op_o[*]}]
+set_output_delay {*}$outside -min 0   [get_ports {iss_valid_o iss_op_o[*]}]
+
+# Scan chain ends, timed as the spine ports beside them
+set_input_delay {*}$outside -max 450 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0   [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]
