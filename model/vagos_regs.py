@@ -1,0 +1,90 @@
+# ============================================================================
+# vagos_regs.py
+# Register file, core_clk side, transaction level
+# ============================================================================
+"""Registers of the register port, modelled at transaction level.
+
+A Transaction is one four-phase access. The rp_clk front end and both
+two-flop synchronisers are abstracted as a fixed latency: the access is
+performed at core edge (post cycle + latency + 1) at the earliest, and only
+once the core domain is out of reset; a request posted during reset waits
+(nothing is lost). A read returns the registers as they are in the cycle
+that ends at the performing edge; a write takes effect at that edge, so
+the group that enters D1 in the next cycle sees it.
+"""
+
+CLASSES = 64
+QUEUES = 8
+
+ADDR_CLASS = 0x00
+ADDR_THRESH = 0x40
+ADDR_PWR_CTRL = 0x48
+ADDR_PWR_STAT = 0x49
+ADDR_ERR_STAT = 0x4A
+
+EAST_QUEUES = (2, 3, 6, 7)
+WEST_QUEUES = (0, 1, 4, 5)
+WEST_QEN_MASK = sum(1 << q for q in WEST_QUEUES)
+
+
+class Transaction:
+
+    def __init__(self, we, addr, wdata, ready_cycle):
+        self.we = we
+        self.addr = addr & 0xFF
+        self.wdata = wdata & 0xFFFFFFFF
+        self.ready_cycle = ready_cycle
+        self.done = False
+        self.done_edge = None
+        self.rdata = 0
+
+
+class Registers:
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.class_mask = [0xFF] * CLASSES
+        self.thresh = [0] * QUEUES
+        self.sw_off = 1
+        self.qen = WEST_QEN_MASK
+        self.no_queue = 0
+        self.err_class = 0
+
+    def read(self, addr, east_state, ack, off, qrun):
+        if addr < ADDR_THRESH:
+            return self.class_mask[addr]
+        if addr < ADDR_PWR_CTRL:
+            return self.thresh[addr - ADDR_THRESH]
+        if addr == ADDR_PWR_CTRL:
+            return self.sw_off | (self.qen << 8)
+        if addr == ADDR_PWR_STAT:
+            return int(ack) | (int(off) << 1) | (east_state << 4) | (qrun << 16)
+        if addr == ADDR_ERR_STAT:
+            return self.no_queue | (self.err_class << 8)
+        return 0
+
+    def clock(self, txn, err_set, err_class):
+        """One core edge: a write (if any) and the hardware error set."""
+        clear = False
+        if txn is not None and txn.we:
+            addr = txn.addr
+            data = txn.wdata
+            if addr < ADDR_THRESH:
+                self.class_mask[addr] = data & 0xFF
+            elif addr < ADDR_PWR_CTRL:
+                self.thresh[addr - ADDR_THRESH] = data & 0x1F
+            elif addr == ADDR_PWR_CTRL:
+                self.sw_off = data & 1
+                self.qen = (data >> 8) & WEST_QEN_MASK
+            elif addr == ADDR_ERR_STAT:
+                clear = bool(data & 1)
+
+        # Hardware set wins over a clear in the same cycle
+        if err_set:
+            if not self.no_queue or clear:
+                self.err_class = err_class
+            self.no_queue = 1
+        elif clear:
+            self.no_queue = 0
