@@ -23,8 +23,10 @@ set utilisation 0.68
 # Placed over synthesised area (scan cells, port buffers, repair, taps), from 4_place.size.rpt at 28 entries
 set growth 1.17
 
-# Long side along the spine, as the plan's 80 x 60 um
-set aspect [expr {4.0 / 3.0}]
+# Long side along the spine. 1.66 gives a tile of about 87 x 53 um, which with 10 um
+# channels keeps the die at 2:1 around the 78 um spine that the top's wire count across
+# the column boundaries asks (top reports/1_spine_wires.rpt, 1,420 wires at column 0|1)
+set aspect 1.66
 
 # Four rows of margin: pins stand clear of the rails and straps
 set margin 1.08
