@@ -46,6 +46,10 @@ KIT_RC      := $(PLATFORM_DIR)/setRC.tcl
 KIT_TRACKS  := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 KIT_RCX     := $(PLATFORM_DIR)/rcx_patterns.rules
 
+# Stream-out: cell layouts of the flavours in use and the layer map
+KIT_GDS     := $(foreach vt,$(KIT_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+KIT_LYT     := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
 # Environment of every layout stage
 KIT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) \
           KIT_LEFS="$(KIT_LEFS)" \

@@ -1,19 +1,17 @@
 # ============================================================================
-# 5_abstract.tcl
-# Early tile views: LEF and one Liberty corner
+# 7_views.tcl
+# Routed tile views: LEF and one Liberty corner
 # ============================================================================
-# Environment: CORNER (SS, TT or FF) and its LIBS; ABSTRACT (folder); LEF_OUT (1 writes the LEF)
+# Environment: CORNER (SS, TT or FF) and its LIBS; ABSTRACT (folder); LEF_OUT (1 writes the LEF);
+#              KIT_RCX (extraction rules)
 source flow/common/flow.tcl
 
 set corner [flow_env CORNER]
 set folder [flow_env ABSTRACT]
 file mkdir $folder
 
-# One corner a run: with several loaded, every view takes the slow clock-to-output
-read_views 0
-read_db [file join [flow_env BUILD] 4_place.odb]
-
-# The clock port's driving cell would count into every arc, so the view's SDC has none
+# One corner a session: with several loaded, every view takes the slow clock-to-output
+# The clock port's driving cell would count into every arc, so the views' SDC has none
 set sdc [file join $folder vagos_tile.views.sdc]
 set original [open [flow_env SDC] r]
 set copy [open $sdc w]
@@ -25,9 +23,9 @@ foreach line [split [read $original] "\n"] {
 close $original
 close $copy
 
-read_sdc $sdc
-source [flow_env KIT_RC]
-estimate_parasitics -placement
+# Budgets from the mean arrival of the routed, extracted tree
+set spef [file join [flow_env BUILD] views_[string tolower $corner].spef]
+open_routed_stage [file join [flow_env BUILD] final.odb] $spef [flow_env KIT_RCX] $sdc
 
 # ============================================================================
 # Liberty
@@ -38,13 +36,7 @@ write_timing_model -library_name $name -cell_name vagos_tile [file join $folder 
 # ============================================================================
 # LEF
 # ============================================================================
-# M1 to M6 are the tile's own: the early abstract closes them over the whole outline
+# M1 to M6 are the tile's own, closed over the outline; pins and supply straps stay open
 if {[info exists ::env(LEF_OUT)] && $::env(LEF_OUT)} {
-  set block [ord::get_db_block]
-  set die [$block getDieArea]
-  foreach layer {M1 M2 M3 M4 M5 M6} {
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-      [$die xMin] [$die yMin] [$die xMax] [$die yMax]
-  }
   write_abstract_lef -bloat_occupied_layers [file join $folder vagos_tile.lef]
 }

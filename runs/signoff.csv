@@ -1,0 +1,20 @@
+name,figure,value
+vagos_tile,bench_cycles,1816
+vagos_tile,bench_dispatch_per_cycle,8
+vagos_tile,bench_issue_per_cycle,8
+vagos_tile,bench_slot_to_entry_cycles,6
+vagos_tile,bench_wakeup_to_select_cycles,1
+vagos_tile,bench_window_end_ns,1348.2
+vagos_tile,bench_window_start_ns,681
+vagos_tile,cell_area_um2,3131.24
+vagos_tile,core_area_um2,4317.14
+vagos_tile,die_area_um2,4615.15
+vagos_tile,excepted_endpoints,0
+vagos_tile,exceptions,2
+vagos_tile,hold_slack_ns,0.008313
+vagos_tile,period_ns,0.8333
+vagos_tile,power_mw,7.04466
+vagos_tile,setup_slack_ns,0.028725
+vagos_tile,synth_cells,16555
+vagos_tile,timed_endpoints,14282
+vagos_tile,wire_length_um,142744
