@@ -254,27 +254,37 @@ module vagos_tile #(
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  a_write_finds_entry : assert property (@(posedge clk) disable iff (!rst_ni)
+  // Checks start at the first reset: from a random power-up the reset input itself can read
+  // high for a few edges before the top's reset flops have settled
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_ni) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_write_finds_entry : assert property (@(posedge clk) disable iff (!rst_ni || !checks_armed)
     (wr_valid_q[0] | wr_valid_q[1]) |-> any_free)
     else $error("vagos_tile: write to a full queue");
 
-  a_ports_apart : assert property (@(posedge clk) disable iff (!rst_ni)
+  a_ports_apart : assert property (@(posedge clk) disable iff (!rst_ni || !checks_armed)
     (write_port0 & write_port1) == '0)
     else $error("vagos_tile: both write ports on one entry");
 
-  a_write_to_free : assert property (@(posedge clk) disable iff (!rst_ni)
+  a_write_to_free : assert property (@(posedge clk) disable iff (!rst_ni || !checks_armed)
     ((write_port0 | write_port1) & entry_valid) == '0)
     else $error("vagos_tile: write to a valid entry");
 
-  a_one_grant : assert property (@(posedge clk) disable iff (!rst_ni)
+  a_one_grant : assert property (@(posedge clk) disable iff (!rst_ni || !checks_armed)
     $onehot0(grant_q))
     else $error("vagos_tile: more than one grant");
 
-  a_idle_op_zero : assert property (@(posedge clk) disable iff (!rst_ni)
+  a_idle_op_zero : assert property (@(posedge clk) disable iff (!rst_ni || !checks_armed)
     !iss_valid_o |-> (iss_op_o == '0))
     else $error("vagos_tile: issue op not zero while idle");
 
-  a_free_count : assert property (@(posedge clk) disable iff (!rst_ni)
+  a_free_count : assert property (@(posedge clk) disable iff (!rst_ni || !checks_armed)
     free_o == FREE_W'(ENTRIES - $countones(entry_valid)))
     else $error("vagos_tile: free count differs from the valid bits");
 
