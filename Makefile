@@ -1,0 +1,78 @@
+# ============================================================================
+# Makefile
+# Build, test and sign-off of vagos_tile and vagos_disp
+# ============================================================================
+include tools/tools.mk
+include flow/common/kit.mk
+include flow/vagos_tile.mk
+-include flow/vagos_disp.mk
+
+.PHONY: all test ci model bench bench-tile signoff clean doc-pictures
+
+all: vagos_tile vagos_disp
+
+# ============================================================================
+# Checks run on every landing
+# ============================================================================
+test: ci
+
+ci:
+	$(PYTHON) scripts/ci.py --threads $(THREADS)
+
+model:
+	$(PYTHON) -m pytest model -q -p no:cacheprovider
+
+bench:
+	signoff run signoff/vagos_disp.toml --only lock,design,bench
+
+bench-tile:
+	signoff run signoff/vagos_tile.toml --only lock,design,bench
+
+# ============================================================================
+# Sign-off of every level, tile first
+# ============================================================================
+signoff:
+	signoff run signoff/vagos_tile.toml
+	signoff run signoff/vagos_disp.toml
+
+clean:
+	rm -rf build/vagos_tile build/vagos_disp build/signoff
+
+# ============================================================================
+# Pictures for the documents, generated from the latest layouts
+# ============================================================================
+TILE_PICTURE_DEF ?= build/vagos_tile/final.def
+DISP_PICTURE_DEF ?= $(firstword $(wildcard build/vagos_disp/final.def) build/vagos_disp/4_place.def)
+
+doc-pictures:
+	@mkdir -p doc/images
+	env KIT_LEFS="$(KIT_LEFS)" DEF=$(TILE_PICTURE_DEF) IMAGE=doc/images/vagos_tile.png IMAGE_WIDTH=600 \
+	  $(DRAW) flow/common/picture.tcl
+	env KIT_LEFS="$(KIT_LEFS) build/vagos_tile/abstract/vagos_tile.lef" DEF=$(DISP_PICTURE_DEF) HIDE_LAYERS="M7 M8 M9" \
+	  IMAGE=doc/images/vagos_disp.png IMAGE_WIDTH=800 $(DRAW) flow/common/picture.tcl
+
+# ============================================================================
+# The project's own budget checks (scripts/budgets), and the flat timing they read
+# ============================================================================
+FLAT_DIR     := build/budgets/flat/func
+FLAT_CORNERS := SS FF
+
+.PHONY: budgets budgets-test flat-timing
+
+budgets: budget-instances budget-slvt budget-utilisation budget-ir budget-clock budget-flat
+
+budget-%:
+	$(PYTHON) scripts/budgets/$*.py
+
+budget-clock budget-flat: flat-timing
+
+flat-timing: $(foreach c,$(FLAT_CORNERS),$(FLAT_DIR)/$(c)/summary.tsv)
+
+# One corner a session, as the sign-off reads it
+$(FLAT_DIR)/%/summary.tsv: flow/common/flat_timing.tcl constraints/vagos_disp.func.sdc build/vagos_disp/final.v \
+    build/vagos_disp/final.spef build/vagos_tile/final.v build/vagos_tile/final.spef
+	@mkdir -p $(@D)
+	FLAT_CORNER=$* THREADS=$(THREADS) sta -no_splash -exit flow/common/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1
+
+budgets-test:
+	$(PYTHON) -m pytest scripts/budgets/tests -q -p no:cacheprovider
