@@ -58,6 +58,12 @@ set_output_delay {*}$rp -min 0    [get_ports {rp_ack_o rp_rdata_o[*]}]
 set_input_delay  {*}$core -max 0 [get_ports {scan_en test_mode}]
 set_input_delay  {*}$core -min 0 [get_ports {scan_en test_mode}]
 
+# scan_en reaches the issue outputs only through the clamp control (iso AND NOT scan_en). In
+# func and func_swoff scan_en is held at 0 by case analysis, and in shift this path is timed at
+# the 10 ns shift clock by the shift constraints, so the functional output budget does not apply
+# to it. Found at the trial placement: scan_en to iss_valid_o[6], -63 ps (4_place.timing.rpt).
+set_false_path -from [get_ports scan_en] -to [get_ports {iss_valid_o[*] iss_op_o[*]}]
+
 # Scan pins at the issue budget
 set_input_delay  {*}$core -max 375 [get_ports {scan_in[0:30]}]
 set_input_delay  {*}$core -min 0   [get_ports {scan_in[0:30]}]
