@@ -139,7 +139,7 @@ class Bench:
         m.step(valid, slots, res_valid, res_tag, rst_n=self.rst_n)
         self.history.append((now, stall, any(valid)))
 
-        # Handshake; one completed at a reset edge is lost
+        # Handshake; one completed at an edge that resets the FIFO would be lost
         if m.last_dropped:
             for lane in m.last_dropped:
                 group[lane].dropped = True

@@ -12,17 +12,20 @@ inside step() carries no meaning.
 
 Edge numbers of one group, counted from the edge that writes it into the
 dispatch FIFO (edge 0, the end of the transfer cycle):
-- edge 1: D1, class table read, request rule, request matrix registered
-- edge 2: D2, waves 0 to 11 registered
-- edge 3: D3, waves 12 to 22, grants registered
-- edge 4: D4, cut, commit, kill, crossbar selects and credit update
-  registered; a fully dispatched group leaves the FIFO here
-- edge 5: T0, the crossbar reads the FIFO into the tile's write-port registers
-- edge 6: T1, entry written
+- edge 1: D1, class table read, request rule, request matrix and no-queue
+  flags registered
+- edge 2: D2, waves 0 to 11 registered; error pulse registered
+- edge 3: D3, waves 12 to 22, grants registered; ERR_STAT set
+- edge 4: D4, cut, commit, kill, release flop, crossbar selects and head
+  register loaded; the commit enters the three-edge delay line
+- edge 5: T0, the crossbar reads the head register into the tile's
+  write-port registers; the group stops counting in the FIFO, so its
+  place can be written again at edge 6
+- edge 6: T1, entry written, tile free count shows it
 - edge 7: grant registered, edge 8: issue register
 Result tags presented in cycle t - 1 are in E0 from edge t, in E1 (tiles
-and the dispatch copy) from edge t + 1; a waiting entry is granted at edge
-t + 2 and issued at edge t + 3.
+and the dispatch copy) from edge t + 1 and in the FIFO's late copy from
+edge t + 2; a waiting entry is granted at edge t + 2 and issued at t + 3.
 
 Abstractions (what the model does not show cycle by cycle):
 - Register port: transactions (vagos_regs.Transaction) with a fixed latency
@@ -41,28 +44,44 @@ Abstractions (what the model does not show cycle by cycle):
 - uid numbers follow each accepted slot for tracing only.
 
 Choices that fix the ports cycle for cycle:
+- Reset: the synchronised core reset (rst_s2) resets the registers, the
+  sequencers, the tag registers, the tile reset flops, the end-of-reset
+  flop and the stall flops. The FIFO and the pipeline (D1 to D4, credits,
+  crossbar, late tags) take it one flop later (pipe_rst_n). The stall flops
+  are set while either reset is low. A transfer at edge A3 therefore goes
+  into a working FIFO, which the reset at A4 empties.
 - Stall flop: next value = NOT out_of_reset OR (registered FIFO occupancy
   plus this cycle's write >= G); the release decided by D4 in the same
-  cycle is not counted. With rst_n high from cycle r, the internal reset
-  ends in cycle r + 2, out_of_reset is 1 from r + 3, stall is 0 and a
-  group can transfer from r + 4.
-- A fully dispatched group leaves the FIFO at its D4 edge; its place can be
-  written again at the T0 edge, at which the crossbar samples the old
-  contents. G = 6 then sustains one group a cycle.
-- free_o (free_lag 0) is the count of entries not valid after its own edge,
-  so the commit delay line is 3 edges long; free_lag 1 (the count before
-  the edge) needs 4.
+  cycle is not counted. A group is written at every edge that ends a cycle
+  with the stall at 0, with whatever lanes are valid.
+- A fully dispatched group's release flop is set at its D4 edge; the
+  crossbar's head register takes its copy at that edge, so the place is
+  not read again. G = 6 then sustains one group a cycle.
+- Tag snoop: FIFO slots compare with the late copy of E1 and skip the
+  first cycle after their write; the head register compares with E1 in D4
+  and again in T0; the tile's T0 register compares with the tile's E1.
+- Credits: free_q and a base register both load from the clamped tile
+  count at every edge, the base less the commits of this edge and of the
+  two edges before; the credit register loads the base less this edge's
+  commits, held at 0 from below. The credit loaded at edge k is thus free_q
+  of edge k - 1 less the commits of edges k - 3 to k (free_lag 0), and a
+  tile grant at edge g raises it from edge g + 2 on. A commit beyond the
+  credit is a model error, as the RTL's assertion.
 - The rank is a register loaded from the credit registers, one cycle older
   than the credits D1 compares (rank_registered False ranks the present
   credits instead).
 - Reserve per queue: distinct ports of q requested by the D2 group, the
-  same for D3, and D4's grants to q.
-- ERR_STAT.no_queue: D1 marks a slot whose class reaches no queue; when D4
-  cuts at that slot its error pulse is registered, and ERR_STAT is set one
-  edge later. A set and a write-1-to-clear at one edge leave the bit at 1
-  with the new class.
-- inflight[q]: D2 or D3 requests, D4 grants, the D4 register's commits or
-  the T0 stage. DRAIN and WDRAIN both last at least DRAIN_MIN cycles.
+  same for D3, and D4's grants to q before the cut.
+- ERR_STAT.no_queue: D1 flags every active lane whose allowed queues are
+  all unreachable, also in a killed group; the next edge registers the
+  pulse with the class of the lowest flagged lane; ERR_STAT is set one edge
+  later. A set and a write-1-to-clear at one edge leave the bit at 1 with
+  the new class.
+- inflight[q]: ports of q requested by the groups in D2, D3 or D4, or a
+  commit to q in the delay line. The drained condition is registered; DRAIN
+  and WDRAIN both last at least DRAIN_MIN cycles.
+- Tile reset: one top flop per tile, low while the core reset is low and,
+  for an east tile, while the sequencer holds its reset.
 """
 
 import random
@@ -101,6 +120,17 @@ def bits(value, count):
     return [bool(v) for v in value]
 
 
+def tag_set(valid, tags):
+    return {tags[k] for k in range(TAGS) if valid[k]}
+
+
+def woken(data, tags):
+    """The slot with ready OR match on both sources."""
+    rdy1 = slot_fields.get(data, "src1_rdy") or slot_fields.get(data, "src1") in tags
+    rdy2 = slot_fields.get(data, "src2_rdy") or slot_fields.get(data, "src2") in tags
+    return slot_fields.with_ready(data, rdy1, rdy2)
+
+
 class FifoGroup:
 
     def __init__(self, serial, valid, slots, uids):
@@ -123,8 +153,8 @@ class Stage:
 class VagosDisp:
 
     def __init__(self, queue_entries=QUEUE_ENTRIES, fifo_groups=FIFO_GROUPS, free_lag=0,
-                 rank_registered=True, rp_latency=RP_LATENCY, drain_min=DRAIN_MIN, trace=True,
-                 seed=1):
+                 rank_registered=True, rp_latency=RP_LATENCY, drain_min=DRAIN_MIN, inflight_line=True,
+                 trace=True, seed=1):
         if not 14 <= queue_entries <= 28:
             raise ValueError("QUEUE_ENTRIES range is 14 to 28")
         self.queue_entries = queue_entries
@@ -132,6 +162,7 @@ class VagosDisp:
         self.free_lag = free_lag
         self.rank_registered = rank_registered
         self.rp_latency = rp_latency
+        self.inflight_line = inflight_line
         self.delay_length = 3 + free_lag
         self.trace = trace
         self.rng = random.Random(seed)
@@ -144,18 +175,20 @@ class VagosDisp:
         self.east_supply = True
         self.transactions = []
 
-        # Reset synchroniser, not reset itself
+        # Reset synchroniser and the pipeline's reset flop, not reset themselves
         self.rst_s1 = 0
         self.rst_s2 = 0
+        self.pipe_rst_n = 0
 
         self.cycle = 0
         self.next_uid = 0
         self.last_accept = []
         self.last_dropped = []
         self.reset_core()
+        self.reset_pipe()
 
     # ------------------------------------------------------------------
-    # Reset values of the core_clk flops
+    # Reset values: core flops (synchronised reset) and pipeline (one later)
     # ------------------------------------------------------------------
     def reset_core(self):
         self.out_of_reset = False
@@ -164,27 +197,39 @@ class VagosDisp:
         self.e0_tag = [0] * TAGS
         self.e1_valid = [False] * TAGS
         self.e1_tag = [0] * TAGS
-
-        self.fifo = [None] * self.fifo_groups
-        self.head = 0
-        self.tail = 0
-        self.match = 0
-
-        self.r1 = None
-        self.r2 = None
-        self.r3 = None
-        self.r4 = None
-        self.t0_commits = [0] * QUEUES
-
-        self.free_q = [0] * QUEUES
-        self.credit = [0] * QUEUES
-        self.delay = [[0] * QUEUES for _ in range(self.delay_length)]
-        self.rank = list(range(QUEUES))
+        self.tile_rst_n = [False] * QUEUES
+        self.drained_q = [False] * QUEUES
 
         self.east.reset()
         for sequencer in self.west.values():
             sequencer.reset()
         self.regs.reset()
+
+    def reset_pipe(self):
+        self.fifo = [None] * self.fifo_groups
+        self.head = 0
+        self.tail = 0
+        self.release_q = False
+        self.match = 0
+        self.fresh = None
+        self.late_valid = [False] * TAGS
+        self.late_tag = [0] * TAGS
+
+        self.r1 = None
+        self.r2 = None
+        self.r3 = None
+        self.r4 = None
+        self.head_slot = [0] * LANES
+        self.error_lanes = [False] * LANES
+        self.error_classes = [0] * LANES
+        self.err_pulse = False
+        self.err_class = 0
+
+        self.free_q = [0] * QUEUES
+        self.line = [[0] * QUEUES for _ in range(self.delay_length)]
+        self.base = [0] * QUEUES
+        self.credit = [0] * QUEUES
+        self.rank = list(range(QUEUES))
 
     # ------------------------------------------------------------------
     # Decoded sequencer flops
@@ -209,18 +254,17 @@ class VagosDisp:
         return sum(1 << q for q in range(QUEUES) if self.clk_en(q))
 
     def occupancy(self):
-        return self.tail - self.head
+        """Groups that count: a released group counts up to the edge after its release edge."""
+        return self.tail - self.head + int(self.release_q)
 
     def free_clamped(self, q):
         return 0 if self.clamped(q) else self.tiles[q].free
 
     def inflight(self, q):
-        """A request or grant to q between D2 and the entry write."""
-        return bool((self.r1 is not None and self.r1.req_ports[q])
-                    or (self.r2 is not None and self.r2.req_ports[q])
-                    or (self.r3 is not None and self.r3.grant_ports[q])
-                    or (self.r4 is not None and self.r4.commits[q])
-                    or self.t0_commits[q])
+        """A port request to q in D2 to D4, or a commit to q not yet in free_q."""
+        requested = any(stage is not None and stage.req_ports[q] for stage in (self.r1, self.r2, self.r3))
+        committed = self.inflight_line and any(row[q] for row in self.line)
+        return bool(requested or committed)
 
     def drained(self, q):
         return (not self.inflight(q)
@@ -260,7 +304,7 @@ class VagosDisp:
         self.east_supply = on
 
     # ------------------------------------------------------------------
-    # D1: request matrix of one FIFO group
+    # D1: request matrix and no-queue flags of one FIFO group
     # ------------------------------------------------------------------
     def request(self, group):
         order = self.rank if self.rank_registered else matcher.rank_order(self.credit)
@@ -289,10 +333,10 @@ class VagosDisp:
         classes = [0] * LANES
         requested = [False] * PORTS
         for lane in range(LANES):
-            if not group.valid[lane] or group.done[lane]:
-                continue
             op_class = slot_fields.get(group.slot[lane], "op_class")
             classes[lane] = op_class
+            if not group.valid[lane] or group.done[lane]:
+                continue
             allowed = self.regs.class_mask[op_class]
             reachable = False
             for q in range(QUEUES):
@@ -321,35 +365,62 @@ class VagosDisp:
         disp_slot = list(disp_slot) if disp_slot is not None else [0] * LANES
         res_valid = bits(res_valid, TAGS)
         res_tag = list(res_tag) if res_tag is not None else [0] * TAGS
-        rst_q_n = self.rst_s2
+        core_rst_n = bool(self.rst_s2)
+        pipe_rst_n = bool(self.pipe_rst_n)
 
         # Present values that the tiles see at this edge
         if not self.east_supply and (self.east.clk_en or not self.east.iso):
             raise ModelError("east clock or clamp released without supply")
         crossbar = self.crossbar()
         clock = [self.clk_en(q) for q in range(QUEUES)]
-        tile_reset_n = [bool(rst_q_n) and not self.hold(q) for q in range(QUEUES)]
+        tile_reset_n = list(self.tile_rst_n)
         e0_valid = list(self.e0_valid)
         e0_tag = list(self.e0_tag)
-        for q in range(QUEUES):
-            if not clock[q] and (crossbar[2 * q][0] or crossbar[2 * q + 1][0]):
-                raise ModelError(f"write to stopped queue {q}")
+        if core_rst_n and pipe_rst_n:
+            for q in range(QUEUES):
+                if not clock[q] and (crossbar[2 * q][0] or crossbar[2 * q + 1][0]):
+                    raise ModelError(f"write to stopped queue {q}")
 
-        # A handshake at an edge that resets the FIFO is dropped
+        # A handshake at an edge that resets the FIFO would be lost
         self.last_accept = []
         self.last_dropped = []
-        if not rst_q_n and not self.stall:
+        if not pipe_rst_n and not self.stall:
             self.last_dropped = [lane for lane in range(LANES) if disp_valid[lane]]
             if self.last_dropped and events is not None:
                 events.append(("dropped", edge, self.last_dropped))
 
-        # Top, core_clk domain
+        # Next state of both reset domains from the present values
+        core = self.core_next(edge, core_rst_n)
+        pipe = self.pipe_next(edge, disp_valid, disp_slot) if pipe_rst_n else None
+
+        # Reset synchroniser and the pipeline's reset flop
         self.rst_s2 = self.rst_s1
         self.rst_s1 = 1 if rst_n else 0
-        if rst_q_n:
-            self.core_edge(edge, disp_valid, disp_slot, res_valid, res_tag)
+        self.pipe_rst_n = core_rst_n
+
+        # Core flops
+        if core_rst_n:
+            self.regs.clock(core["txn"], core["err_pulse"], core["err_class"])
+            self.east.clock(core["sw_off"], core["east_drained"])
+            for q, sequencer in self.west.items():
+                sequencer.clock((core["qen"] >> q) & 1, core["drained_q"][q])
+            full = pipe["full"] if pipe is not None else True
+            self.stall = (not self.out_of_reset) or full or not pipe_rst_n
+            self.out_of_reset = True
+            self.e1_valid = list(self.e0_valid)
+            self.e1_tag = list(self.e0_tag)
+            self.e0_valid = list(res_valid)
+            self.e0_tag = list(res_tag)
+            self.tile_rst_n = core["tile_rst_n"]
+            self.drained_q = core["drained"]
         else:
             self.reset_core()
+
+        # Pipeline flops
+        if pipe is not None:
+            self.commit_pipe(pipe)
+        else:
+            self.reset_pipe()
 
         # Tiles, on their gated clocks
         for q in range(QUEUES):
@@ -366,40 +437,24 @@ class VagosDisp:
 
         # Clocks stop only on empty queues
         for q in range(QUEUES):
-            if clock[q] and not self.clk_en(q) and rst_q_n:
+            if clock[q] and not self.clk_en(q) and core_rst_n:
                 self.check_stop(q)
         self.cycle = edge
 
     def crossbar(self):
-        """Per write port (valid, slot with next ready bits, uid), from the D4 register."""
+        """Per write port (valid, slot with T0 ready bits, uid): head register OR E1 match."""
         result = [(False, 0, None)] * PORTS
         if self.r4 is None:
             return result
-        group = self.fifo[self.r4.index]
-        tags = self.dispatch_tags()
+        tags = tag_set(self.e1_valid, self.e1_tag)
         for port, lane in self.r4.select.items():
-            data = group.slot[lane]
-            rdy1 = slot_fields.get(data, "src1_rdy") or slot_fields.get(data, "src1") in tags
-            rdy2 = slot_fields.get(data, "src2_rdy") or slot_fields.get(data, "src2") in tags
-            result[port] = (True, slot_fields.with_ready(data, rdy1, rdy2), group.uid[lane])
+            result[port] = (True, woken(self.head_slot[lane], tags), self.r4.uid[lane])
         return result
 
-    def dispatch_tags(self):
-        return {self.e1_tag[k] for k in range(TAGS) if self.e1_valid[k]}
-
-    def core_edge(self, edge, disp_valid, disp_slot, res_valid, res_tag):
-        events = self.events
-        stall = self.stall
-        tags = self.dispatch_tags()
-
-        # Sequencer inputs, present values
-        drained = {q: self.drained(q) for q in range(QUEUES)}
-        east_drained = all(drained[q] for q in EAST_QUEUES)
-        status = self.status()
-
-        # Register access due at this edge
+    def core_next(self, edge, core_rst_n):
+        """Present-value inputs of the core flops: register access, drained flops, tile resets."""
         txn = None
-        if self.out_of_reset:
+        if core_rst_n and self.out_of_reset:
             for candidate in self.transactions:
                 if candidate.ready_cycle <= self.cycle:
                     txn = candidate
@@ -407,14 +462,38 @@ class VagosDisp:
         if txn is not None:
             self.transactions.remove(txn)
             if not txn.we:
-                txn.rdata = self.regs.read(txn.addr, **status)
+                txn.rdata = self.regs.read(txn.addr, **self.status())
             txn.done = True
             txn.done_edge = edge
+
+        return dict(txn=txn, sw_off=self.regs.sw_off, qen=self.regs.qen,
+                    err_pulse=self.err_pulse, err_class=self.err_class,
+                    drained_q=list(self.drained_q),
+                    east_drained=all(self.drained_q[q] for q in EAST_QUEUES),
+                    drained=[self.drained(q) for q in range(QUEUES)],
+                    tile_rst_n=[not self.hold(q) for q in range(QUEUES)])
+
+    def pipe_next(self, edge, disp_valid, disp_slot):
+        """Next state of the FIFO and the pipeline; nothing is stored here."""
+        events = self.events
+        stall = self.stall
+        e1_tags = tag_set(self.e1_valid, self.e1_tag)
+        late_tags = tag_set(self.late_valid, self.late_tag)
+
+        # FIFO snoop on the late tags; a group written at the last edge skips it
+        snooped = {}
+        for serial in range(self.head, self.tail):
+            group = self.fifo[serial % self.fifo_groups]
+            if serial == self.fresh:
+                snooped[serial] = list(group.slot)
+            else:
+                snooped[serial] = [woken(data, late_tags) for data in group.slot]
 
         # D4: in-order cut on the registered grants
         r4 = None
         kill = False
         release = False
+        head_slot = list(self.head_slot)
         if self.r3 is not None:
             stage = self.r3
             if stage.serial != self.head:
@@ -434,13 +513,16 @@ class VagosDisp:
                     commits[port // 2] += 1
                     if events is not None:
                         events.append(("commit", edge, group.uid[lane], port))
-            error = None
-            if cut is not None and stage.unreachable[cut]:
-                error = stage.classes[cut]
-            r4 = Stage(stage.serial, stage.index, select=select, commits=commits, error=error,
+            for q in range(QUEUES):
+                if commits[q] > self.credit[q]:
+                    raise ModelError(f"queue {q} committed beyond its credit")
+            r4 = Stage(stage.serial, stage.index, select=select, commits=commits, uid=list(group.uid),
                        done_lanes=list(select.values()))
             kill = cut is not None
             release = cut is None
+
+            # Head register: the FIFO's next ready bits OR the D4 compare on E1
+            head_slot = [woken(data, e1_tags) for data in snooped[stage.serial]]
 
         # D3: waves 12 to 22, grants registered
         r3 = None
@@ -455,7 +537,7 @@ class VagosDisp:
                 if port is not None:
                     grant_ports[port // 2] += 1
             r3 = Stage(stage.serial, stage.index, grant=grant_port, grant_ports=grant_ports,
-                       unreachable=stage.unreachable, classes=stage.classes)
+                       req_ports=stage.req_ports)
 
         # D2: waves 0 to 11
         r2 = None
@@ -465,99 +547,108 @@ class VagosDisp:
             taken = [False] * PORTS
             matcher.run_waves(stage.request, grant, taken, 0, matcher.D2_WAVES - 1)
             r2 = Stage(stage.serial, stage.index, request=stage.request, ports=stage.ports,
-                       grant=grant, taken=taken, req_ports=stage.req_ports,
-                       unreachable=stage.unreachable, classes=stage.classes)
+                       grant=grant, taken=taken, req_ports=stage.req_ports)
 
-        # D1: next FIFO group into the matcher
+        # D1: the group in D1 raises its no-queue flags even when it is killed
         r1 = None
+        error_lanes = [False] * LANES
+        error_classes = [0] * LANES
         match = self.match
+        if self.match < self.tail:
+            stage = self.request(self.fifo[self.match % self.fifo_groups])
+            error_lanes = stage.unreachable
+            error_classes = stage.classes
+            if not kill:
+                r1 = stage
+                match = self.match + 1
         if kill:
             match = self.head
-        elif self.match < self.tail:
-            r1 = self.request(self.fifo[self.match % self.fifo_groups])
-            match = self.match + 1
+
+        # Error pulse: lowest flagged lane of the last D1 cycle
+        err_pulse = any(self.error_lanes)
+        err_class = self.err_class
+        if err_pulse:
+            err_class = self.error_classes[self.error_lanes.index(True)]
 
         # Credits from the registered free counts and the commit delay line
         commits_now = r4.commits if r4 is not None else [0] * QUEUES
         free_q = [self.free_clamped(q) for q in range(QUEUES)]
-        delay = [commits_now] + self.delay[:-1]
+        line = [commits_now] + self.line[:-1]
+        base = []
         credit = []
         for q in range(QUEUES):
-            value = free_q[q] - sum(row[q] for row in delay)
-            if value < 0:
-                raise ModelError(f"credit of queue {q} below zero")
-            credit.append(value)
+            base.append(free_q[q] - commits_now[q] - sum(row[q] for row in self.line[:-1]))
+            credit.append(max(0, self.base[q] - commits_now[q]))
         rank = matcher.rank_order(self.credit)
 
-        # FIFO snoop: unready sources compare with the dispatch E1 copy
-        for serial in range(self.head, self.tail):
-            group = self.fifo[serial % self.fifo_groups]
-            for lane in range(LANES):
-                if group.valid[lane] and not group.done[lane]:
-                    data = group.slot[lane]
-                    rdy1 = slot_fields.get(data, "src1_rdy") or slot_fields.get(data, "src1") in tags
-                    rdy2 = slot_fields.get(data, "src2_rdy") or slot_fields.get(data, "src2") in tags
-                    group.slot[lane] = slot_fields.with_ready(data, rdy1, rdy2)
-
-        # D4 results into the FIFO
-        if r4 is not None:
-            group = self.fifo[r4.index]
-            for lane in r4.done_lanes:
-                group.done[lane] = True
-        head = self.head + 1 if release else self.head
-
-        # D0: FIFO write of the transferred group
-        transfer = [disp_valid[lane] and not stall for lane in range(LANES)]
-        tail = self.tail
-        if any(transfer):
+        # D0: FIFO write at every edge with the stall at 0, valid lanes or not
+        write = not stall
+        accepted = []
+        written = None
+        if write:
             if self.tail - self.head >= self.fifo_groups:
                 raise ModelError("dispatch FIFO overflow")
             uids = []
             for lane in range(LANES):
-                if transfer[lane]:
-                    uids.append(self.next_uid)
-                    self.last_accept.append((lane, self.next_uid))
-                    if events is not None:
-                        events.append(("accept", edge, self.next_uid, lane, disp_slot[lane]))
-                    self.next_uid += 1
+                if disp_valid[lane]:
+                    uids.append(self.next_uid + len(accepted))
+                    accepted.append((lane, uids[-1]))
                 else:
                     uids.append(None)
-            slots = [disp_slot[lane] if transfer[lane] else 0 for lane in range(LANES)]
-            self.fifo[self.tail % self.fifo_groups] = FifoGroup(self.tail, transfer, slots, uids)
-            tail = self.tail + 1
+            slots = [disp_slot[lane] if disp_valid[lane] else 0 for lane in range(LANES)]
+            written = FifoGroup(self.tail, list(disp_valid), slots, uids)
 
         # Stall flops: registered occupancy plus this cycle's write, never the cut
-        occupancy_rule = self.tail - self.head + int(any(transfer)) >= self.fifo_groups
-        stall_next = (not self.out_of_reset) or occupancy_rule
+        full = self.tail - self.head + int(write) >= self.fifo_groups
+        return dict(snooped=snooped, r1=r1, r2=r2, r3=r3, r4=r4, head_slot=head_slot, match=match,
+                    release=release, error_lanes=error_lanes, error_classes=error_classes,
+                    err_pulse=err_pulse, err_class=err_class, free_q=free_q, line=line, base=base,
+                    credit=credit, rank=rank, written=written, accepted=accepted, edge=edge,
+                    disp_slot=disp_slot, full=full, late_valid=list(self.e1_valid),
+                    late_tag=list(self.e1_tag))
 
-        # Sequencers
-        self.east.clock(self.regs.sw_off, east_drained)
-        for q, sequencer in self.west.items():
-            sequencer.clock((self.regs.qen >> q) & 1, drained[q])
+    def commit_pipe(self, pipe):
+        events = self.events
+        for serial, slots in pipe["snooped"].items():
+            self.fifo[serial % self.fifo_groups].slot = slots
+        r4 = pipe["r4"]
+        if r4 is not None:
+            group = self.fifo[r4.index]
+            for lane in r4.done_lanes:
+                group.done[lane] = True
+        self.release_q = pipe["release"]
+        if pipe["release"]:
+            self.head += 1
 
-        # Registers
-        error = self.r4.error if self.r4 is not None else None
-        self.regs.clock(txn, error is not None, error or 0)
+        self.fresh = None
+        written = pipe["written"]
+        if written is not None:
+            self.fifo[self.tail % self.fifo_groups] = written
+            self.fresh = self.tail
+            self.tail += 1
+            for lane, uid in pipe["accepted"]:
+                self.last_accept.append((lane, uid))
+                if events is not None:
+                    events.append(("accept", pipe["edge"], uid, lane, pipe["disp_slot"][lane]))
+            self.next_uid += len(pipe["accepted"])
 
-        # Register updates
-        self.out_of_reset = True
-        self.stall = stall_next
-        self.e1_valid = list(self.e0_valid)
-        self.e1_tag = list(self.e0_tag)
-        self.e0_valid = list(res_valid)
-        self.e0_tag = list(res_tag)
-        self.head = head
-        self.tail = tail
-        self.match = match
-        self.r1 = r1
-        self.r2 = r2
-        self.r3 = r3
-        self.t0_commits = list(self.r4.commits) if self.r4 is not None else [0] * QUEUES
+        self.match = pipe["match"]
+        self.late_valid = pipe["late_valid"]
+        self.late_tag = pipe["late_tag"]
+        self.r1 = pipe["r1"]
+        self.r2 = pipe["r2"]
+        self.r3 = pipe["r3"]
         self.r4 = r4
-        self.free_q = free_q
-        self.delay = delay
-        self.credit = credit
-        self.rank = rank
+        self.head_slot = pipe["head_slot"]
+        self.error_lanes = pipe["error_lanes"]
+        self.error_classes = pipe["error_classes"]
+        self.err_pulse = pipe["err_pulse"]
+        self.err_class = pipe["err_class"]
+        self.free_q = pipe["free_q"]
+        self.line = pipe["line"]
+        self.base = pipe["base"]
+        self.credit = pipe["credit"]
+        self.rank = pipe["rank"]
 
     def check_stop(self, q):
         """A tile clock stops only on an empty queue with nothing in flight."""

@@ -46,7 +46,6 @@ module vagos_dispatch
 
   // FIFO control
   logic [7:0]                    stall_q;
-  logic                          out_of_reset_q;
   logic [COUNT_W-1:0]            occupancy_q;
   logic [COUNT_W-1:0]            pending_q;
   logic [GROUPS-1:0]             write_group_q;
@@ -124,7 +123,7 @@ module vagos_dispatch
   // Write pointer and FIFO write enables
   // The enables are flops of their own, one for the state and one per lane for the payload, to
   // keep their fan-out off the D1 path. Lane i's copy reads stall flop i, all eight being equal.
-  assign stall_next = ~out_of_reset_q | full_next;
+  assign stall_next = full_next;
 
   always_comb begin
     if (write) begin
@@ -150,14 +149,6 @@ module vagos_dispatch
   // transfer completes into logic held in reset, and stall stays high until both have ended.
   always_ff @(posedge clk) begin
     pipe_rst_n_q <= rst_ni;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_ni) begin
-      out_of_reset_q <= 1'b0;
-    end else begin
-      out_of_reset_q <= 1'b1;
-    end
   end
 
   always_ff @(posedge clk) begin

@@ -41,8 +41,8 @@ def test_credit_trace_of_one_op_has_no_gap():
         bench.cycle()
         trace.append(model.credit[5])
 
-    # FIFO write at trace[0]; commit at edge 4; free count back after the grant
-    assert trace == [entries] * 4 + [entries - 1] * 4 + [entries] * 6
+    # FIFO write at trace[0]; commit at edge 4; grant at edge 7 reaches the credit at edge 9
+    assert trace == [entries] * 4 + [entries - 1] * 5 + [entries] * 5
 
 
 @pytest.mark.parametrize("free", [1, 2, 3])

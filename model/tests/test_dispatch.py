@@ -169,6 +169,66 @@ def test_tag_from_the_transfer_cycle_on_is_caught(delay):
     assert any(bench_lib.slot_fields.get(data, "imm") == op.ident for _, _, data in bench.issued)
 
 
+@pytest.mark.parametrize("delay", list(range(0, 14)))
+def test_tag_caught_when_the_op_is_cut_once(delay):
+    bench = Bench(filler=False)
+    bench.bring_up()
+
+    # Lane 2 finds no port of queue 0 at its first match and commits at D4 edge 8
+    tag = 330 + delay
+    lanes = [bench.op(SINGLE_CLASS + 0), bench.op(SINGLE_CLASS + 0),
+             bench.op(SINGLE_CLASS + 0, src1=tag, wake1=None)]
+    transfer = bench.m.cycle
+    bench.present_tag(transfer + delay, tag)
+    bench.send(lanes)
+    bench.run(1)
+    assert lanes[2].accept_cycle == transfer
+    lanes[2].wake = (transfer + delay, READY)
+    bench.run(30)
+    bench.check()
+    commit = {event[2]: event[1] for event in bench.events("commit")}
+    accept = {event[2]: event[1] for event in bench.events("accept")}
+    assert commit[lanes[2].uid] - accept[lanes[2].uid] == 8
+
+
+def test_fifo_skips_its_compare_in_the_cycle_after_the_write():
+    bench = Bench(filler=False)
+    bench.bring_up()
+    model = bench.m
+
+    # The late tags of that cycle were presented two cycles before the transfer cycle
+    op = bench.op(SINGLE_CLASS + 3, src1=410, wake1=None)
+    bench.present_tag(model.cycle, 410)
+    bench.run(2)
+    bench.send([op])
+    bench.run(1)
+    assert model.fresh == model.tail - 1
+    assert 410 in {model.late_tag[k] for k in range(8) if model.late_valid[k]}
+    bench.run(1)
+    group = model.fifo[(model.tail - 1) % model.fifo_groups]
+    assert bench_lib.slot_fields.get(group.slot[0], "src1_rdy") == 0
+    bench.run(30)
+    assert op.ident not in {bench_lib.slot_fields.get(data, "imm") for _, _, data in bench.issued}
+
+
+def test_group_without_valid_lanes_counts_in_the_fifo():
+    bench = Bench(filler=False)
+    bench.bring_up()
+    model = bench.m
+
+    # One blocked op, then idle cycles: a group is written at every edge with the stall at 0
+    bench.write(ADDR_THRESH + 0, 31)
+    bench.send([bench.op(SINGLE_CLASS + 0)])
+    bench.run(1)
+    transfer_edge = model.cycle
+    stall = []
+    for _ in range(8):
+        stall.append((model.cycle - transfer_edge, model.stall, model.occupancy()))
+        bench.cycle()
+    assert [entry[1] for entry in stall] == [False] * 5 + [True] * 3
+    assert stall[5][2] == FIFO_GROUPS
+
+
 def test_tag_window_edges():
     bench = Bench(filler=False)
     bench.bring_up()
@@ -258,15 +318,64 @@ def test_stall_rises_three_cycles_after_rst_n_falls():
 
     # rst_n low in cycle 0; internal reset asserted from cycle 2; stall 1 from cycle 3
     assert internal == [(0, 1, False), (1, 1, False), (2, 0, False), (3, 0, True), (4, 0, True)]
-    assert bench.dropped == [start + 2]
+
+    # The transfer at A3 enters the working FIFO, whose reset at A4 discards it
+    assert bench.dropped == []
+    last = bench.accepted[-1][2]
+    assert last.accept_cycle == start + 2
+    assert last.uid not in {event[5] for event in bench.events("entry")}
+    assert bench.m.occupancy() == 0
 
 
-@pytest.mark.xfail(strict=True, reason="listed miss: disp_stall_o is 0 in the first cycle of internal reset, "
-                   "so a handshake completes while the FIFO is in reset and its group is dropped")
+def test_no_transfer_while_the_fifo_is_in_reset():
+    bench = Bench(filler=False)
+    bench.bring_up()
+    for _ in range(40):
+        bench.send([bench.op(SINGLE_CLASS + 1)])
+    bench.run(3)
+    start = bench.m.cycle
+    trace = []
+    for cycle in range(24):
+        bench.rst_n = 0 if cycle < 6 else 1
+        trace.append((bench.m.rst_s2, bench.m.pipe_rst_n, bench.m.stall))
+        bench.cycle()
+
+    # A1 ends cycle 0 and R1 ends cycle 6: stall 1 after A3 up to R4, first transfer sampled at R5
+    assert [stall for _, _, stall in trace] == [False] * 3 + [True] * 7 + [False] * 14
+    assert all(stall for _, pipe_rst_n, stall in trace if not pipe_rst_n)
+    assert [pipe_rst_n for _, pipe_rst_n, _ in trace].index(0) == 3
+    assert not bench.dropped
+    accepted = sorted({cycle - start for cycle, _, _ in bench.accepted if cycle >= start})
+    assert accepted[:4] == [0, 1, 2, 10]
+
+
+@pytest.mark.xfail(strict=True, reason="listed miss: disp_stall_o is 0 in the cycle between A2 and A3, "
+                   "in which the synchronised core reset (rst_s2) is already low; the FIFO's own reset "
+                   "follows one edge later, so nothing is dropped, but this test checks rst_s2")
 def test_no_handshake_while_internal_reset_is_asserted():
     bench, _, internal = reset_in_traffic()
     assert all(stall for _, reset_n, stall in internal if not reset_n)
     assert not bench.dropped
+
+
+def test_issue_ports_through_reset_entry():
+    bench = Bench()
+    bench.bring_up()
+    for index in range(60):
+        bench.send(bench_lib.workload_group(bench, index))
+    bench.run(30)
+    bench.rst_n = 0
+    trace = []
+    for _ in range(6):
+        trace.append(bench.m.outputs().iss_valid)
+        bench.cycle()
+
+    # West queues: the op issued up to A3 shows after A3, zero from A4; east queues clamped from A3
+    west = [all(valid[q] for q in (0, 1, 4, 5)) for valid in trace]
+    east = [any(valid[q] for q in (2, 3, 6, 7)) for valid in trace]
+    assert west == [True] * 4 + [False] * 2
+    assert east == [True] * 3 + [False] * 3
+    assert not bench.m.tile_rst_n[0]
 
 
 def test_register_access_held_across_reset_is_served_after():

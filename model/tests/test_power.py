@@ -63,17 +63,28 @@ def test_power_up_sequence_timing():
     model.set_east_supply(True)
     txn = model.rp_post(True, ADDR_PWR_CTRL, ON)
     codes = []
+    credits = []
     reset_edges = 0
     for _ in range(16):
         codes.append(model.east.state)
+        credits.append(model.credit[2])
         check_table_outputs(model)
-        if model.east.clk_en and model.east.hold:
+
+        # Tile edges with the tile's reset flop low
+        if model.clk_en(2) and not model.tile_rst_n[2]:
             reset_edges += 1
         bench.cycle()
     written = txn.done_edge
     start = written - (bench.m.cycle - 16)
     assert codes[start:start + 11] == [0, 1, 1, 1, 1, 2, 2, 3, 3, 3, 4]
-    assert reset_edges == 4
+
+    # Four edges of UP_CLK and the first of UP_RST
+    assert reset_edges == 5
+
+    # Clamps open at UP_ISO edge u; full credit after u + 2, unmasked at u + 3
+    iso_edge = start + 7
+    assert credits[iso_edge + 1] == 0
+    assert credits[iso_edge + 2] == model.queue_entries
 
     # East tiles clean, their free counts in the credits when unmasked
     for q in EAST_QUEUES:
@@ -113,9 +124,9 @@ def test_drain_waits_for_a_waiting_entry():
     assert power.STOP in seen
     bench.check()
 
-    # Issue register at tag + 4; drained at tag + 5; STOP, CLAMP, HOLD, then OFF at tag + 9
+    # Issue register at tag + 4; iss_valid_o falls at tag + 5; STOP two edges later; OFF at tag + 10
     assert bench.issued[0][0] == tag_cycle + 4
-    assert bench.m.cycle == tag_cycle + 9
+    assert bench.m.cycle == tag_cycle + 10
 
 
 def test_power_down_under_full_traffic():
@@ -334,9 +345,9 @@ def test_dr4_reset_while_east_off_keeps_the_clamps():
     assert {q for _, q, _ in bench.issued[-64:]} == set(range(8))
 
 
-def drain_probe(offset, drain_min):
+def drain_probe(offset, drain_min, inflight_line=True):
     """An east op committed around the power-down request."""
-    bench = Bench(filler=False, rp_latency=0, drain_min=drain_min)
+    bench = Bench(filler=False, rp_latency=0, drain_min=drain_min, inflight_line=inflight_line)
     bench.reset()
     bench.single_classes()
     bench.power_up_east()
@@ -359,6 +370,25 @@ def test_drain_minimum_covers_the_write_to_free_count_gap():
         except ModelError:
             failures += 1
     assert failures > 0
+
+
+def drain_failures(drain_min, inflight_line=True):
+    failures = 0
+    for offset in range(0, 14):
+        try:
+            drain_probe(offset, drain_min, inflight_line)
+        except ModelError:
+            failures += 1
+    return failures
+
+
+def test_drain_condition_with_the_commit_line_is_exact():
+    # The registered condition needs one cycle of DRAIN for the mask to show in D1
+    assert drain_failures(2) == 0
+    assert drain_failures(1) > 0
+
+    # Without the delay line in inflight the write-to-free-count gap stops a clock on a live entry
+    assert drain_failures(3, inflight_line=False) > 0
 
 
 def test_random_queue_enable_toggling_under_traffic():

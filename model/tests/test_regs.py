@@ -53,14 +53,14 @@ def test_hardware_set_wins_over_write_one_to_clear():
     bench = blocked_bench()
     model = bench.m
 
-    # The error pulse is in the D4 register in this cycle: ERR_STAT is set at this edge
-    bench.run_until(lambda: model.r4 is not None and model.r4.error is not None)
+    # The error pulse is high in this cycle: ERR_STAT is set at this edge
+    bench.run_until(lambda: model.err_pulse)
     model.rp_post(True, ADDR_ERR_STAT, 1)
     bench.cycle()
     assert model.regs.no_queue == 1
 
     # One cycle away from a set, the clear holds until the next retry
-    bench.run_until(lambda: model.r4 is not None and model.r4.error is not None)
+    bench.run_until(lambda: model.err_pulse)
     bench.cycle()
     model.rp_post(True, ADDR_ERR_STAT, 1)
     bench.cycle()
@@ -100,3 +100,52 @@ def test_class_write_seen_by_the_group_entering_d1_next_cycle():
         expected = 4 if accept[op.uid] >= txn.done_edge else 0
         assert queue[op.uid] == expected
     assert {queue[op.uid] for op in ops} == {0, 4}
+
+
+def test_error_pulse_timing_and_retry():
+    bench = quiet_bench()
+    bench.single_classes()
+    bench.power_up_east()
+    model = bench.m
+    bench.write(ADDR_THRESH + 3, 31)
+    bench.write(ADDR_CLASS + 40, 0)
+
+    # Lane 1 unreachable, lane 3 behind it unreachable too, lane 2 reachable
+    lanes = [bench.op(SINGLE_CLASS + 1), bench.op(SINGLE_CLASS + 3), bench.op(SINGLE_CLASS + 2), bench.op(40)]
+    bench.send(lanes)
+    trace = []
+    for _ in range(16):
+        trace.append((model.error_lanes[:4], model.err_pulse, model.regs.no_queue, model.regs.err_class))
+        bench.cycle()
+    transfer_edge = lanes[0].accept_cycle + 1 - (model.cycle - 16)
+
+    # Flags after D1 edge 1, pulse after edge 2, no_queue from edge 3, a new pulse every 4 cycles
+    assert trace[transfer_edge + 1][0] == [False, True, False, True]
+    pulses = [edge - transfer_edge for edge, entry in enumerate(trace) if entry[1]]
+    assert pulses[:3] == [2, 6, 10]
+    assert trace[transfer_edge + 2][2] == 0
+    assert trace[transfer_edge + 3][2] == 1
+    assert trace[transfer_edge + 3][3] == SINGLE_CLASS + 3
+
+
+def test_error_flag_of_a_group_killed_in_its_d1_cycle():
+    bench = quiet_bench()
+    bench.single_classes()
+    model = bench.m
+    bench.write(ADDR_CLASS + 40, 0)
+
+    # Head group cut at lane 2 at D4 edge 4; the group written at edge 3 is in D1 in the kill cycle
+    head = [bench.op(SINGLE_CLASS + 0) for _ in range(3)]
+    bench.send(head)
+    bench.send([bench.op(SINGLE_CLASS + 1)])
+    bench.send([bench.op(SINGLE_CLASS + 1)])
+    bench.send([bench.op(40)])
+    trace = []
+    for _ in range(10):
+        trace.append((model.r3 is not None and None in model.r3.grant[:3], model.err_pulse, model.regs.no_queue))
+        bench.cycle()
+    transfer_edge = head[0].accept_cycle + 1 - (model.cycle - 10)
+    assert trace[transfer_edge + 3][0]
+    assert [edge - transfer_edge for edge, entry in enumerate(trace) if entry[1]][0] == 5
+    assert trace[transfer_edge + 6][2] == 1
+    assert model.regs.err_class == 40
