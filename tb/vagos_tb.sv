@@ -1,0 +1,1601 @@
+// ============================================================================
+// vagos_tb.sv
+// Self-checking bench of vagos_disp, one run per test
+// ============================================================================
+`timescale 1ns/1ps
+
+module vagos_tb;
+
+  import vagos_pkg::*;
+  import vagos_tb_pkg::*;
+
+  localparam real RP_PERIOD_NS = 5.0;
+  localparam real RP_PHASE_NS  = 1.7183;   // no common edge with clk
+  localparam real RESET_NS     = 22.0;
+  localparam int  RP_TIMEOUT   = 80;
+  localparam int  DRAIN_LIMIT  = 3000;
+
+  // ==========================================================================
+  // Clocks, reset and ports
+  // ==========================================================================
+
+  real          period_ns = 0.8333;
+  logic         clk = 1'b0;
+  logic         rp_clk = 1'b0;
+  logic         rst_n = 1'b0;
+
+  logic [7:0]   disp_valid_i = '0;
+  logic [767:0] disp_slot_i = '0;
+  logic [7:0]   disp_stall_o;
+  logic [7:0]   res_valid_i = '0;
+  logic [79:0]  res_tag_i = '0;
+  logic [7:0]   iss_valid_o;
+  logic [767:0] iss_op_o;
+  logic         rp_req_i = 1'b0;
+  logic         rp_we_i = 1'b0;
+  logic [7:0]   rp_addr_i = '0;
+  logic [31:0]  rp_wdata_i = '0;
+  logic         rp_ack_o;
+  logic [31:0]  rp_rdata_o;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  vagos_disp dut (
+    .clk          (clk),
+    .rp_clk       (rp_clk),
+    .rst_n        (rst_n),
+    .disp_valid_i (disp_valid_i),
+    .disp_slot_i  (disp_slot_i),
+    .disp_stall_o (disp_stall_o),
+    .res_valid_i  (res_valid_i),
+    .res_tag_i    (res_tag_i),
+    .iss_valid_o  (iss_valid_o),
+    .iss_op_o     (iss_op_o),
+    .rp_req_i     (rp_req_i),
+    .rp_we_i      (rp_we_i),
+    .rp_addr_i    (rp_addr_i),
+    .rp_wdata_i   (rp_wdata_i),
+    .rp_ack_o     (rp_ack_o),
+    .rp_rdata_o   (rp_rdata_o),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  vagos_env env = null;
+  string    test_name = "";
+  int       seed = 1;
+  int       cycle = 0;
+  int       reset_count = 0;
+  bit       rp_busy = 1'b0;
+  int       watchdog_cycles = 60000;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.8333;
+    end
+    forever begin
+      #(period_ns / 2.0) clk = 1'b1;
+      #(period_ns - period_ns / 2.0) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #(RP_PHASE_NS);
+    forever begin
+      rp_clk = 1'b1;
+      #(RP_PERIOD_NS / 2.0);
+      rp_clk = 1'b0;
+      #(RP_PERIOD_NS / 2.0);
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // ==========================================================================
+  // Rename, result tags and scoreboard: once a cycle at the falling edge
+  // ==========================================================================
+
+  always @(negedge clk) begin
+    if (env != null) begin
+      env.step(cycle, disp_stall_o, iss_valid_o, iss_op_o);
+      disp_valid_i = env.drive_valid;
+      disp_slot_i = env.drive_slot;
+      res_valid_i = env.drive_res_valid;
+      res_tag_i = env.drive_res_tag;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (env != null && cycle > watchdog_cycles) begin
+      env.error($sformatf("watchdog: run longer than %0d cycles", watchdog_cycles));
+      env.report_outstanding();
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // ==========================================================================
+  // Register port monitor
+  // ==========================================================================
+
+  int rp_low_edges = 0;
+  int rp_high_edges = 0;
+  bit rp_after_reset = 1'b0;
+  bit rp_known = 1'b0;
+  bit rp_q3_request = 1'b0;
+
+  // Q3, the first edge that takes a request after reset
+  always @(posedge rp_clk) begin
+    if (rst_n && rp_high_edges == 2) begin
+      rp_q3_request <= rp_req_i;
+    end
+    if (!rst_n) begin
+      rp_low_edges <= rp_low_edges + 1;
+      rp_high_edges <= 0;
+    end else begin
+      rp_low_edges <= 0;
+      rp_high_edges <= rp_high_edges + 1;
+    end
+  end
+
+  always @(negedge rp_clk) begin
+    if (rp_low_edges >= 3) begin
+      rp_known = 1'b1;
+      rp_after_reset = 1'b1;
+    end
+    if (rp_high_edges > 5) begin
+      rp_after_reset = 1'b0;
+    end
+    if (env != null && rp_known) begin
+      if ($isunknown(rp_ack_o) || $isunknown(rp_rdata_o)) begin
+        env.error($sformatf("unknown value on the register port: ack %b rdata %h", rp_ack_o, rp_rdata_o));
+      end else if (!rp_ack_o && rp_rdata_o != 0) begin
+        env.error($sformatf("rp_rdata_o %h while rp_ack_o is 0", rp_rdata_o));
+      end
+      if (rp_after_reset && rp_ack_o) begin
+        env.error("rp_ack_o high between P3 and the first access after reset");
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  // Test actions run just after the rising edge, the bench's step at the falling one
+  task automatic tick(int count);
+    repeat (count) begin
+      @(posedge clk);
+    end
+    #0.05;
+  endtask
+
+  // A point between clk edges and clear of every rp_clk rising edge
+  task automatic quiet_point();
+    real now;
+    real phase;
+    forever begin
+      @(posedge clk);
+      #0.3;
+      now = $realtime;
+      phase = now - RP_PHASE_NS - RP_PERIOD_NS * $floor((now - RP_PHASE_NS) / RP_PERIOD_NS);
+      if (phase > 0.2 && phase < RP_PERIOD_NS - 0.2) begin
+        break;
+      end
+    end
+  endtask
+
+  task automatic reset_pulse(real low_ns);
+    quiet_point();
+    rst_n = 1'b0;
+    reset_count++;
+    env.rst_low = 1'b1;
+    env.reset_fall = cycle;
+    #(low_ns);
+    quiet_point();
+    rst_n = 1'b1;
+    env.rst_low = 1'b0;
+    env.reset_rise = cycle;
+  endtask
+
+  task automatic wait_until_idle(int limit);
+    int waited;
+    waited = 0;
+    while ((env.outstanding.size() > 0 || env.rename_q.size() > 0) && waited < limit) begin
+      tick(1);
+      waited++;
+    end
+  endtask
+
+  // ==========================================================================
+  // Register port master
+  // ==========================================================================
+
+  // acked_in_reset: the acknowledge came before the reset reached the front end,
+  // so the access was performed on the state before reset
+  bit rp_acked_in_reset = 1'b0;
+
+  task automatic rp_access(input bit we, input logic [7:0] addr, input logic [31:0] wdata,
+                           output logic [31:0] rdata);
+    int waited;
+    int resets;
+    bit disturbed;
+
+    if (rp_busy) begin
+      env.error("two register accesses at once in the bench");
+    end
+    rp_busy = 1'b1;
+    @(negedge rp_clk);
+    while (rp_ack_o !== 1'b0) begin
+      @(negedge rp_clk);
+    end
+    resets = reset_count;
+    disturbed = !rst_n || rp_after_reset;
+    rp_q3_request = 1'b0;
+    if (we) begin
+      env.write_begin(addr, wdata);
+    end
+    rp_we_i = we;
+    rp_addr_i = addr;
+    rp_wdata_i = wdata;
+    rp_req_i = 1'b1;
+
+    // Acknowledge four rp_clk edges after the request
+    waited = 0;
+    do begin
+      @(negedge rp_clk);
+      waited++;
+      disturbed = disturbed || !rst_n || rp_after_reset;
+    end while (rp_ack_o !== 1'b1 && waited < RP_TIMEOUT);
+    rdata = rp_rdata_o;
+    rp_acked_in_reset = !rst_n;
+    disturbed = disturbed || reset_count != resets;
+    if (rp_ack_o !== 1'b1) begin
+      env.error($sformatf("register access %s %h: no rp_ack_o after %0d rp_clk cycles", we ? "write" : "read",
+                          addr, RP_TIMEOUT));
+    end else if (!disturbed && waited != 4) begin
+      env.error($sformatf("register access %h: rp_ack_o after %0d rp_clk edges, expected 4", addr, waited));
+    end else if (rst_n && rp_q3_request && rp_high_edges != 6) begin
+      env.error($sformatf("register access %h held into reset release: rp_ack_o %0d edges after Q3, expected 3",
+                          addr, rp_high_edges - 3));
+    end
+    if (we && rdata !== 32'h0) begin
+      env.error($sformatf("register write %h: rp_rdata_o %h, expected 0", addr, rdata));
+    end
+    if (we) begin
+      env.write_end(addr, wdata, rp_acked_in_reset);
+    end
+
+    // Release; the fields are free once the acknowledge is seen
+    rp_req_i = 1'b0;
+    rp_we_i = env.rng.chance(50);
+    rp_addr_i = env.rng.word();
+    rp_wdata_i = env.rng.word();
+    waited = 0;
+    do begin
+      @(negedge rp_clk);
+      waited++;
+      disturbed = disturbed || !rst_n || rp_after_reset;
+      if (rp_ack_o === 1'b1 && rp_rdata_o !== rdata) begin
+        env.error($sformatf("register access %h: rp_rdata_o changed to %h while rp_ack_o is 1", addr, rp_rdata_o));
+      end
+    end while (rp_ack_o !== 1'b0 && waited < RP_TIMEOUT);
+    disturbed = disturbed || reset_count != resets;
+    if (rp_ack_o !== 1'b0) begin
+      env.error($sformatf("register access %h: rp_ack_o stays high", addr));
+    end else if (!disturbed && waited != 4) begin
+      env.error($sformatf("register access %h: rp_ack_o fell after %0d rp_clk edges, expected 4", addr, waited));
+    end
+    rp_busy = 1'b0;
+  endtask
+
+  task automatic reg_write(logic [7:0] addr, logic [31:0] data);
+    logic [31:0] unused;
+    rp_access(1'b1, addr, data, unused);
+  endtask
+
+  task automatic reg_read(logic [7:0] addr, output logic [31:0] data);
+    rp_access(1'b0, addr, 32'h0, data);
+  endtask
+
+  // Read a register whose value the model knows
+  task automatic reg_check(logic [7:0] addr);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== env.expected_read(addr)) begin
+      env.error($sformatf("register %h reads %h, expected %h", addr, data, env.expected_read(addr)));
+    end
+  endtask
+
+  task automatic read_pwr_stat(output logic [31:0] value);
+    reg_read(ADDR_PWR_STAT, value);
+    env.check_pwr_stat(value);
+  endtask
+
+  // Class field compared only while no_queue is 1
+  task automatic expect_err_stat(logic [31:0] expected);
+    logic [31:0] value;
+    logic [31:0] compared;
+    reg_read(ADDR_ERR_STAT, value);
+    compared = expected[0] ? 32'h0000_3F01 : 32'h0000_0001;
+    if ((value & compared) !== (expected & compared) || (value & ~32'h0000_3F01) !== 32'h0) begin
+      env.error($sformatf("ERR_STAT reads %h, expected %h", value, expected));
+    end
+  endtask
+
+  // Poll PWR_STAT until the state code matches
+  task automatic wait_east_state(int code, int reads);
+    logic [31:0] value;
+    int          count;
+    count = 0;
+    do begin
+      read_pwr_stat(value);
+      count++;
+    end while (int'(value[7:4]) != code && count < reads);
+    if (int'(value[7:4]) != code) begin
+      env.error($sformatf("east sequencer in state %0d after %0d reads, expected %0d", value[7:4], count, code));
+    end
+    if (code == STATE_OFF && env.pwr_ctrl_reg[0] && !env.write_pending) begin
+      env.east_clamped = 1'b1;
+    end
+  endtask
+
+  task automatic power_up_east();
+    reg_write(ADDR_PWR_CTRL, env.pwr_ctrl_reg & ~32'h1);
+    wait_east_state(STATE_RUN, 6);
+  endtask
+
+  task automatic power_down_east();
+    reg_write(ADDR_PWR_CTRL, env.pwr_ctrl_reg | 32'h1);
+    wait_east_state(STATE_OFF, 12);
+  endtask
+
+  task automatic set_class(int cls, logic [7:0] mask);
+    reg_write(ADDR_CLASS + 8'(cls), {24'h0, mask});
+  endtask
+
+  task automatic set_threshold(int queue, int value);
+    reg_write(ADDR_THRESH + 8'(queue), 32'(value));
+  endtask
+
+  // ==========================================================================
+  // Start and end of every run
+  // ==========================================================================
+
+  task automatic start_run();
+    env.rst_low = 1'b1;
+    env.reset_fall = 0;
+    #(RESET_NS + 8.0);
+    quiet_point();
+    rst_n = 1'b1;
+    env.rst_low = 1'b0;
+    env.reset_rise = cycle;
+    tick(8);
+    reg_check(ADDR_PWR_CTRL);
+    expect_pwr_stat_reset();
+  endtask
+
+  task automatic expect_pwr_stat_reset();
+    logic [31:0] value;
+    read_pwr_stat(value);
+    if (value !== PWR_STAT_RESET) begin
+      env.error($sformatf("PWR_STAT reads %h after reset, expected %h", value, PWR_STAT_RESET));
+    end
+    env.east_clamped = 1'b1;
+  endtask
+
+  // Rename stops, every waiting tag is presented and every op must issue
+  task automatic drain();
+    int waited;
+    env.cfg.enable = 1'b0;
+    env.cfg.present = 1'b1;
+    env.cfg.lane_mask = 8'hFF;
+    env.cfg.valid_pct = 100;
+    env.cfg.auto_tags = 1'b1;
+    env.suppress_tags = 1'b0;
+    waited = 0;
+    while ((env.outstanding.size() > 0 || env.rename_q.size() > 0) && waited < DRAIN_LIMIT) begin
+      if (waited % 16 == 0) begin
+        env.flush_tags();
+      end
+      tick(1);
+      waited++;
+    end
+    if (env.outstanding.size() > 0 || env.rename_q.size() > 0) begin
+      env.error($sformatf("ops lost: %0d transferred ops never issued, %0d never transferred",
+                          env.outstanding.size(), env.rename_q.size()));
+      env.report_outstanding();
+    end
+    tick(12);
+  endtask
+
+  task automatic finish_run();
+    logic [31:0] value;
+    drain();
+    expect_err_stat(32'h0);
+    reg_check(ADDR_PWR_CTRL);
+    read_pwr_stat(value);
+    $display("SUMMARY test %s: %0d ops transferred, %0d issued, %0d cycles, %0d stall cycles, %0d errors",
+             test_name, env.transfers, env.issues, cycle, env.stall_cycles, env.errors);
+    $display("SUMMARY issues per queue: %0d %0d %0d %0d %0d %0d %0d %0d", env.issues_per_queue[0],
+             env.issues_per_queue[1], env.issues_per_queue[2], env.issues_per_queue[3], env.issues_per_queue[4],
+             env.issues_per_queue[5], env.issues_per_queue[6], env.issues_per_queue[7]);
+    $display("FIGURE cycles %0d", cycle);
+    if (env.errors == 0 && env.transfers > 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Traffic settings
+  // ==========================================================================
+
+  task automatic traffic_off();
+    env.cfg.enable = 1'b0;
+  endtask
+
+  // Lane k draws from the classes given
+  task automatic traffic_classes(int classes [$]);
+    for (int lane = 0; lane < 8; lane++) begin
+      env.cfg.lane_classes[lane] = classes;
+    end
+  endtask
+
+  task automatic traffic_random_settings();
+    env.cfg.valid_pct = env.rng.chance(50) ? 100 : env.rng.range(30, 95);
+    env.cfg.hold_pattern = env.rng.chance(60);
+    env.cfg.unready_pct[0] = env.rng.range(0, 80);
+    env.cfg.unready_pct[1] = env.rng.range(0, 60);
+    env.cfg.share_pct = env.rng.range(0, 40);
+    env.cfg.dep_pct = env.rng.range(0, 50);
+    env.cfg.producer_pct = env.rng.range(0, 60);
+    env.cfg.delay_min = env.rng.range(0, 10);
+    env.cfg.delay_max = env.cfg.delay_min + env.rng.range(0, 40);
+    env.cfg.exec_min = env.rng.range(0, 3);
+    env.cfg.exec_max = env.cfg.exec_min + env.rng.range(0, 6);
+    env.cfg.noise_pct = env.rng.range(0, 60);
+    env.cfg.backlog = env.rng.chance(50) ? 8 : 24;
+  endtask
+
+  // ==========================================================================
+  // workload: peak load, figures
+  // ==========================================================================
+
+  task automatic test_workload();
+    vagos_op op;
+    int      window;
+    real     dispatch_rate;
+    real     issue_rate;
+    int      slot_to_entry;
+    int      wake_to_select;
+
+    start_run();
+    power_up_east();
+    for (int q = 0; q < QUEUES; q++) begin
+      set_class(q, 8'(1 << q));
+    end
+
+    // Ready ops into idle queues, one per queue
+    repeat (2) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        op = env.push_op(q);
+        op.exact = 1'b1;
+      end
+      tick(24);
+    end
+
+    // Lane k feeds queue k; each op waits for a tag 12 cycles after it
+    for (int lane = 0; lane < 8; lane++) begin
+      env.cfg.lane_classes[lane].delete();
+      env.cfg.lane_classes[lane].push_back(lane);
+    end
+    env.cfg.valid_pct = 100;
+    env.cfg.unready_pct[0] = 100;
+    env.cfg.unready_pct[1] = 0;
+    env.cfg.share_pct = 0;
+    env.cfg.dep_pct = 0;
+    env.cfg.producer_pct = 0;
+    env.cfg.delay_min = 12;
+    env.cfg.delay_max = 12;
+    env.cfg.noise_pct = 0;
+    env.cfg.backlog = 8;
+    env.cfg.enable = 1'b1;
+    window = 800;
+    env.window_start = cycle + 80;
+    env.window_end = env.window_start + window;
+    tick(80);
+    $display("FIGURE window_start_ns %0.1f", $realtime);
+    tick(window);
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+    env.cfg.enable = 1'b0;
+    drain();
+
+    dispatch_rate = real'(env.window_transfers) / real'(window);
+    issue_rate = real'(env.window_issues) / real'(window);
+    slot_to_entry = env.min_ready_latency - FIXED_STAGES;
+    wake_to_select = env.min_wake_latency - FIXED_STAGES;
+    $display("FIGURE dispatch_per_cycle %0.3f", dispatch_rate);
+    $display("FIGURE issue_per_cycle %0.3f", issue_rate);
+    $display("FIGURE slot_to_entry_cycles %0d", slot_to_entry);
+    $display("FIGURE wakeup_to_select_cycles %0d", wake_to_select);
+    if (env.window_transfers < 8 * window) begin
+      env.error($sformatf("dispatch rate %0.3f below 8.0", dispatch_rate));
+    end
+    if (env.window_issues < 8 * window) begin
+      env.error($sformatf("issue rate %0.3f below 8.0", issue_rate));
+    end
+    if (slot_to_entry > SLOT_TO_ENTRY_LIMIT) begin
+      env.error($sformatf("slot register to entry written %0d cycles, limit %0d", slot_to_entry,
+                          SLOT_TO_ENTRY_LIMIT));
+    end
+    if (wake_to_select > WAKE_TO_SELECT_LIMIT) begin
+      env.error($sformatf("wakeup to select %0d cycles, limit %0d", wake_to_select, WAKE_TO_SELECT_LIMIT));
+    end
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // random: classes, masks, thresholds, dependencies, tags, stalls
+  // ==========================================================================
+
+  task automatic random_class_mask(int cls);
+    logic [7:0] mask;
+    int         kind;
+    kind = env.rng.range(0, 3);
+    if (kind == 0) begin
+      mask = 8'(1 << env.rng.below(QUEUES));
+    end else if (kind == 1) begin
+      mask = 8'(1 << env.rng.below(QUEUES)) | 8'(1 << env.rng.below(QUEUES));
+    end else begin
+      mask = env.rng.word();
+      if (mask == 0) begin
+        mask = 8'h81;
+      end
+    end
+    set_class(cls, mask);
+  endtask
+
+  task automatic test_random();
+    int classes [$];
+    int pick;
+
+    start_run();
+    power_up_east();
+    for (int cls = 0; cls < 24; cls++) begin
+      random_class_mask(cls);
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      if (env.rng.chance(40)) begin
+        set_threshold(q, env.rng.range(0, QUEUE_ENTRIES - 4));
+      end
+    end
+    env.cfg.enable = 1'b1;
+    repeat (6) begin
+      traffic_random_settings();
+      for (int lane = 0; lane < 8; lane++) begin
+        env.cfg.lane_classes[lane].delete();
+        repeat (env.rng.range(1, 4)) begin
+          env.cfg.lane_classes[lane].push_back(env.rng.range(0, 23));
+        end
+      end
+      tick(env.rng.range(100, 250));
+      pick = env.rng.range(0, 2);
+      if (pick == 0) begin
+        random_class_mask(env.rng.range(0, 23));
+      end else if (pick == 1) begin
+        set_threshold(env.rng.range(0, QUEUES - 1), env.rng.range(0, QUEUE_ENTRIES - 4));
+      end else begin
+        reg_check(ADDR_CLASS + 8'(env.rng.range(0, 23)));
+      end
+      tick(env.rng.range(50, 150));
+    end
+    for (int cls = 0; cls < 24; cls++) begin
+      if (env.rng.chance(25)) begin
+        reg_check(ADDR_CLASS + 8'(cls));
+      end
+    end
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // contention: single and two-queue classes, cuts and stalls
+  // ==========================================================================
+
+  task automatic test_contention();
+    start_run();
+    power_up_east();
+    set_class(40, 8'h02);
+    set_class(41, 8'h30);
+    set_class(42, 8'h44);
+    set_class(43, 8'h01);
+    set_class(44, 8'h80);
+    set_class(45, 8'h0C);
+
+    // One queue in lanes 0 to 2, all lanes valid every cycle
+    for (int lane = 0; lane < 3; lane++) begin
+      env.cfg.lane_classes[lane].delete();
+      env.cfg.lane_classes[lane].push_back(40);
+    end
+    for (int lane = 3; lane < 8; lane++) begin
+      env.cfg.lane_classes[lane].delete();
+      env.cfg.lane_classes[lane].push_back(41);
+      env.cfg.lane_classes[lane].push_back(42);
+      env.cfg.lane_classes[lane].push_back(45);
+    end
+    env.cfg.valid_pct = 100;
+    env.cfg.hold_pattern = 1'b1;
+    env.cfg.unready_pct[0] = 30;
+    env.cfg.unready_pct[1] = 10;
+    env.cfg.delay_min = 1;
+    env.cfg.delay_max = 25;
+    env.cfg.enable = 1'b1;
+    tick(400);
+
+    // Every lane on one or two queues, ops waiting long
+    traffic_classes('{43, 41});
+    env.cfg.unready_pct[0] = 60;
+    env.cfg.delay_max = 60;
+    tick(300);
+
+    // East single queue in lanes 0 to 2, bubbles, lanes shift after a stall
+    for (int lane = 0; lane < 8; lane++) begin
+      env.cfg.lane_classes[lane].delete();
+      env.cfg.lane_classes[lane].push_back(lane < 3 ? 44 : 42);
+    end
+    env.cfg.valid_pct = 70;
+    env.cfg.hold_pattern = 1'b0;
+    env.cfg.unready_pct[0] = 20;
+    env.cfg.delay_max = 20;
+    tick(300);
+
+    // A threshold on the contended queue
+    set_threshold(1, 10);
+    traffic_classes('{40, 40, 41});
+    env.cfg.valid_pct = 100;
+    env.cfg.hold_pattern = 1'b1;
+    env.cfg.unready_pct[0] = 50;
+    env.cfg.dep_pct = 30;
+    env.cfg.producer_pct = 40;
+    tick(300);
+    set_threshold(1, 0);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // inflight: a tag at every offset around the transfer
+  // ==========================================================================
+
+  // One op to queue q, its tag presented at offset from the transfer cycle
+  task automatic inflight_free(int queue, int offset, int tag, bit both);
+    vagos_op op;
+    int      presented;
+    if (offset <= 0) begin
+      env.cfg.present = 1'b0;
+    end
+    op = env.push_op(8 + queue, tag, both ? tag : -1);
+    op.exact = 1'b1;
+    if (offset < 0) begin
+      tick(2);
+      env.inject_tag(tag);
+      tick(-offset);
+      env.cfg.present = 1'b1;
+    end else if (offset == 0) begin
+      tick(2);
+      if (disp_stall_o != 0) begin
+        env.error("inflight: block stalls while idle");
+      end
+      env.cfg.present = 1'b1;
+      env.inject_tag(tag);
+    end else begin
+      while (op.transfer < 0) begin
+        tick(1);
+      end
+      while (cycle < op.transfer + offset) begin
+        tick(1);
+      end
+      env.inject_tag(tag);
+    end
+    tick(1);
+    presented = 0;
+    while (op.transfer < 0 && presented < 20) begin
+      tick(1);
+      presented++;
+    end
+    if (op.transfer >= 0 && offset <= 0 && env.last_present[tag] - op.transfer != offset) begin
+      env.error($sformatf("inflight: tag offset %0d intended, %0d presented", offset,
+                          env.last_present[tag] - op.transfer));
+    end
+    wait_until_idle(60);
+  endtask
+
+  // An op stalled at the input behind a full FIFO; its tag comes a swept
+  // number of cycles after the release, so before, in or after its transfer cycle
+  task automatic inflight_stalled(int tag_delay);
+    vagos_op test_op;
+    int      blockers [$];
+    int      tag;
+    int      waited;
+
+    // q0 full of waiting ops, then a ready q0 op that cannot enter
+    for (int i = 0; i < QUEUE_ENTRIES; i++) begin
+      tag = TAG_MANUAL + i;
+      blockers.push_back(tag);
+      void'(env.push_op(8, tag));
+    end
+    void'(env.push_op(8));
+
+    // Groups behind it until the FIFO is full
+    waited = 0;
+    while (!(disp_stall_o != 0 && env.rename_q.size() == 0) && waited < 200) begin
+      if (env.rename_q.size() == 0) begin
+        for (int i = 0; i < 8; i++) begin
+          void'(env.push_op(9 + i % 7));
+        end
+      end
+      tick(1);
+      waited++;
+    end
+    test_op = env.push_op(12, TAG_MANUAL + 160);
+    tick(4);
+    if (test_op.stalled_at < 0) begin
+      env.error("inflight: the op was not stalled at the input");
+    end
+
+    // Release the head, then the tag
+    env.inject_tag(blockers[0]);
+    tick(tag_delay);
+    env.inject_tag(TAG_MANUAL + 160);
+    waited = 0;
+    while (test_op.transfer < 0 && waited < 200) begin
+      tick(1);
+      waited++;
+    end
+    for (int i = 1; i < blockers.size(); i++) begin
+      env.inject_tag(blockers[i]);
+    end
+    wait_until_idle(300);
+  endtask
+
+  // An op stuck in the FIFO behind a blocked head, its tag while it waits there
+  task automatic inflight_fifo(int tag_delay);
+    vagos_op test_op;
+    int      blockers [$];
+    int      tag;
+
+    for (int i = 0; i < QUEUE_ENTRIES; i++) begin
+      tag = TAG_MANUAL + 32 + i;
+      blockers.push_back(tag);
+      void'(env.push_op(8, tag));
+    end
+    void'(env.push_op(8));
+    test_op = env.push_op(13, TAG_MANUAL + 161);
+    while (test_op.transfer < 0) begin
+      tick(1);
+    end
+    tick(tag_delay);
+    env.inject_tag(TAG_MANUAL + 161);
+    tick(5);
+    foreach (blockers[i]) begin
+      env.inject_tag(blockers[i]);
+      tick(1);
+    end
+    wait_until_idle(300);
+  endtask
+
+  task automatic test_inflight();
+    int tag;
+    int offset_low;
+    int offset_high;
+    vagos_op op;
+    vagos_op other;
+
+    start_run();
+    power_up_east();
+    for (int q = 0; q < QUEUES; q++) begin
+      set_class(8 + q, 8'(1 << q));
+    end
+    env.cfg.noise_pct = 0;
+    env.cfg.lane_mask = 8'hFF;
+
+    // Free flow: offsets -6 to 14 from the transfer cycle, every queue
+    for (int offset = -6; offset <= 14; offset++) begin
+      tag = offset == 3 ? 0 : TAG_MANUAL + 70 + offset;
+      inflight_free((offset + 8) % QUEUES, offset, tag, offset % 4 == 1);
+    end
+
+    // Two sources at different offsets, one tag in several lanes, a decoy with valid 0
+    op = env.push_op(10, TAG_MANUAL + 90, TAG_MANUAL + 91);
+    op.exact = 1'b1;
+    while (op.transfer < 0) begin
+      tick(1);
+    end
+    tick(2);
+    env.inject_tag(TAG_MANUAL + 90);
+    tick(5);
+    env.inject_tag(TAG_MANUAL + 91);
+    env.inject_tag(TAG_MANUAL + 91);
+    env.inject_tag(TAG_MANUAL + 91);
+    wait_until_idle(60);
+
+    // Two dependents of one tag in one queue, both wake in one cycle
+    op = env.push_op(11, TAG_MANUAL + 92);
+    other = env.push_op(11, TAG_MANUAL + 92);
+    op.exact = 1'b1;
+    while (other.transfer < 0) begin
+      tick(1);
+    end
+    tick(12);
+    env.inject_tag(TAG_MANUAL + 92);
+    wait_until_idle(60);
+
+    // Stalled at the input
+    for (int delay = 0; delay <= 20; delay++) begin
+      inflight_stalled(delay);
+    end
+
+    // Waiting in the FIFO behind a blocked head
+    for (int delay = 0; delay <= 4; delay++) begin
+      inflight_fifo(delay * 3);
+    end
+
+    for (int offset = -6; offset <= 14; offset++) begin
+      if (!env.offsets_seen.exists(offset)) begin
+        env.error($sformatf("inflight: no tag at offset %0d from a transfer", offset));
+      end
+    end
+    for (int offset = -3; offset <= 2; offset++) begin
+      if (!env.offsets_stalled.exists(offset)) begin
+        env.error($sformatf("inflight: no tag at offset %0d from the transfer of a stalled op", offset));
+      end
+    end
+    $display("NOTE  stalled ops got tags at %0d offsets, from %0d to %0d", env.offsets_stalled.size(),
+             env.offsets_stalled.first(offset_low) ? offset_low : 0, env.offsets_stalled.last(offset_high) ? offset_high : 0);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // thresholds: full queues, thresholds 0, 3, QUEUE_ENTRIES - 1, 31
+  // ==========================================================================
+
+  // Fill queue q (class cls) to its threshold with waiting ops; the next must stay out
+  task automatic threshold_fill(int queue, int cls, int threshold);
+    vagos_op ops [$];
+    int      tags [$];
+    int      capacity;
+    int      waited;
+
+    set_threshold(queue, threshold);
+    capacity = QUEUE_ENTRIES - threshold;
+    for (int i = 0; i <= capacity; i++) begin
+      tags.push_back(TAG_MANUAL + 100 + i);
+      ops.push_back(env.push_op(cls, TAG_MANUAL + 100 + i));
+    end
+    waited = 0;
+    while (ops[capacity].transfer < 0 && waited < 200) begin
+      tick(1);
+      waited++;
+    end
+    tick(30);
+
+    // The op beyond the threshold is ready but must not enter
+    env.inject_tag(tags[capacity]);
+    tick(30);
+    if (!env.outstanding.exists(ops[capacity].key())) begin
+      env.error($sformatf("q%0d threshold %0d: op %0d entered a queue holding %0d ops", queue, threshold,
+                          capacity, capacity));
+    end
+
+    // The last op inside issues as soon as its tag arrives
+    ops[capacity - 1].exact = 1'b1;
+    env.inject_tag(tags[capacity - 1]);
+    tick(8);
+    if (env.outstanding.exists(ops[capacity - 1].key())) begin
+      env.error($sformatf("q%0d threshold %0d: op %0d, inside the queue, did not issue", queue, threshold,
+                          capacity - 1));
+    end
+
+    // Credit returns and the held op follows; then the rest
+    tick(20);
+    if (env.outstanding.exists(ops[capacity].key())) begin
+      env.error($sformatf("q%0d threshold %0d: op %0d did not enter after an entry freed", queue, threshold,
+                          capacity));
+    end
+    for (int i = 0; i < capacity - 1; i++) begin
+      env.inject_tag(tags[i]);
+      if (i % 8 == 7) begin
+        tick(1);
+      end
+    end
+    wait_until_idle(200);
+    set_threshold(queue, 0);
+  endtask
+
+  // Threshold 0, one free entry, pairs of single-queue ops for three cycles
+  task automatic threshold_pairs(int queue, int cls);
+    int tags [$];
+    int waited;
+
+    for (int i = 0; i < QUEUE_ENTRIES - 1; i++) begin
+      tags.push_back(TAG_MANUAL + 130 + i);
+      void'(env.push_op(cls, TAG_MANUAL + 130 + i));
+    end
+    tick(40);
+    env.cfg.lane_mask = 8'h03;
+    repeat (3) begin
+      void'(env.push_op(cls));
+      void'(env.push_op(cls));
+    end
+    waited = 0;
+    while (env.rename_q.size() > 0 && waited < 100) begin
+      tick(1);
+      waited++;
+    end
+    tick(40);
+    env.cfg.lane_mask = 8'hFF;
+    foreach (tags[i]) begin
+      env.inject_tag(tags[i]);
+      tick(1);
+    end
+    wait_until_idle(200);
+  endtask
+
+  // Every queue full of waiting ops; a few shared tags wake many ops of a queue
+  // at once, freed entries are refilled, so the age order covers many pairs
+  task automatic fill_all(int round);
+    int labels [$];
+    int swap;
+    int other;
+    int base;
+    int waited;
+    vagos_op op;
+
+    base = TAG_MANUAL + 240 + 4 * (round % 4);
+    for (int q = 0; q < QUEUES; q++) begin
+      for (int i = 0; i < QUEUE_ENTRIES; i++) begin
+        labels.push_back(q);
+      end
+    end
+    for (int i = labels.size() - 1; i > 0; i--) begin
+      other = int'(env.rng.below(i + 1));
+      swap = labels[i];
+      labels[i] = labels[other];
+      labels[other] = swap;
+    end
+    foreach (labels[i]) begin
+      op = env.push_op(8 + labels[i], base + int'(env.rng.below(4)));
+    end
+    waited = 0;
+    while (env.rename_q.size() > 0 && waited < 400) begin
+      tick(1);
+      waited++;
+    end
+    waited = 0;
+    while (disp_stall_o != 0 && waited < 200) begin
+      tick(1);
+      waited++;
+    end
+    if (disp_stall_o != 0) begin
+      env.error($sformatf("every queue full to QUEUE_ENTRIES: dispatch stalls (%0d ops outstanding)",
+                          env.outstanding.size()));
+    end
+    tick(20);
+
+    // Two tags, then refill the freed entries, then the rest
+    env.inject_tag(base);
+    tick(3);
+    env.inject_tag(base + 1);
+    tick(40);
+    for (int i = 0; i < 8 * QUEUE_ENTRIES / 2; i++) begin
+      op = env.push_op(8 + int'(env.rng.below(QUEUES)), base + 2 + int'(env.rng.below(2)));
+    end
+    tick(60);
+    env.inject_tag(base + 2);
+    env.inject_tag(base + 3);
+    wait_until_idle(400);
+  endtask
+
+  task automatic test_thresholds();
+    vagos_op op;
+    logic [31:0] value;
+
+    start_run();
+    power_up_east();
+    set_class(16, 8'h01);
+    set_class(17, 8'h40);
+    set_class(18, 8'h00);
+    env.cfg.noise_pct = 0;
+
+    for (int q = 0; q < QUEUES; q++) begin
+      set_class(8 + q, 8'(1 << q));
+    end
+    for (int round = 0; round < 3; round++) begin
+      fill_all(round);
+    end
+
+    threshold_fill(0, 16, 0);
+    threshold_fill(6, 17, 3);
+    threshold_fill(0, 16, QUEUE_ENTRIES - 1);
+    threshold_pairs(0, 16);
+    threshold_pairs(6, 17);
+
+    // Threshold 31: the class reaches no queue
+    set_threshold(0, 31);
+    op = env.push_op(16);
+    tick(40);
+    if (!env.outstanding.exists(op.key())) begin
+      env.error("threshold 31: the op left its FIFO");
+    end
+    expect_err_stat(32'h0000_1001);
+    reg_write(ADDR_ERR_STAT, 32'hFFFF_FFFE);
+    expect_err_stat(32'h0000_1001);
+
+    // Write 1 to clear while the op still finds no queue: set again
+    reg_write(ADDR_ERR_STAT, 32'h1);
+    tick(10);
+    expect_err_stat(32'h0000_1001);
+    set_threshold(0, QUEUE_ENTRIES);
+    reg_write(ADDR_ERR_STAT, 32'h1);
+    tick(10);
+    expect_err_stat(32'h0000_1001);
+    set_threshold(0, 0);
+    wait_until_idle(60);
+    reg_write(ADDR_ERR_STAT, 32'h1);
+    expect_err_stat(32'h0);
+
+    // A class with no queue at all; the first class is kept
+    op = env.push_op(18);
+    tick(30);
+    expect_err_stat(32'h0000_1201);
+    set_threshold(0, 31);
+    void'(env.push_op(16));
+    set_class(18, 8'h80);
+    tick(30);
+    expect_err_stat(32'h0000_1201);
+    set_threshold(0, 0);
+    wait_until_idle(60);
+    reg_write(ADDR_ERR_STAT, 32'h1);
+    expect_err_stat(32'h0);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // regport: every register and unlisted addresses during dispatch
+  // ==========================================================================
+
+  task automatic test_regport();
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [7:0]  addr;
+    logic [7:0]  unlisted [$];
+
+    start_run();
+    power_up_east();
+    traffic_classes('{0, 1, 2, 3, 4, 5, 6, 7});
+    env.cfg.unready_pct[0] = 40;
+    env.cfg.valid_pct = 80;
+    env.cfg.enable = 1'b1;
+
+    // Every CLASS: a new value; traffic classes keep a queue
+    for (int cls = 0; cls < CLASSES; cls++) begin
+      data = env.rng.word();
+      if (cls < 8) begin
+        data[4 + cls % 4] = 1'b1;
+      end
+      reg_write(ADDR_CLASS + 8'(cls), data);
+    end
+    for (int cls = 0; cls < CLASSES; cls++) begin
+      reg_check(ADDR_CLASS + 8'(cls));
+    end
+
+    // Thresholds: q4 to q7 stay reachable for the traffic classes
+    for (int q = 0; q < QUEUES; q++) begin
+      data = env.rng.word();
+      if (q >= 4) begin
+        data[4] = 1'b0;
+      end
+      reg_write(ADDR_THRESH + 8'(q), data);
+      reg_check(ADDR_THRESH + 8'(q));
+    end
+
+    // PWR_CTRL east qen bits and unused bits; PWR_STAT read only
+    reg_write(ADDR_PWR_CTRL, 32'hFFFF_FFFE);
+    reg_check(ADDR_PWR_CTRL);
+    reg_write(ADDR_PWR_STAT, 32'hFFFF_FFFF);
+    read_pwr_stat(value);
+    if (int'(value[7:4]) != STATE_RUN) begin
+      env.error($sformatf("PWR_STAT %h after a write to it, expected state RUN", value));
+    end
+
+    // ERR_STAT: write 0 and write 1 with no error
+    reg_write(ADDR_ERR_STAT, 32'hFFFF_FFFE);
+    expect_err_stat(32'h0);
+    reg_write(ADDR_ERR_STAT, 32'hFFFF_FFFF);
+    expect_err_stat(32'h0);
+
+    // Unlisted addresses read 0 and ignore writes
+    unlisted = '{8'h4B, 8'h4C, 8'h4F, 8'h50, 8'h55, 8'h7F, 8'h80, 8'hAA, 8'hC0, 8'hC8, 8'hFE, 8'hFF};
+    foreach (unlisted[i]) begin
+      reg_write(unlisted[i], 32'hFFFF_FFFF);
+      reg_read(unlisted[i], value);
+      if (value !== 32'h0) begin
+        env.error($sformatf("unlisted address %h reads %h", unlisted[i], value));
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      reg_check(ADDR_CLASS + 8'(env.rng.below(CLASSES)));
+    end
+    reg_check(ADDR_THRESH + 8'(7));
+    reg_check(ADDR_PWR_CTRL);
+
+    // Reset in traffic: every register back to its reset value
+    reset_pulse(RESET_NS);
+    for (int cls = 0; cls < CLASSES; cls++) begin
+      reg_check(ADDR_CLASS + 8'(cls));
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      reg_check(ADDR_THRESH + 8'(q));
+    end
+    reg_check(ADDR_PWR_CTRL);
+    expect_pwr_stat_reset();
+    expect_err_stat(32'h0);
+    power_up_east();
+
+    // A CLASS write against running traffic of that class
+    for (int i = 0; i < 4; i++) begin
+      data = 32'(8'(1 << (4 + i)) | 8'(1 << i));
+      reg_write(ADDR_CLASS + 8'(i), data);
+      tick(20);
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      set_threshold(q, 0);
+    end
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // power: east power-down and power-up with west traffic at full rate
+  // ==========================================================================
+
+  // East ops waiting for tags keep DRAIN going
+  task automatic hold_east_ops(int first_tag, int count);
+    for (int i = 0; i < count; i++) begin
+      void'(env.push_op(22, first_tag + i));
+    end
+    tick(30);
+  endtask
+
+  task automatic release_tags(int first_tag, int count);
+    for (int i = 0; i < count; i++) begin
+      env.inject_tag(first_tag + i);
+    end
+  endtask
+
+  task automatic test_power();
+    logic [31:0] value;
+    vagos_op     op;
+    int          drain_counts [$];
+
+    start_run();
+    set_class(20, 8'hFF);
+    set_class(21, 8'h33);
+    set_class(22, 8'hCC);
+    set_class(23, 8'h0F);
+    traffic_classes('{20, 21, 23});
+    env.cfg.valid_pct = 100;
+    env.cfg.unready_pct[0] = 30;
+    env.cfg.enable = 1'b1;
+    tick(150);
+
+    // East-only op while OFF: no queue, then power-up lets it go
+    traffic_off();
+    wait_until_idle(300);
+    op = env.push_op(22);
+    tick(30);
+    expect_err_stat(32'h0000_1601);
+    env.cfg.enable = 1'b1;
+    power_up_east();
+    tick(40);
+    reg_write(ADDR_ERR_STAT, 32'h1);
+    expect_err_stat(32'h0);
+    tick(100);
+
+    // DRAIN held by waiting east ops; sw_off cleared during DRAIN
+    hold_east_ops(TAG_MANUAL + 170, 6);
+    reg_write(ADDR_PWR_CTRL, env.pwr_ctrl_reg | 32'h1);
+    wait_east_state(STATE_DRAIN, 2);
+    tick(30);
+    wait_east_state(STATE_DRAIN, 1);
+    reg_write(ADDR_PWR_CTRL, env.pwr_ctrl_reg & ~32'h1);
+    wait_east_state(STATE_RUN, 1);
+    tick(60);
+
+    // Down again: release, STOP, CLAMP, HOLD, OFF
+    reg_write(ADDR_PWR_CTRL, env.pwr_ctrl_reg | 32'h1);
+    wait_east_state(STATE_DRAIN, 2);
+    release_tags(TAG_MANUAL + 170, 6);
+    wait_east_state(STATE_OFF, 10);
+    tick(150);
+
+    // DRAIN with exactly k ops left in each east queue: the east group must not stop
+    drain_counts = '{1, 4, 8, 16};
+    set_class(24, 8'h04);
+    set_class(25, 8'h08);
+    set_class(26, 8'h40);
+    set_class(27, 8'h80);
+    power_up_east();
+    foreach (drain_counts[n]) begin
+      for (int i = 0; i < drain_counts[n]; i++) begin
+        for (int q = 0; q < 4; q++) begin
+          void'(env.push_op(24 + q, TAG_MANUAL + 200 + q));
+        end
+      end
+      tick(40);
+      reg_write(ADDR_PWR_CTRL, env.pwr_ctrl_reg | 32'h1);
+      tick(20);
+      wait_east_state(STATE_DRAIN, 1);
+      for (int q = 0; q < 4; q++) begin
+        env.inject_tag(TAG_MANUAL + 200 + q);
+      end
+      wait_east_state(STATE_OFF, 10);
+      power_up_east();
+    end
+
+    // sw_off cleared at the end of DRAIN: the release swept against the write,
+    // so that the write lands in DRAIN, STOP, CLAMP, HOLD or OFF
+    for (int offset = 0; offset < 10; offset++) begin
+      power_up_east();
+      hold_east_ops(TAG_MANUAL + 180 + offset, 1);
+      reg_write(ADDR_PWR_CTRL, env.pwr_ctrl_reg | 32'h1);
+      fork
+        reg_write(ADDR_PWR_CTRL, env.pwr_ctrl_reg & ~32'h1);
+        begin
+          tick(offset);
+          release_tags(TAG_MANUAL + 180 + offset, 1);
+        end
+      join
+      wait_east_state(STATE_RUN, 4);
+      power_down_east();
+    end
+
+    // Reset in DRAIN: east back in OFF, west traffic on
+    power_up_east();
+    hold_east_ops(TAG_MANUAL + 190, 4);
+    reg_write(ADDR_PWR_CTRL, env.pwr_ctrl_reg | 32'h1);
+    wait_east_state(STATE_DRAIN, 2);
+    reset_pulse(RESET_NS);
+    release_tags(TAG_MANUAL + 190, 4);
+    tick(10);
+    expect_pwr_stat_reset();
+    set_class(20, 8'hFF);
+    set_class(21, 8'h33);
+    set_class(22, 8'hCC);
+    set_class(23, 8'h0F);
+    tick(100);
+
+    // Reset in RUN with ops in the east queues
+    power_up_east();
+    hold_east_ops(TAG_MANUAL + 195, 4);
+    reset_pulse(RESET_NS);
+    release_tags(TAG_MANUAL + 195, 4);
+    tick(10);
+    expect_pwr_stat_reset();
+    set_class(20, 8'hFF);
+    set_class(21, 8'h33);
+    set_class(22, 8'hCC);
+    set_class(23, 8'h0F);
+
+    // Reset during the power-up sequence, swept against the request
+    for (int i = 0; i < 5; i++) begin
+      fork
+        reg_write(ADDR_PWR_CTRL, env.pwr_ctrl_reg & ~32'h1);
+        begin
+          @(posedge rp_req_i);
+          #(2.0 + 3.7 * i);
+          reset_pulse(RESET_NS);
+        end
+      join
+      tick(20);
+      wait_east_state(env.pwr_ctrl_reg[0] ? STATE_OFF : STATE_RUN, 4);
+      for (int cls = 20; cls < 24; cls++) begin
+        reg_check(ADDR_CLASS + 8'(cls));
+      end
+      set_class(20, 8'hFF);
+      set_class(21, 8'h33);
+      set_class(22, 8'hCC);
+      set_class(23, 8'h0F);
+    end
+
+    // Reset while OFF
+    if (env.pwr_ctrl_reg[0] == 1'b0) begin
+      power_down_east();
+    end
+    reset_pulse(RESET_NS);
+    tick(10);
+    expect_pwr_stat_reset();
+    set_class(20, 8'hFF);
+    set_class(21, 8'h33);
+    set_class(23, 8'h0F);
+    tick(150);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // reset: mid-traffic reset, access and dispatch right after it
+  // ==========================================================================
+
+  task automatic test_reset();
+    logic [31:0] value;
+
+    start_run();
+    power_up_east();
+    traffic_classes('{0, 1, 2});
+    env.cfg.valid_pct = 100;
+    env.cfg.unready_pct[0] = 40;
+    env.cfg.dep_pct = 20;
+    env.cfg.producer_pct = 30;
+    env.cfg.enable = 1'b1;
+    set_class(1, 8'h0F);
+    set_class(2, 8'hF0);
+    tick(300);
+
+    // Mid-traffic reset; a register access at the first rp_clk cycle after it
+    reset_pulse(RESET_NS);
+    reg_read(ADDR_CLASS + 8'(1), value);
+    if (value !== 32'hFF) begin
+      env.error($sformatf("CLASS[1] reads %h right after reset, expected ff", value));
+    end
+    reg_write(ADDR_CLASS + 8'(2), 32'h30);
+    reg_check(ADDR_CLASS + 8'(2));
+    expect_pwr_stat_reset();
+    tick(200);
+    power_up_east();
+    tick(200);
+
+    // rst_n pulsed while rp_req_i is high, swept across the access
+    for (int i = 0; i < 6; i++) begin
+      fork
+        reg_write(ADDR_CLASS + 8'(5), 32'(8'h5A ^ 8'(i)));
+        begin
+          @(posedge rp_req_i);
+          #(0.7 + 4.3 * i);
+          reset_pulse(RESET_NS + 2.1 * i);
+        end
+      join
+      reg_check(ADDR_CLASS + 8'(5));
+      tick(60);
+    end
+
+    // A read held across reset returns the value after reset
+    set_threshold(3, 9);
+    fork
+      reg_read(ADDR_THRESH + 8'(3), value);
+      begin
+        @(posedge rp_req_i);
+        #1.1;
+        reset_pulse(RESET_NS);
+      end
+    join
+    if (value !== (rp_acked_in_reset ? 32'h9 : 32'h0)) begin
+      env.error($sformatf("THRESH[3] read across reset returns %h, acknowledged %s reset", value,
+                          rp_acked_in_reset ? "in" : "after"));
+    end
+    tick(100);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // stall_reset: valid held through reset and its release
+  // ==========================================================================
+
+  task automatic test_stall_reset();
+    int tags [$];
+
+    start_run();
+    set_class(30, 8'h01);
+    traffic_classes('{0});
+    env.cfg.valid_pct = 100;
+    env.cfg.hold_pattern = 1'b1;
+    env.cfg.unready_pct[0] = 20;
+    env.cfg.enable = 1'b1;
+    tick(100);
+
+    // Flowing
+    for (int i = 0; i < 3; i++) begin
+      reset_pulse(RESET_NS + 1.3 * i);
+      tick(80 + 7 * i);
+    end
+
+    // Stalled: q0 full of waiting ops and a q0 op at the head
+    traffic_off();
+    wait_until_idle(300);
+    for (int i = 0; i < QUEUE_ENTRIES; i++) begin
+      tags.push_back(TAG_MANUAL + 200 + i);
+      void'(env.push_op(30, TAG_MANUAL + 200 + i));
+    end
+    void'(env.push_op(30));
+    env.cfg.enable = 1'b1;
+    while (disp_stall_o == 0) begin
+      tick(1);
+    end
+    tick(5);
+    reset_pulse(RESET_NS);
+    foreach (tags[i]) begin
+      env.inject_tag(tags[i]);
+    end
+    tick(150);
+
+    // Reset in the cycles around the stall's release
+    for (int i = 0; i < 4; i++) begin
+      traffic_classes('{30});
+      tick(30);
+      traffic_classes('{0});
+      reset_pulse(RESET_NS);
+      tick(40 + i);
+    end
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // clock_enable: one west queue stopped while the others run
+  // ==========================================================================
+
+  task automatic wait_queue_clock(int queue, bit running, int reads);
+    logic [31:0] value;
+    int          count;
+    count = 0;
+    do begin
+      read_pwr_stat(value);
+      count++;
+    end while (value[16 + queue] != running && count < reads);
+    if (value[16 + queue] != running) begin
+      env.error($sformatf("q%0d clock %s after %0d reads", queue, running ? "stopped" : "running", count));
+    end
+  endtask
+
+  task automatic test_clock_enable();
+    int issued [QUEUES];
+    int transfers;
+    int drain_counts [$];
+
+    start_run();
+    power_up_east();
+    set_class(24, 8'hFF);
+    set_class(25, 8'h33);
+    set_class(26, 8'h03);
+    set_class(27, 8'h01);
+    set_class(28, 8'h10);
+    drain_counts = '{1, 4, 8, 16};
+    traffic_classes('{24, 25, 26});
+    env.cfg.valid_pct = 100;
+    env.cfg.unready_pct[0] = 30;
+    env.cfg.enable = 1'b1;
+    tick(200);
+
+    // Stop q0: it drains and stops, the others keep going
+    reg_write(ADDR_PWR_CTRL, env.pwr_ctrl_reg & ~32'h100);
+    wait_queue_clock(0, 1'b0, 8);
+    issued = env.issues_per_queue;
+    transfers = env.transfers;
+    tick(300);
+    if (env.issues_per_queue[0] != issued[0]) begin
+      env.error("q0 issued after its clock stopped");
+    end
+    for (int q = 1; q < QUEUES; q++) begin
+      if (env.issues_per_queue[q] == issued[q]) begin
+        env.error($sformatf("q%0d stopped issuing while only q0 was stopped", q));
+      end
+    end
+    if (env.transfers - transfers < 300) begin
+      env.error("dispatch slowed to a stop with one west queue stopped");
+    end
+
+    // Only sw_off changes: the enabled west queues keep running
+    reg_write(ADDR_PWR_CTRL, env.pwr_ctrl_reg | 32'h1);
+    wait_east_state(STATE_OFF, 12);
+    issued = env.issues_per_queue;
+    tick(200);
+    for (int q = 0; q < QUEUES; q++) begin
+      if (q == 1 || q == 4 || q == 5) begin
+        if (env.issues_per_queue[q] == issued[q]) begin
+          env.error($sformatf("q%0d stopped issuing after a write of sw_off alone", q));
+        end
+      end else if (env.issues_per_queue[q] != issued[q]) begin
+        env.error($sformatf("q%0d issued while stopped", q));
+      end
+    end
+
+    // q0 restarts
+    reg_write(ADDR_PWR_CTRL, env.pwr_ctrl_reg | 32'h100);
+    wait_queue_clock(0, 1'b1, 2);
+    issued = env.issues_per_queue;
+    tick(200);
+    if (env.issues_per_queue[0] == issued[0]) begin
+      env.error("q0 did not issue after its restart");
+    end
+    power_up_east();
+
+    // qen set again during WDRAIN: back to RUN
+    traffic_classes('{24, 25});
+    tick(20);
+    void'(env.push_op(27, TAG_MANUAL + 230));
+    tick(30);
+    reg_write(ADDR_PWR_CTRL, env.pwr_ctrl_reg & ~32'h100);
+    wait_queue_clock(0, 1'b1, 1);
+    reg_write(ADDR_PWR_CTRL, env.pwr_ctrl_reg | 32'h100);
+    env.inject_tag(TAG_MANUAL + 230);
+    issued = env.issues_per_queue;
+    tick(150);
+    if (env.issues_per_queue[0] == issued[0]) begin
+      env.error("q0 idle after qen was set again during its drain");
+    end
+
+    // WDRAIN with exactly k ops left in the queue: its clock must keep running
+    foreach (drain_counts[n]) begin
+      for (int i = 0; i < drain_counts[n]; i++) begin
+        void'(env.push_op(28, TAG_MANUAL + 232));
+      end
+      tick(40);
+      reg_write(ADDR_PWR_CTRL, env.pwr_ctrl_reg & ~(32'h100 << 4));
+      tick(20);
+      wait_queue_clock(4, 1'b1, 1);
+      env.inject_tag(TAG_MANUAL + 232);
+      wait_queue_clock(4, 1'b0, 8);
+      reg_write(ADDR_PWR_CTRL, env.pwr_ctrl_reg | (32'h100 << 4));
+      wait_queue_clock(4, 1'b1, 2);
+    end
+
+    // Each west queue in turn
+    for (int q = 0; q < QUEUES; q++) begin
+      if (!WEST_QUEUES[q]) begin
+        continue;
+      end
+      reg_write(ADDR_PWR_CTRL, env.pwr_ctrl_reg & ~(32'h100 << q));
+      wait_queue_clock(q, 1'b0, 8);
+      reg_write(ADDR_PWR_CTRL, env.pwr_ctrl_reg | (32'h100 << q));
+      wait_queue_clock(q, 1'b1, 2);
+    end
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    env = new(longint'(seed));
+    $display("RUN test %s seed %0d", test_name, seed);
+    case (test_name)
+      "workload":      test_workload();
+      "random":        test_random();
+      "contention":    test_contention();
+      "inflight":      test_inflight();
+      "thresholds":    test_thresholds();
+      "regport":       test_regport();
+      "power":         test_power();
+      "reset":         test_reset();
+      "stall_reset":   test_stall_reset();
+      "clock_enable":  test_clock_enable();
+      default: begin
+        $display("ERROR: unknown test %s", test_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
