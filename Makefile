@@ -31,9 +31,10 @@ bench-tile:
 # ============================================================================
 # Sign-off of every level, tile first
 # ============================================================================
-signoff:
-	signoff run signoff/vagos_tile.toml
-	signoff run signoff/vagos_disp.toml
+signoff: vagos_tile vagos_disp
+	signoff run signoff/vagos_tile.toml -j $(THREADS)
+	signoff run signoff/vagos_disp.toml -j $(THREADS)
+	$(MAKE) budgets
 
 clean:
 	rm -rf build/vagos_tile build/vagos_disp build/signoff

@@ -24,7 +24,7 @@ def steps(threads):
         ("bench_tile", f"signoff run {tile} -j {threads} --only {bench} --out build/ci/signoff_tile_bench"),
         ("bench_top", f"signoff run {top} -j {threads} --only {bench} --out build/ci/signoff_top_bench"),
         ("figures", "python3 scripts/figures_check.py build/ci/signoff_top_bench/report.json"),
-        ("flow_tile", f"{make} vagos_tile-ci"),
+        ("flow_tile", f"{make} vagos_tile"),
         ("early_tile", f"signoff run {tile} -j {threads} --early build/vagos_tile/4_place.def --out build/ci/signoff_tile_early"),
         ("floorplan_tile", "python3 scripts/floorplan_check.py --level vagos_tile"),
         ("equiv_tile", f"{make} vagos_tile-equiv"),

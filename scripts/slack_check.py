@@ -45,7 +45,9 @@ def main():
     print(f"{'level':<12}{'report':<28}{'setup ps':>10}{'hold ps':>10}  result")
     for level in LEVELS:
         reports = ROOT / "build" / level / "reports"
-        found = [reports / f"{stage}.timing.rpt" for stage in STAGES if (reports / f"{stage}.timing.rpt").exists()]
+        # The newest report of the stages reached; an ECO report older than the final one is stale
+        found = sorted((reports / f"{stage}.timing.rpt" for stage in STAGES if (reports / f"{stage}.timing.rpt").exists()),
+                       key=lambda path: path.stat().st_mtime, reverse=True)
         if not found:
             print(f"{level:<12}{'-':<28}{'-':>10}{'-':>10}  MISSING")
             missed += 1
