@@ -15,6 +15,12 @@ before the specification was written. Findings DR-1 to DR-12 come from the
 first review and DR-13 to DR-15 from a second review of the fixed plan. No
 requirement was eased.
 
+DR-16 to DR-20 are architecture changes made after the review. Each was
+reviewed by reading the RTL against the requirements and the specification
+and by searching for a failing case of the change itself. Section 3 gives
+what was checked and what was found.
+
+
 1 Severity and state
 ====================
 
@@ -30,20 +36,27 @@ The following has been run.
 * Testbench: its eleven runs (workload, random with seed 1, random with seed
   2, contention, inflight, thresholds, regport, power, reset, stall_reset and
   clock_enable) pass on the RTL, in the bench check of the top's sign-off
-  configuration.
-* Tile: routed. Its first sign-off run (tile run 02) passes every layout and
-  timing check: setup +28.7 ps at SS, hold +8.3 ps at FF, IR drop 0.34%
-  against 0.5%, port skew 6.9 ps and 0 router violations.
-* Top: placed only, in a trial placement with no clock tree and no route.
+  configuration. The coverage and mutant checks of that configuration pass on
+  the top: lines 99.1% and branches 97.5% (at least 90% each), mutants 96.7%
+  of all drawn (at least 85%) and 90% of control (at least 70%).
+* Reference model: its 116 tests pass, and one stricter test of reset entry
+  is kept as a listed expected failure (DR-14).
+* Tile: tile run 05 gives SIGNOFF PASS. Setup +28.7 ps at SS, hold +8.3 ps
+  at FF, gate simulation 22 of 22 runs, coverage and mutants pass, IR drop
+  0.34% against the tile's 0.5% share, port skew 6.9 ps.
+* Top: routed through its flow, with 0 router violations. The figures that
+  the rows quote from the flow's final reports are flow figures, not sign-off
+  results. The top's whole sign-off run is in progress.
 * Not built yet: the four-state power-down simulation on the final netlist
   and the scan flush of every chain.
+
 
 2 Findings
 ==========
 
 The findings are given in the following table. Sections refer to the
-vagos-disp Specification unless Ports and Registers is named. Bench runs are
-named as in the testbench.
+vagos-disp Specification unless Ports and Registers or this review is named.
+Bench runs are named as in the testbench.
 
 .. table:: Design review findings
 
@@ -72,8 +85,8 @@ named as in the testbench.
    |       | twice.                             |          |                                  |                                  |                                    |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
    | DR-4  | A reset after power-down returns   | Critical | Reset state OFF, sw_off resets   | power, reset; four-state         | power and reset pass on the RTL.   |
-   |       | the sequencer to running. The      |          | to 1 (8.1; Ports and Registers,  | power-down simulation on the     | The four-state run is not built    |
-   |       | clamps open onto the dead domain   |          | 10.4)                            | final netlist                    | yet: open.                         |
+   |       | the sequencer to running. The      |          | to 1 (8.1; Ports and Registers,  | power-down simulation on the     | The four-state run on the final    |
+   |       | clamps open onto the dead domain   |          | 10.4)                            | final netlist                    | netlist is not built yet: open.    |
    |       | and ops are granted into it.       |          |                                  |                                  |                                    |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
    | DR-5  | The iso flop sits on a chain,      | Major    | iso = iso flop AND NOT           | Scan flush of every chain on the | Not built yet: open                |
@@ -83,44 +96,54 @@ named as in the testbench.
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
    | DR-6  | West tile gates with the enable    | Major    | Every gate enable from a flop,   | clock_enable; the flow's         | clock_enable passes on the RTL.    |
    |       | tied to 1: the flow times and      |          | ``scan_en`` free in the flow's   | unconstrained endpoints; flow    | The tile's constrained check       |
-   |       | repairs nothing behind them, and   |          | SDC (6.6, 8.3, 10)               | and sign-off endpoints in        | passes (tile run 02). The top is   |
-   |       | sign-off, which times them, fails. |          |                                  | ``func``                         | not through its flow: open.        |
+   |       | repairs nothing behind them, and   |          | SDC (6.6, 8.3, 10)               | and sign-off endpoints in        | passes (tile run 05). Top, CI's    |
+   |       | sign-off, which times them, fails. |          |                                  | ``func``                         | early run on its placement: 58,922 |
+   |       |                                    |          |                                  |                                  | timed endpoints, constrained check |
+   |       |                                    |          |                                  |                                  | passes. The top's sign-off run is  |
+   |       |                                    |          |                                  |                                  | in progress: open.                 |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
    | DR-7  | Randomised east outputs in a       | Major    | Four-state netlist run, issue op | Four-state power-down simulation | The assertion passes in the eleven |
    |       | two-state simulator make a leak    |          | zero while not valid (6.4; Ports | on the final netlist (west       | runs on the RTL. The four-state    |
-   |       | look like data. ``iss_op_o`` is    |          | and Registers, 7)                | traffic at full rate, reset and  | run is not built yet: open.        |
-   |       | unknown from clamp release to the  |          |                                  | request change while off);       |                                    |
+   |       | look like data. ``iss_op_o`` is    |          | and Registers, 7)                | traffic at full rate, reset and  | run on the final netlist is not    |
+   |       | unknown from clamp release to the  |          |                                  | request change while off);       | built yet: open.                   |
    |       | first issue.                       |          |                                  | idle-op assertion                |                                    |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
    | DR-8  | At SS, 11 waves, the cut and the   | Major    | Grants registered after the last | workload latency figure; the     | workload: 6 cycles slot register   |
-   |       | fan-out to about 3,100 hold        |          | wave, cut in D4, stationary      | top's timing at SS through D2 to | to entry written (limit 7). The    |
-   |       | selects take about 840 ps in D3.   |          | payload, waves 12 and 11 (2.1,   | D4                               | top is placed only, worst −6.6 ps  |
-   |       |                                    |          | 2.3, 3.1)                        |                                  | before clock tree and repair       |
-   |       |                                    |          |                                  |                                  | (2.3): open.                       |
+   |       | fan-out to about 3,100 hold        |          | wave, cut in D4, stationary      | top's timing at SS through D2 to | to entry written (limit 7). Routed |
+   |       | selects take about 840 ps in D3.   |          | payload, waves 12 and 11 (2.1,   | D4                               | top, flow figures: worst setup     |
+   |       |                                    |          | 2.3, 3.1)                        |                                  | +25.8 ps at SS on an output path,  |
+   |       |                                    |          |                                  |                                  | hold +4.2 ps at FF (2.3). The      |
+   |       |                                    |          |                                  |                                  | top's sign-off timing is in        |
+   |       |                                    |          |                                  |                                  | progress: open.                    |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
-   | DR-9  | The bumps of one rail sit 71 to    | Major    | Pad-footprint sources, wide M8   | Sign-off power and IR at both    | Tile 0.34% against 0.5% (tile run  |
-   |       | 100 um apart. Point sources give   |          | and M9 straps, full via arrays,  | levels; own script summing the   | 02). The top is not routed and its |
-   |       | about 4% of drop and pad           |          | VDD_SW lattice parity, targets   | levels per rail at 1.25 x peak   | IR is not run: open.               |
-   |       | footprints about 2%, against 1.9%, |          | 1.6% and 0.4% (14)               |                                  |                                    |
-   |       | and the split has no margin.       |          |                                  |                                  |                                    |
+   | DR-9  | The bumps of one rail sit 71 to    | Major    | Pad-footprint sources, wide M8   | Sign-off power and IR at both    | Tile 0.34% against its 0.5% share  |
+   |       | 100 um apart. Point sources give   |          | and M9 straps, full via arrays,  | levels; own script summing the   | (tile run 05). The top is routed   |
+   |       | about 4% of drop and pad           |          | VDD_SW lattice parity, targets   | levels per rail at 1.25 x peak   | by its flow. Its IR drop comes     |
+   |       | footprints about 2%, against 1.9%, |          | 1.6% and 0.4% (14)               |                                  | from its sign-off run, in          |
+   |       | and the split has no margin.       |          |                                  |                                  | progress: open.                    |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
-   | DR-10 | A pipeline spread over two columns | Major    | One-way data flow, spine sized   | Wire count per boundary from the | Count done: 1,420 wires, 77.9 um   |
-   |       | sends slot data both ways across   |          | from the wire count at each      | netlist; zero global-route       | of spine. The trial floorplan was  |
-   |       | one boundary, about 1,650 wires    |          | boundary (1.3, 12.3)             | overflow in the spine            | 1.5 um short with an earlier tile, |
-   |       | against about 1,460 tracks in 40   |          |                                  |                                  | since reshaped (12.2). Zero        |
-   |       | um.                                |          |                                  |                                  | overflow needs the top's route:    |
-   |       |                                    |          |                                  |                                  | open.                              |
+   | DR-10 | A pipeline spread over two columns | Major    | One-way data flow, spine sized   | Wire count per boundary from the | Count: 1,452 wires at the worst    |
+   |       | sends slot data both ways across   |          | from the wire count at each      | netlist; zero global-route       | boundary, 79.7 um of spine. The    |
+   |       | one boundary, about 1,650 wires    |          | boundary (1.3, 12.3)             | overflow in the spine            | floorplan has 79.4 um, 0.3 um      |
+   |       | against about 1,460 tracks in 40   |          |                                  |                                  | short (12.2). Flow figure: no      |
+   |       | um.                                |          |                                  |                                  | overflow in the spine at global    |
+   |       |                                    |          |                                  |                                  | route. Zero overflow at sign-off   |
+   |       |                                    |          |                                  |                                  | is open.                           |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
    | DR-11 | East free-count flop, clamp, 250   | Major    | Free count registered beside its | Flat timing from the free counts | workload gives 8.0 dispatches and  |
    |       | um of spine, subtract, compare,    |          | column, credit registers, commit | of ``u_tile3`` and ``u_tile7``;  | 8.0 issues a cycle. Flat timing    |
-   |       | rank and request take about 950 ps |          | delay line (4.1)                 | workload at 8.0 dispatches a     | needs the routed top: open.        |
-   |       | in D1.                             |          |                                  | cycle                            |                                    |
+   |       | rank and request take about 950 ps |          | delay line (4.1)                 | workload at 8.0 dispatches a     | from the free counts waits for the |
+   |       | in D1.                             |          |                                  | cycle                            | top's sign-off database: open.     |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
    | DR-12 | A tree within 120 ps of skew can   | Major    | Port registers within 30 ps of   | Sign-off clocks check and port   | Tile: port skew 6.9 ps, clocks     |
-   |       | put D0 at +60 ps and E0 at −60 ps. |          | the mean at SS and FF, mirrored  | skew at both levels; flat script | check passes (tile run 02). The    |
-   |       | In the tile, gated entries arrive  |          | branches, tile tree balanced     | of port register latency         | top has no clock tree yet: open.   |
-   |       | 40 to 60 ps after the ungated port |          | across the entry gates (13)      |                                  |                                    |
-   |       | registers.                         |          |                                  |                                  |                                    |
+   |       | put D0 at +60 ps and E0 at −60 ps. |          | the mean at SS and FF, mirrored  | skew at both levels; flat script | check passes (tile run 05). Routed |
+   |       | In the tile, gated entries arrive  |          | branches, tile tree balanced     | of port register latency         | top, flow figures at SS: flat      |
+   |       | 40 to 60 ps after the ungated port |          | across the entry gates (13)      |                                  | insertion 477.7 ps (limit 640),    |
+   |       | registers.                         |          |                                  |                                  | flat skew 31.3 ps (limit 120),     |
+   |       |                                    |          |                                  |                                  | port registers within 17.7 ps of   |
+   |       |                                    |          |                                  |                                  | the mean (13.2). The top's clocks  |
+   |       |                                    |          |                                  |                                  | check is in its sign-off run, in   |
+   |       |                                    |          |                                  |                                  | progress: open.                    |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
    | DR-13 | Tags arriving while a slot is      | Critical | Ready-bit rule by transfer cycle | inflight (tags at every offset,  | Passes on the RTL                  |
    |       | stalled at the input are caught by |          | (5.2; Ports and Registers, 5.3)  | also while the slot is stalled   |                                    |
@@ -128,13 +151,18 @@ named as in the testbench.
    |       | the slot and rename has already    |          |                                  |                                  |                                    |
    |       | sampled them.                      |          |                                  |                                  |                                    |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
-   | DR-14 | The stall is low in reset, or      | Critical | Stall flops reset to 1 and fall  | stall_reset (valid held through  | Release passes on the RTL. Entry   |
-   |       | rises at the edge at which the     |          | one edge after the end of reset  | assertion and release), reset    | open: the RTL resets the FIFO at   |
-   |       | FIFO is reset, so a valid slot     |          | (7.2). At entry, the FIFO is to  |                                  | the stall flops' edge, so a        |
-   |       | completes its handshake while the  |          | take the reset one flop after    |                                  | transfer in the cycle before it    |
-   |       | FIFO is in reset and vanishes.     |          | the stall flops.                 |                                  | completes while the FIFO's reset   |
-   |       |                                    |          |                                  |                                  | is low (Ports and Registers,       |
-   |       |                                    |          |                                  |                                  | 10.2).                             |
+   | DR-14 | The stall is low in reset, or      | Critical | Stall flops on the synchronised  | stall_reset (valid held through  | Fixed. stall_reset and reset pass  |
+   |       | rises at the edge at which the     |          | core reset. FIFO, matcher, cut,  | assertion and release), reset    | in the bench check of the top's    |
+   |       | FIFO is reset, so a valid slot     |          | credits and crossbar on a reset  |                                  | sign-off configuration. The        |
+   |       | completes its handshake while the  |          | flop one edge later. Stall held  |                                  | reference model keeps one stricter |
+   |       | FIFO is in reset and vanishes.     |          | at 1 while either reset is low   |                                  | test as a listed expected failure. |
+   |       |                                    |          | (7.2; Ports and Registers, 10.2) |                                  | It asks for the stall at 1 in      |
+   |       |                                    |          |                                  |                                  | every cycle in which the           |
+   |       |                                    |          |                                  |                                  | synchronised reset is low, which   |
+   |       |                                    |          |                                  |                                  | the design does not give in the    |
+   |       |                                    |          |                                  |                                  | one cycle before A3. The FIFO is   |
+   |       |                                    |          |                                  |                                  | not in reset in that cycle, so the |
+   |       |                                    |          |                                  |                                  | requirement holds.                 |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
    | DR-15 | Software clears a west queue's     | Critical | Only the sequencers drive the    | clock_enable, power              | Passes on the RTL                  |
    |       | clock enable while grants to it    |          | clock enables. A cleared west    |                                  |                                    |
@@ -142,3 +170,142 @@ named as in the testbench.
    |       | written into a stopped tile and    |          | stop (8.1 to 8.3)                |                                  |                                    |
    |       | never issue.                       |          |                                  |                                  |                                    |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
+   | DR-16 | At 28 entries a tile holds 3,504   | Major    | Three chains a tile of 1,168     | Floorplan and scan check in CI   | No failing case found (this        |
+   |       | flops. Two chains a tile would     |          | flops, 32 chains in all (6.7,    | on the placed tile and top; scan | review, 3.1). The check passes on  |
+   |       | hold 1,752 each, over the          |          | 11; Ports and Registers, 11)     | flush of every chain (DR-5)      | both levels. The scan flush is not |
+   |       | 1,600-flop chain limit.            |          |                                  |                                  | built yet: open.                   |
+   +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
+   | DR-17 | With the FIFO's snoop one edge     | Critical | Crossbar head register loaded at | inflight; reference model tests  | No failing case found (this        |
+   |       | behind E1 (DR-18), a tag whose E0  |          | D4, tag compares in D4 and in T0 | of tag offsets 0 to 11, and 0 to | review, 3.2). Passes on the RTL.   |
+   |       | edge is two or one edges before    |          | on the E1 copy (2.1, 5.2)        | 13 with a cut                    |                                    |
+   |       | the op's last D4 edge is compared  |          |                                  |                                  |                                    |
+   |       | by no stage, and the source never  |          |                                  |                                  |                                    |
+   |       | wakes.                             |          |                                  |                                  |                                    |
+   +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
+   | DR-18 | Every FIFO slot compared on E1     | Critical | FIFO snoop on a copy of E1 one   | inflight; reference model tests  | No failing case within the         |
+   |       | would load that copy with 96       |          | edge later, with no compare in   | of the window edges and of the   | ready-bit rule (this review, 3.3). |
+   |       | compares of each tag. On a later   |          | the first cycle after the write  | skipped cycle                    | A weakness found by reasoning is   |
+   |       | copy, the first compare after the  |          | (3.1, 5.2)                       |                                  | stated in the Integration Notes,   |
+   |       | write sees tags from two cycles    |          |                                  |                                  | section 7. Passes on the RTL.      |
+   |       | before the transfer cycle, and a   |          |                                  |                                  |                                    |
+   |       | reused tag value wakes the new     |          |                                  |                                  |                                    |
+   |       | slot.                              |          |                                  |                                  |                                    |
+   +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
+   | DR-19 | A commit that has left D4 but is   | Critical | inflight also covers the         | power, clock_enable; reference   | No failing case found with the     |
+   |       | not yet in the registered free     |          | three-edge commit delay line, so | model drain tests with and       | 8-cycle minimum (this review,      |
+   |       | count shows in no term of the      |          | the condition is exact (4.1,     | without the delay line           | 3.4). Passes on the RTL.           |
+   |       | drained condition for one cycle,   |          | 8.1)                             |                                  |                                    |
+   |       | so the east clock can stop on a    |          |                                  |                                  |                                    |
+   |       | live entry.                        |          |                                  |                                  |                                    |
+   +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
+   | DR-20 | With one reset edge for the stall  | Critical | Pipeline reset flop one edge     | stall_reset, reset; reference    | Passes on the RTL. One rule of the |
+   |       | flops and the FIFO, a transfer in  |          | after the stall flops, stall     | model reset tests                | tile's ports does not hold at      |
+   |       | the cycle before that edge         |          | held at 1 while either reset is  |                                  | reset entry. No op is affected,    |
+   |       | completes while the FIFO's reset   |          | low (7.2; Ports and Registers,   |                                  | and Ports and Registers, section   |
+   |       | is low (DR-14).                    |          | 10.2)                            |                                  | 14, gives the rule as built (this  |
+   |       |                                    |          |                                  |                                  | review, 3.5).                      |
+   +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
+
+
+3 Review of the later changes
+=============================
+
+3.1 DR-16 Three scan chains a tile
+----------------------------------
+
+* Checked: the tile's flop count, 98 N + N (N − 1) / 2 + 382 (Specification,
+  section 6.7), is largest at N = 28 with 3,504 flops, so three chains hold
+  at most 1,168 each at every value of ``QUEUE_ENTRIES``. At 14 entries the
+  tile holds 1,845.
+* Checked: the chain map 3q + j, the 32 ``scan_in`` and ``scan_out`` pins of
+  the top, the three clamps on the chain outputs of each east tile, and the
+  top's eight chains, each in one clock and one power domain.
+* Found: no failing case. The floorplan and scan check of CI passes on the
+  placed tile (3 chains of 1,168 flops) and on the placed top (8 chains,
+  longest 1,208 flops, 8,506 scan flops each on one chain).
+* Open: no simulation shifts through the chains yet. The scan flush of DR-5
+  covers them once it is built.
+
+3.2 DR-17 Crossbar head register and second tag compare
+-------------------------------------------------------
+
+* Checked: the stage that catches a tag of every E0 edge e, traced through
+  the RTL for a first match at D4 edge 4 and for a last D4 edge m after
+  cuts. The FIFO snoop covers e up to m − 3, the D4 compare on E1 into the
+  head register e = m − 2, the T0 compare on E1 with the second copy of the
+  source tags e = m − 1, the tile's compare on its write-port register e = m
+  and the entry from e = m + 1 on.
+* Checked: the head register is loaded at the D4 edge together with the
+  selects, so the entry is still written at edge 6 after the transfer edge.
+* Found: no failing case. Every edge from e = −1 on is caught.
+* Covered by: the bench run inflight (tags at every offset, also with the op
+  stalled at the input and waiting in the FIFO), and the reference model's
+  tag tests at offsets 0 to 11 after the transfer cycle, and 0 to 13 with
+  the op cut once.
+
+3.3 DR-18 Delayed tag copy of the FIFO and its first-cycle skip
+---------------------------------------------------------------
+
+* Checked: the FIFO compares with a copy of E1 registered one edge later.
+  The skip flag of a group is its registered write enable, so it is set for
+  exactly the cycle after the write edge. The payload enables of the lanes
+  equal the group enable, because the eight stall bits are equal.
+* Checked: the skipped cycle holds the tags of E0 edge −2, which are rename's
+  by the ready-bit rule (Ports and Registers, section 5.3). The next cycle
+  holds e = −1 and is compared.
+* Found: no failing case within the rule. The block sees the tags of e = −1
+  as well, one cycle more than the rule asks, which Ports and Registers,
+  section 5.3, states and the testbench accepts.
+* Found, by reasoning: the skip keeps a reused tag value of e = −2 from
+  waking the new slot, but a reused value at e = −1 wakes it. A slot that
+  waits on a new producer of tag T would issue early if the earlier producer
+  of T were presented in the cycle before the slot's transfer cycle. The
+  Integration Notes, section 7, require that rename never does so.
+* Covered by: the bench run inflight, and the reference model's tests of the
+  window edges (e = −1 caught, e = −2 left to rename) and of the skipped
+  cycle.
+
+3.4 DR-19 Commit delay line in the in-flight flag
+-------------------------------------------------
+
+* Checked: ``inflight[q]`` is the requests of the groups in D2, D3 and D4
+  and the three-edge commit delay line. A commit at D4 edge e is in the line
+  after edges e to e + 2, the tile writes it at e + 2, and the top's free
+  count register shows it after e + 3. In every cycle the op is in
+  ``inflight`` or in the registered free count.
+* Checked: a request made in D1 in the last cycle of RUN is in D2 from the
+  DRAIN edge d, so the condition is exact from the cycle after d. The last
+  op of a queue holds ``iss_valid_o`` high in the cycle in which it is shown,
+  so the condition is false then, and STOP comes two edges after
+  ``iss_valid_o`` falls at the earliest.
+* Found: no failing case with the minimum of 8 cycles. The condition is
+  registered, so the value read in DRAIN's first cycle was taken before the
+  mask took effect. The reference model shows that DRAIN needs at least 2
+  cycles (a minimum of 1 fails, 2 passes) and that without the delay line a
+  minimum of 3 fails.
+* Covered by: the bench runs power and clock_enable, and the reference
+  model's drain tests.
+
+3.5 DR-20 Pipeline reset one edge after the stall flops
+-------------------------------------------------------
+
+* Checked: the reset edges of Ports and Registers, section 10.2. The stall
+  flops rise at A3 and stay at 1 while the synchronised reset or the
+  pipeline's reset flop is low. The FIFO, matcher, cut, credits and crossbar
+  are reset from A4 to R3. The stall falls after R4 on the FIFO's occupancy
+  alone, and the first transfer is sampled at R5. A transfer in the cycle
+  before A3 is written into the working FIFO at A3 and discarded at A4.
+* Checked: what the dispatch path drives in the cycle after A3, in which it
+  still works while the rest of the core domain is in reset. Its error pulse
+  reaches a register file in reset, and its in-flight flags and free counts
+  reach sequencers in reset. Both are ignored.
+* Found: a commit at A3 drives a write port in the cycle after A3, while the
+  tile's ``rst_ni`` is already low, so the top does not hold ``wr_valid_i``
+  at 0 through the whole of the tile's reset. No op is affected. A west
+  tile's write-port register resets with priority at A4, and an east tile's
+  clock has stopped after A3 and is reset with its clock running at the next
+  power-up. Ports and Registers, section 14, gives the rule as built.
+* Covered by: the bench runs stall_reset and reset, and the reference
+  model's reset tests (transfers through assertion and release, no transfer
+  into the FIFO in reset). The stricter test of DR-14 stays as a listed
+  expected failure.

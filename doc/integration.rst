@@ -123,8 +123,8 @@ as the controller must run them.
 =======
 
 The bumps sit at 50 um pitch over the whole outline, as given in the
-following table. The figures come from the grid of the top's trial placement,
-on a die of 393.336 x 196.668 um.
+following table. The figures come from the top's power grid, on a die of
+395.064 x 197.532 um.
 
 .. table:: Bumps
 
@@ -138,8 +138,8 @@ on a die of 393.336 x 196.668 um.
    | VSS    | 16    | Alternating with the power sites                         |
    +--------+-------+----------------------------------------------------------+
 
-The lattice has 8 columns (x = 21.5 to 371.5 um) and 4 rows (y = 23.5 to
-173.5 um). Site (i, j), counted from the south-west, is a power site when
+The lattice has 8 columns (x = 22.5 to 372.5 um) and 4 rows (y = 24.0 to
+174.0 um). Site (i, j), counted from the south-west, is a power site when
 i + j is even. Each pad is 16 um wide, and the sign-off IR analysis feeds each
 bump at eight points on the M9 straps of its net under the pad. The final
 bump map is part of the abstract and replaces this table.
@@ -191,6 +191,11 @@ The block relies on the following from its neighbours and the chip.
   ``res_valid_i`` and ``res_tag_i`` before the slot's transfer cycle, and
   keeps them up to date while the slot is stalled. Tags in the transfer cycle
   and later are the block's (Ports and Registers, section 5.3).
+* A valid result tag equal to a waiting source of a slot is never presented
+  in the cycle just before the slot's transfer cycle when that source waits
+  on a later producer of the same tag value. The block wakes a waiting source
+  on an equal tag of that cycle (Ports and Registers, section 5.3), so such a
+  slot would issue before its source is written.
 * Rename presents a stalled op again before any younger op.
 * The execution ports take every issued op in its cycle. There is no
   back-pressure on ``iss_valid_o``.

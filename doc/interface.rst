@@ -749,19 +749,24 @@ following table gives what happens at each edge.
    +======+====================================================================================================+
    | A2   | The core domain's synchronised reset is low after A2.                                              |
    +------+----------------------------------------------------------------------------------------------------+
-   | A3   | Every core flop of the top is reset: registers, sequencers, E0 and E1 tag registers, the stall     |
-   |      | flops and the dispatch path (FIFO, matcher, crossbar registers). ``disp_stall_o`` is 1 after A3.   |
-   |      | The east clamps close and the east tile clocks stop after A3. The tiles' reset flops are low after |
-   |      | A3.                                                                                                |
+   | A3   | Every core flop of the top outside the dispatch path is reset: registers, sequencers, E0 and E1    |
+   |      | tag registers and the tiles' reset flops, which are low after A3. The stall flops take the         |
+   |      | synchronised reset, and ``disp_stall_o`` is 1 after A3. The dispatch FIFO is not in reset at A3,   |
+   |      | so it still writes a group transferred in the cycle before A3. The east clamps close and the east  |
+   |      | tile clocks stop after A3.                                                                         |
    +------+----------------------------------------------------------------------------------------------------+
-   | A4   | The west tiles are reset. ``iss_valid_o`` of a west queue is 0 after A4.                           |
+   | A4   | The dispatch path (FIFO, matcher, cut, credits and crossbar) is reset, from a reset flop one edge  |
+   |      | behind the stall flops. Every op in it is discarded, a group written at A3 included. The west      |
+   |      | tiles are reset. ``iss_valid_o`` of a west queue is 0 after A4.                                    |
    +------+----------------------------------------------------------------------------------------------------+
-   | R2   | Last edge at which the core flops of the top are reset. The synchronised reset is high after R2.   |
+   | R2   | Last edge at which the core flops of the top outside the dispatch path are reset. The synchronised |
+   |      | reset is high after R2. The stall stays 1, because the pipeline's reset flop is still low.         |
    +------+----------------------------------------------------------------------------------------------------+
-   | R3   | The top's core flops work from R3. The flop that marks the end of reset is 1 after R3. Last edge   |
-   |      | at which the west tiles are reset.                                                                 |
+   | R3   | The top's core flops outside the dispatch path work from R3. Last edge at which the dispatch path  |
+   |      | and the west tiles are reset. The pipeline's reset flop is 1 after R3.                             |
    +------+----------------------------------------------------------------------------------------------------+
-   | R4   | ``disp_stall_o`` falls after R4. The first transfer is sampled at R5.                              |
+   | R4   | The dispatch path works from R4. The stall flops take the FIFO's occupancy alone, which is 0, so   |
+   |      | ``disp_stall_o`` falls after R4. The first transfer is sampled at R5.                              |
    +------+----------------------------------------------------------------------------------------------------+
    | P3   | The register port front end is reset. ``rp_ack_o`` and ``rp_rdata_o`` are 0 after P3.              |
    +------+----------------------------------------------------------------------------------------------------+
@@ -771,23 +776,22 @@ following table gives what happens at each edge.
 Because ``rp_clk`` is six times slower, the core domain leaves reset before
 the register port front end in every reset with both clocks running.
 
-The stall flops and the dispatch FIFO take the core reset at the same edge,
-A3. When the stall was 0 before A2, it is still 0 in the cycle between A2 and
-A3, although the synchronised reset is already low, so a transfer can
-complete at A3. The FIFO's reset at A3 discards it, together with every op
-transferred before. At the ports this is the outcome of any reset (section
-10.1), but the logic behind the port is in reset in the cycle of that
-transfer, against the rule of section 10.3. Delaying the reset of the FIFO
-and the pipeline by one flop behind the stall flops would close this cycle.
-The design does not do it yet, and the case stays open in the Design Review
-(DR-14).
+The stall flops take the synchronised core reset and rise at A3. The
+dispatch FIFO, the matcher, the cut, the credits and the crossbar take a
+reset flop loaded from the synchronised reset, one edge later, and are reset
+from A4 to R3. The stall is held at 1 while the synchronised reset or that
+flop is low. When the stall was 0 before A2, it is still 0 in the cycle
+between A2 and A3, so a transfer can complete at A3. The FIFO is not in
+reset at A3 and writes the group, and its reset at A4 discards it together
+with every op transferred before (section 10.1). No transfer therefore
+completes while the FIFO is in reset.
 
 10.3 Ports during and right after reset
 ---------------------------------------
 
 The state of each port during and right after reset is given in the
 following table. No port accepts a transfer while the logic behind it is in
-reset, except the dispatch port in the cycle before A3 (section 10.2).
+reset.
 
 .. table:: Ports in reset
 
@@ -795,11 +799,10 @@ reset, except the dispatch port in the cycle before A3 (section 10.2).
    | Port                     | During reset                           | Right after reset                      |
    +==========================+========================================+========================================+
    | ``disp_stall_o``         | 1 after A3 up to R4. A transfer        | 0 after R4 (the FIFO is empty). A      |
-   |                          | sampled at A3 or earlier is accepted   | group held valid through reset is      |
-   |                          | and then discarded by the reset. The   | transferred at R5. The stall falls one |
-   |                          | stall flops and the FIFO are reset at  | edge after the FIFO has left reset, so |
-   |                          | the same edge A3 (section 10.2).       | no transfer completes while it is in   |
-   |                          |                                        | reset.                                 |
+   |                          | sampled at A3 is written into the      | group held valid through reset is      |
+   |                          | FIFO, which is not in reset at A3, and | transferred at R5. The FIFO's last     |
+   |                          | is discarded at A4 with every op in    | reset edge is R3, so no transfer       |
+   |                          | flight (section 10.2).                 | completes while it is in reset.        |
    +--------------------------+----------------------------------------+----------------------------------------+
    | ``disp_valid_i``,        | Ignored.                               | Sampled from R5.                       |
    | ``disp_slot_i``          |                                        |                                        |
@@ -1072,5 +1075,10 @@ Edge k is the tile clock edge that samples the input named.
   write and grants at the edge of the grant.
 * ``iss_op_o`` is zero whenever ``iss_valid_o`` = 0.
 * ``rst_ni`` low at an edge resets the tile at that edge. After it no entry is
-  valid, ``free_o`` = ``QUEUE_ENTRIES`` and ``iss_valid_o`` = 0. The top holds
-  ``wr_valid_i`` at 0 while ``rst_ni`` is low and at the first edge after.
+  valid, ``free_o`` = ``QUEUE_ENTRIES`` and ``iss_valid_o`` = 0.
+* The tile ignores ``wr_valid_i`` at every edge at which ``rst_ni`` is low,
+  because its write-port register resets with priority. The top may drive
+  ``wr_valid_i`` = 1 in the first cycle in which ``rst_ni`` is low, after
+  edge A3 of a core reset, when the dispatch path is not yet in reset
+  (section 10.2). It holds ``wr_valid_i`` at 0 at the first edge after
+  ``rst_ni`` rises.

@@ -184,11 +184,14 @@ FIFO's done bits do not fit in D3 together.
 The measured slack so far is the following.
 
 * The routed tile meets setup at SS with +28.7 ps and hold at FF with
-  +8.3 ps (tile run 02).
-* At the top's trial placement, with ideal clocks and before repair, the
-  worst ``core_clk`` path has −6.6 ps. It runs from the D4 group register
-  through the head read of the FIFO to the crossbar's head register (top
-  placement timing report).
+  +8.3 ps (tile run 05, SIGNOFF PASS).
+* The routed top, in its flow's final timing on its own extraction, has a
+  worst setup slack of +25.8 ps at the slow corner and a worst hold slack of
+  +4.2 ps at the fast corner (top final timing report). The setup path runs
+  from the iso flop through an east clamp to ``iss_op_o``, and the hold path
+  from ``scan_in`` to a clock enable flop, which the flow times because its
+  SDC leaves ``scan_en`` free. These are flow figures. The top's sign-off
+  timing is in progress.
 
 
 3 Dispatch FIFO and matcher
@@ -218,7 +221,7 @@ The measured slack so far is the following.
   stall for the write at edge k + 1 is registered at edge k, before that flop
   can be seen, so it must find a sixth place. G is therefore 5 + 1 = 6.
 * Stall. The stall flops after edge k are 1 exactly when 6 groups count after
-  edge k, or when the flop that marks the end of reset was still 0 before
+  edge k, or when the core reset or the pipeline's reset flop was low before
   edge k (section 7.2). They never depend on the cut in the same cycle. All
   eight bits take the same value.
 * Tag snoop. The E1 copy beside the pipeline is registered once more, in two
@@ -547,22 +550,30 @@ op's ready bits come from the issue valid flop, so the issue register holds
 * Every flop resets synchronously (``if (!rst_ni)``), because the ASAP7 scan
   flops have no reset pin. The reset synchronisers have no reset.
 * The core reset goes straight to the register file, the sequencers, the tag
-  registers and the whole dispatch path (stall flops, FIFO, D1 to D4,
-  credits, crossbar registers).
-* Release. A flop in ``vagos_dispatch`` marks the end of reset: it is 0 in
-  reset and 1 from the first edge after it. The stall flops take NOT of that
-  flop OR the full FIFO, so they stay 1 at the first edge after reset and
-  fall one edge later. No transfer completes before the FIFO works.
-* Entry. The stall flops and the FIFO take the reset at the same edge. A
-  transfer in the cycle before that edge completes while the FIFO's reset is
-  already low, and the FIFO's reset discards it. This misses the rule that no
-  port accepts a transfer while the logic behind it is in reset, for that one
-  cycle. The fix is to reset the FIFO and D1 to D4 one flop later than the
-  stall flops and to hold the stall at 1 while either reset is low. It is not
-  in the RTL, and the case is open (Design Review, DR-14).
+  registers, the tiles' reset flops and the stall flops of
+  ``vagos_dispatch``.
+* The rest of the dispatch path (the FIFO and its late tag copy, D1 to D4,
+  the credits and the crossbar registers) takes its reset from one flop in
+  ``vagos_dispatch``, loaded from the core reset at every edge. It is
+  therefore reset one edge later than the stall flops, from A4 to R3.
+* The stall flops are set to 1 while the core reset or the pipeline's reset
+  flop is low, and otherwise take the full-FIFO condition. No other flop
+  marks the end of reset.
+* Entry. The stall flops rise at A3. A transfer in the cycle before A3 is
+  written at A3 into the FIFO, which is not in reset at that edge, and the
+  FIFO's reset at A4 discards it with every op in flight. No transfer
+  completes while the FIFO is in reset (Design Review, DR-14 and DR-20).
+* Release. The FIFO is reset for the last time at R3. At R4 both resets are
+  high, and the stall flops take the occupancy of the empty FIFO, so the
+  stall falls after R4 and the first transfer is sampled at R5.
+* In the cycle after A3 the dispatch path still works while the rest of the
+  core domain is in reset. A commit at A3 can drive a write port in that
+  cycle, when the tile's ``rst_ni`` is already low. A west tile's write-port
+  register resets with priority at A4, and an east tile's clock has stopped
+  after A3, so nothing is written (Ports and Registers, section 14).
 * Each tile's ``rst_ni`` is a top flop, low while the core reset is low, and
-  for an east tile also while the sequencer holds its reset. A tile therefore
-  enters and leaves reset one edge after the top.
+  for an east tile also while the sequencer holds its reset. A west tile is
+  therefore reset at the same edges as the dispatch path, A4 to R3.
 * The edges of assertion and release are given in Ports and Registers,
   section 10.2.
 
@@ -613,13 +624,17 @@ Every one comes from a flop.
 * A queue is drained in a cycle when ``inflight[q]`` is 0, its registered free
   count equals ``QUEUE_ENTRIES`` and its ``iss_valid_o``, after the clamp, is
   0. A request made in D1 before the mask shows in ``inflight`` from the next
-  edge, so the condition is exact.
+  edge, so the condition is exact in every cycle.
 * The condition is registered, one flop a queue, to end the path from the far
   clamps at the sequencer, which acts on the flop. DRAIN moves to STOP at the
   first edge at least 8 edges after DRAIN was entered at which the flop is 1
-  and sw_off is still 1. DRAIN thus lasts at least 8 cycles. With the exact
-  condition the minimum only lengthens DRAIN. WDRAIN works the same way on
-  its own queue.
+  and sw_off is still 1. DRAIN thus lasts at least 8 cycles. WDRAIN works the
+  same way on its own queue.
+* Because the flop is registered, the value seen in DRAIN's first cycle was
+  taken in the last cycle of RUN, before the mask took effect, when a request
+  made in D1 in that cycle was not yet in ``inflight``. The reference model
+  shows that DRAIN needs at least 2 cycles: a minimum of 1 stops a clock on a
+  live entry, and 2 does not. The minimum of 8 cycles covers it.
 * A counter starts at 0 at the edge that enters a timed state. UP_CLK is left
   after 4 cycles, UP_RST after 2, UP_ISO after 3 and WSTART after 3. In UP_CLK
   and UP_RST, sw_off = 1 takes priority over the count, also in the last
@@ -775,8 +790,7 @@ analysis of the table.
   from the tile through its clamp (east tiles) to ``scan_out``.
 
 The chains are numbered as given in the following table. The flop counts come
-from the scan reports of the tile's placement and of the top's trial
-placement.
+from the scan reports of the placement of the tile and of the top.
 
 .. table:: Scan chains
 
@@ -787,7 +801,7 @@ placement.
    | to 7, j = 0 to |                              |                |               |                               |
    | 2)             |                              |                |               |                               |
    +----------------+------------------------------+----------------+---------------+-------------------------------+
-   | 24 to 30       | top core_clk flops           | core_clk       | VDD           | 1,167 or 1,168 each, 8,171 in |
+   | 24 to 30       | top core_clk flops           | core_clk       | VDD           | 1,207 or 1,208 each, 8,451 in |
    |                |                              |                |               | all                           |
    +----------------+------------------------------+----------------+---------------+-------------------------------+
    | 31             | top rp_clk flops (register   | rp_clk         | VDD           | 55                            |
@@ -830,8 +844,8 @@ the following table.
    |                          | (18,894 with taps),      |                                                          |
    |                          | 2,916.4 um²              |                                                          |
    +--------------------------+--------------------------+----------------------------------------------------------+
-   | Utilisation routed       | 73.0%                    | After clock tree, routing and repair (tile run 02, the   |
-   |                          |                          | first tile sign-off run)                                 |
+   | Utilisation routed       | 73.0%                    | After clock tree, routing and repair (tile final size    |
+   |                          |                          | report, the layout of tile run 05)                       |
    +--------------------------+--------------------------+----------------------------------------------------------+
 
 * Pins are on M5. In the tile's own frame the issue pins (``iss_valid_o``,
@@ -853,34 +867,31 @@ the following table.
 * The width follows from the tiles, the 10 um channels and the strips, and
   the height is half of it. The tile's shape then sets the spine.
 
-The top floorplan report of the trial placement gives the figures in the
-following table.
+The top floorplan report gives the figures in the following table.
 
-.. table:: Top floorplan, trial placement
+.. table:: Top floorplan
 
    +--------------------------+--------------------------+----------------------------------------------------------+
    | Item                     | Value                    | Note                                                     |
    +==========================+==========================+==========================================================+
-   | Die                      | 393.336 x 196.668 um     | 2:1                                                      |
+   | Die                      | 395.064 x 197.532 um     | 2:1                                                      |
    +--------------------------+--------------------------+----------------------------------------------------------+
-   | Tile used                | 85.428 x 54.000 um       | An earlier abstract of the tile                          |
+   | Tile                     | 87.210 x 52.920 um       | The routed tile's abstract                               |
    +--------------------------+--------------------------+----------------------------------------------------------+
-   | Spine                    | 76.4 um                  | 1.5 um short of the 77.9 um that the wires need (section |
+   | Spine                    | 79.4 um                  | 0.3 um short of the 79.7 um that the wires need (section |
    |                          |                          | 12.3)                                                    |
    +--------------------------+--------------------------+----------------------------------------------------------+
-   | Channels                 | 11.77 um                 | Widened from 10 um toward the 12 um limit, because the   |
-   |                          |                          | spine was short                                          |
+   | Channels                 | 9.99 um                  | Plan 10 um, specification limit 12 um                    |
    +--------------------------+--------------------------+----------------------------------------------------------+
    | Strips                   | 8 um west and east, 6 um | North and south hold the clamps and issue output         |
    |                          | north and south          | buffers, west and east the input buffers and pins.       |
    +--------------------------+--------------------------+----------------------------------------------------------+
-   | Tile shape for the spine | 86.7 x 53.2 um           | The tile of the same area that gives 77.9 um of spine at |
-   |                          |                          | 2:1 with 10 um channels                                  |
-   +--------------------------+--------------------------+----------------------------------------------------------+
 
-The tile was reshaped to 87.210 x 52.920 um after that trial. With it and 10
-um channels the die comes to about 395 x 198 um and the spine to about 79 um
-(est.), which meets the 77.9 um. The next top floorplan confirms it.
+The floorplan report marks the spine short. Its worst boundary takes 50.2%
+of the spine's M4 and M6 tracks against the 50% of section 12.3. The top's
+global route in the flow shows no overflow in the spine or elsewhere (top
+global route spine report). Zero overflow at sign-off is the check that
+decides it (Design Review, DR-10).
 
 12.3 Spine
 ----------
@@ -888,33 +899,34 @@ um channels the die comes to about 395 x 198 um and the spine to about 79 um
 The spine's height is set by its east-west wires, not by its cells. The
 wires crossing each column boundary are counted in the synthesised netlist of
 the top, with the tiles, pins and placed registers at their planned x and the
-other cells at the x of a one-dimensional placement. The top floorplan report
-gives the counts in the following table.
+other cells at the x of a one-dimensional placement. The top's spine wire
+report gives the counts in the following table.
 
 .. table:: Wires across column boundaries
 
    +--------------------------+----------------+------------+
    | Boundary                 | x              | Wires      |
    +==========================+================+============+
-   | Columns 0 and 1          | 98.4 um        | 1,420      |
+   | Columns 0 and 1          | 100.2 um       | 1,452      |
    +--------------------------+----------------+------------+
-   | Columns 1 and 2          | 193.9 um       | 1,111      |
+   | Columns 1 and 2          | 197.4 um       | 1,132      |
    +--------------------------+----------------+------------+
-   | Columns 2 and 3          | 289.3 um       | 1,064      |
+   | Columns 2 and 3          | 294.6 um       | 1,068      |
    +--------------------------+----------------+------------+
 
 * East-west wires use M4 (48 nm pitch, 20.8 tracks/um) and M6 (64 nm pitch,
-  15.6 tracks/um), 36.5 tracks for each um of spine height. M2 serves the
+  15.6 tracks/um), 36.46 tracks for each um of spine height. M2 serves the
   spine's cells.
 * The crossing wires may take at most half of those tracks, which leaves the
   rest for the spine's own logic and the power straps. The worst boundary
-  then needs 1,420 / (36.5 x 0.5) = 77.9 um, about 78 um. The spine's cells
-  alone would need 32.8 um at 68%.
+  then needs 1,452 / (36.46 x 0.5) = 79.7 um. The spine's cells alone would
+  need 32.8 um at 68%.
 * The class table and threshold flops sit beside D1 at the west end, so
   their 552 outputs never cross a column boundary. Only the register port's
   write fields and read data cross the spine.
-* The check is zero global-route overflow in the spine, which the top's route
-  will show.
+* The check is zero global-route overflow in the spine. The top's global
+  route in the flow shows none. The routing check of the top's sign-off run
+  is in progress.
 
 12.4 Placement of the top's logic
 ---------------------------------
@@ -971,8 +983,7 @@ The pins stand at least two tracks apart. The 784 west pins then take about
 * ``clk`` enters at the south-east corner, where the core's clock spine
   ends.
 * A placed trunk runs north on M7 in the east strip to the spine, then west
-  on M6 along the spine to its centre (about 290 um on the die of the trial
-  placement, est.).
+  on M6 along the spine to its centre (about 290 um, est.).
 * An H-tree from the centre drives four column taps. Its first level runs to
   the centres of the west and east halves (about 97 um each way) and its
   second to the column centres (about 49 um each way).
@@ -999,7 +1010,7 @@ The clock budgets are given in the following table.
    | Trunk and H-tree                            | 350 ps         | Plan                                       |
    +---------------------------------------------+----------------+--------------------------------------------+
    | Tile tree, pin to registers                 | 220 ps         | Plan. 157.0 ps at SS in the routed tile    |
-   |                                             |                | (tile run 02).                             |
+   |                                             |                | (tile run 05).                             |
    +---------------------------------------------+----------------+--------------------------------------------+
    | Spare                                       | 70 ps          | Plan                                       |
    +---------------------------------------------+----------------+--------------------------------------------+
@@ -1016,6 +1027,30 @@ The clock budgets are given in the following table.
   balances the entry gates against the port registers.
 * ``rp_clk`` has its own small tree for the register port front end and its
   synchronisers.
+
+The routed top gives the figures in the following table in its flow. They
+are flow figures. The clocks check of the top's sign-off run is in progress.
+
+.. table:: Clock figures of the routed top, flow
+
+   +----------------------------------------------+--------------------+--------------------+--------------------------------+
+   | Item                                         | SS                 | FF                 | Source                         |
+   +==============================================+====================+====================+================================+
+   | Corner pin to the tile clock pins (trunk,    | 268.7 to 277.1 ps  | 170.5 to 176.7 ps  | Top final tile-pin report      |
+   | H-tree, tile clock gates)                    |                    |                    |                                |
+   +----------------------------------------------+--------------------+--------------------+--------------------------------+
+   | Tile tree, pin to registers                  | 157.0 ps           | 91.9 ps            | Tile run 05                    |
+   +----------------------------------------------+--------------------+--------------------+--------------------------------+
+   | Insertion, flat, latest register             | 477.7 ps           | 296.7 ps           | Top flat clock report          |
+   +----------------------------------------------+--------------------+--------------------+--------------------------------+
+   | Skew, flat, 36,487 registers of the top and  | 31.3 ps            | 22.5 ps            | Top flat clock report          |
+   | the eight tiles                              |                    |                    |                                |
+   +----------------------------------------------+--------------------+--------------------+--------------------------------+
+   | Top port registers (D0, FIFO valid, stall,   | within 17.7 ps     | within 12.8 ps     | Top final latency report       |
+   | E0, free count) against the top's mean       |                    |                    |                                |
+   +----------------------------------------------+--------------------+--------------------+--------------------------------+
+   | Register port registers against their mean   | within 6.1 ps      | within 4.9 ps      | Top final latency report       |
+   +----------------------------------------------+--------------------+--------------------+--------------------------------+
 
 
 14 Power and IR drop
@@ -1058,15 +1093,16 @@ Peak power is the workload run of the testbench, with all queues dispatching
 and issuing at full rate and every result tag toggling. Its activity is used
 from the first placement on.
 
-The routed tile shows 0.34% against its 0.5% (tile run 02). The top's drop
-has not been computed yet, because the top is not routed.
+The routed tile shows 0.34% against its 0.5% (tile run 05). The top is
+routed by its flow, and its drop comes from its sign-off run, which is in
+progress.
 
 14.3 Bump lattice
 -----------------
 
-* Bumps sit at 50 um pitch over the whole outline. On the die of the trial
-  placement (393.336 x 196.668 um) the lattice has 8 columns (x = 21.5 to
-  371.5 um) and 4 rows (y = 23.5 to 173.5 um), 32 sites.
+* Bumps sit at 50 um pitch over the whole outline. On the die of 395.064 x
+  197.532 um the lattice has 8 columns (x = 22.5 to 372.5 um) and 4 rows
+  (y = 24.0 to 174.0 um), 32 sites (top grid bump report).
 * Power and ground alternate. Site (i, j), counted from the south-west, is
   a power site when i + j is even.
 * With this parity every east tile has exactly one power site and one
@@ -1173,16 +1209,17 @@ given in the following table.
    |                                      |                                  | over synthesised area 1.17, the      |
    |                                      |                                  | growth the floorplan uses.           |
    +--------------------------------------+----------------------------------+--------------------------------------+
-   | Tile, routed at 28 entries           | 19,814 cells, 20,475 with taps   | Tile run 02                          |
+   | Tile, routed at 28 entries           | 19,814 cells, 20,475 with taps   | Tile final size report, the layout   |
+   |                                      |                                  | of tile run 05                       |
    +--------------------------------------+----------------------------------+--------------------------------------+
-   | Top, flow synthesis                  | 49,159 cells and the eight tiles | Top synthesis report                 |
+   | Top, flow synthesis                  | 49,827 cells and the eight tiles | Top synthesis report                 |
    +--------------------------------------+----------------------------------+--------------------------------------+
-   | Top, trial placement                 | 69,608 cells, 76,747 with taps   | Top placement size report, before    |
-   |                                      |                                  | clock tree and routing               |
+   | Top, placement                       | 70,737 cells, 77,900 with taps   | Top placement size report            |
    +--------------------------------------+----------------------------------+--------------------------------------+
-   | Whole block at 28 entries            | 181,599 synthesised; 227,899     | 8 x tile + top, with taps where      |
-   |                                      | placed; 240,547 with the routed  | placed                               |
-   |                                      | tile                             |                                      |
+   | Top, routed                          | 73,774 cells, 80,937 with taps   | Top final size report, flow          |
+   +--------------------------------------+----------------------------------+--------------------------------------+
+   | Whole block at 28 entries            | 182,267 synthesised; 229,052     | 8 x tile + top, with taps where      |
+   |                                      | placed; 244,737 routed           | placed                               |
    +--------------------------------------+----------------------------------+--------------------------------------+
    | Requirement                          | About 275,000 placed instances   | Requirements                         |
    +--------------------------------------+----------------------------------+--------------------------------------+
