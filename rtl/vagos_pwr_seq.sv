@@ -92,8 +92,8 @@ module vagos_pwr_seq
     end
   end
 
-  // Registered to end the path from the iso flop through the far clamps here. A masked queue takes
-  // no new op, and the extra cycle only lengthens DRAIN.
+  // Registered to end the path from the iso flop through the far clamps here. The flag seen in
+  // DRAIN's first cycles predates the mask, so DRAIN lasts at least 8 cycles, over the 2 it needs.
   always_ff @(posedge clk) begin
     if (!rst_ni) begin
       drained_q <= '0;
