@@ -1,8 +1,9 @@
 # ============================================================================
 # vagos_disp.mk
-# Top flow: synthesis to placement, UPF check and picture
+# Top flow: synthesis to GDS, pictures, ECO and checks
 # ============================================================================
 include flow/common/kit.mk
+include tools/eqcheck_disp.mk
 
 DISP_BUILD   ?= build/vagos_disp
 DISP_REPORTS := $(DISP_BUILD)/reports
@@ -17,6 +18,12 @@ DISP_RTL := rtl/vagos_pkg.sv $(filter-out rtl/vagos_pkg.sv,$(sort $(wildcard rtl
 TILE_ABSTRACT ?= build/vagos_tile/abstract
 TILE_LEF      ?= $(TILE_ABSTRACT)/vagos_tile.lef
 TILE_LIB_SS   ?= $(TILE_ABSTRACT)/vagos_tile_ss.lib
+TILE_LIB_FF   ?= $(TILE_ABSTRACT)/vagos_tile_ff.lib
+
+# The routed tile: stream, netlist and wires
+TILE_GDS      ?= build/vagos_tile/final.gds
+TILE_NETLIST  ?= build/vagos_tile/final.v
+TILE_SPEF     ?= build/vagos_tile/final.spef
 
 # Stage runner: a stage is redone when its inputs' content or its command changes
 DISP_STAGE = $(PYTHON) scripts/stage.py --also "$(TOOL_VERSIONS)"
@@ -28,10 +35,25 @@ DISP_COMMON := flow/common/flow.tcl $(DISP_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl $(TIL
 DISP_ENV = env $(KIT_ENV) KIT_LEFS="$(KIT_LEFS) $(TILE_LEF)" LIBS="$(LIBS_SS) $(TILE_LIB_SS)" \
            SDC=$(DISP_SDC) BUILD=$(DISP_BUILD)
 
-.PHONY: vagos_disp vagos_disp-synth vagos_disp-spine vagos_disp-upf vagos_disp-floorplan
-.PHONY: vagos_disp-pdn vagos_disp-place vagos_disp-picture vagos_disp-early vagos_disp-clean
+# From the clock tree on, setup at the slow corner and hold at the fast one together
+DISP_ENV_CORNERS = $(DISP_ENV) CORNERS="slow fast" \
+                   LIBS_SLOW="$(LIBS_SS) $(TILE_LIB_SS)" LIBS_FAST="$(LIBS_FF) $(TILE_LIB_FF)" KIT_RCX=$(KIT_RCX)
 
-vagos_disp: vagos_disp-place vagos_disp-picture vagos_disp-upf
+# Hand-off inputs: cell layouts of the flavours in use, the tile's stream, stream layer map
+DISP_ENV_FINAL = $(DISP_ENV_CORNERS) KIT_GDS="$(KIT_GDS)" TILE_GDS=$(TILE_GDS) KIT_LYT=$(KIT_LYT)
+
+# The final stage reads the routed database, or the ECO's with DISP_ECO=1
+DISP_ECO ?= 0
+DISP_ROUTED = $(if $(filter 1,$(DISP_ECO)),8_eco,6_route)
+
+# Sign-off's inputs and the hand-off files
+DISP_FINAL := $(addprefix $(DISP_BUILD)/final.,odb def v gds spef sdc)
+
+.PHONY: vagos_disp vagos_disp-synth vagos_disp-spine vagos_disp-upf vagos_disp-floorplan
+.PHONY: vagos_disp-pdn vagos_disp-place vagos_disp-cts vagos_disp-route vagos_disp-final vagos_disp-flat
+.PHONY: vagos_disp-eco vagos_disp-picture vagos_disp-ci vagos_disp-equiv vagos_disp-early vagos_disp-clean
+
+vagos_disp: vagos_disp-final vagos_disp-flat vagos_disp-picture vagos_disp-upf
 
 # ============================================================================
 # Synthesis
@@ -85,15 +107,68 @@ vagos_disp-place: vagos_disp-pdn
 	  --out $(DISP_BUILD)/4_place.odb $(DISP_BUILD)/4_place.def $(DISP_BUILD)/4_place.v \
 	  -- $(DISP_ENV) $(LAYOUT) $(DISP_FLOW)/4_place.tcl
 
+vagos_disp-cts: vagos_disp-place
+	@$(DISP_STAGE) --stage $(DISP_BUILD)/5_cts \
+	  --in $(DISP_BUILD)/4_place.odb $(DISP_FLOW)/5_cts.tcl flow/common/clock_report.tcl $(DISP_COMMON) $(TILE_LIB_FF) \
+	  --out $(DISP_BUILD)/5_cts.odb \
+	  -- $(DISP_ENV_CORNERS) $(LAYOUT) $(DISP_FLOW)/5_cts.tcl
+
+vagos_disp-route: vagos_disp-cts
+	@$(DISP_STAGE) --stage $(DISP_BUILD)/6_route \
+	  --in $(DISP_BUILD)/5_cts.odb $(DISP_FLOW)/6_route.tcl $(DISP_COMMON) $(TILE_LIB_FF) \
+	  --out $(DISP_BUILD)/6_grt.odb $(DISP_BUILD)/6_route.odb \
+	  -- $(DISP_ENV_CORNERS) $(LAYOUT) $(DISP_FLOW)/6_route.tcl
+
+vagos_disp-final: vagos_disp-route
+	@test -f $(TILE_GDS) || { echo "vagos_disp: no routed tile stream $(TILE_GDS); make vagos_tile"; exit 1; }
+	@$(DISP_STAGE) --stage $(DISP_BUILD)/7_final \
+	  --in $(DISP_BUILD)/$(DISP_ROUTED).odb $(DISP_FLOW)/7_final.tcl flow/common/clock_report.tcl $(DISP_COMMON) \
+	    $(TILE_LIB_FF) $(TILE_GDS) \
+	  --out $(DISP_FINAL) \
+	  -- $(DISP_ENV_FINAL) ROUTED=$(DISP_ROUTED) $(LAYOUT) $(DISP_FLOW)/7_final.tcl
+
+# Flat clock of the top and its eight routed tiles: insertion and skew over every register
+vagos_disp-flat: vagos_disp-final
+	@$(DISP_STAGE) --stage $(DISP_BUILD)/7_flat \
+	  --in $(DISP_BUILD)/final.v $(DISP_BUILD)/final.spef $(TILE_NETLIST) $(TILE_SPEF) $(DISP_FLOW)/7_flat.tcl $(DISP_SDC) \
+	  --out $(DISP_REPORTS)/7_flat.clock.rpt \
+	  -- env SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) LIBS_SLOW="$(LIBS_SS)" LIBS_FAST="$(LIBS_FF)" \
+	  TOP_NETLIST=$(DISP_BUILD)/final.v TOP_SPEF=$(DISP_BUILD)/final.spef \
+	  TILE_NETLIST=$(TILE_NETLIST) TILE_SPEF=$(TILE_SPEF) SDC=$(DISP_SDC) REPORT=$(DISP_REPORTS)/7_flat.clock.rpt \
+	  $(LAYOUT) $(DISP_FLOW)/7_flat.tcl
+
 # ============================================================================
-# Picture and early check
+# ECO on the routed database, for the last violations
 # ============================================================================
-vagos_disp-picture: vagos_disp-place
+vagos_disp-eco: vagos_disp-route
+	@$(DISP_STAGE) --stage $(DISP_BUILD)/8_eco \
+	  --in $(DISP_BUILD)/6_route.odb $(DISP_FLOW)/8_eco.tcl $(DISP_COMMON) $(TILE_LIB_FF) \
+	  --out $(DISP_BUILD)/8_eco.odb \
+	  -- $(DISP_ENV_CORNERS) $(LAYOUT) $(DISP_FLOW)/8_eco.tcl
+	@$(MAKE) --no-print-directory vagos_disp-final vagos_disp-flat vagos_disp-picture DISP_ECO=1
+
+# ============================================================================
+# Pictures and checks
+# ============================================================================
+# The routed picture leaves out the M8 and M9 mesh, which would cover the spine
+vagos_disp-picture: vagos_disp-final
 	@$(DISP_STAGE) --stage $(DISP_BUILD)/place_picture \
 	  --in $(DISP_BUILD)/4_place.def flow/common/picture.tcl $(TILE_LEF) \
 	  --out $(DISP_BUILD)/place.png \
 	  -- env KIT_LEFS="$(KIT_LEFS) $(TILE_LEF)" DEF=$(DISP_BUILD)/4_place.def IMAGE=$(DISP_BUILD)/place.png IMAGE_WIDTH=1600 \
 	  $(DRAW) flow/common/picture.tcl
+	@$(DISP_STAGE) --stage $(DISP_BUILD)/final_picture \
+	  --in $(DISP_BUILD)/final.def flow/common/picture.tcl $(TILE_LEF) \
+	  --out $(DISP_BUILD)/final.png \
+	  -- env KIT_LEFS="$(KIT_LEFS) $(TILE_LEF)" DEF=$(DISP_BUILD)/final.def IMAGE=$(DISP_BUILD)/final.png IMAGE_WIDTH=1600 HIDE_LAYERS="M8 M9" \
+	  $(DRAW) flow/common/picture.tcl
+
+# What CI runs for this level: the flow at full size through detailed routing
+vagos_disp-ci: vagos_disp-route
+
+# Final top netlist against the RTL, the tile a black box (tools/eqcheck_disp.mk)
+vagos_disp-equiv: vagos_disp-final
+	@$(call equivalence_top,$(DISP_BUILD)/equiv,vagos_disp,vagos_tile,$(DISP_RTL),$(DISP_BUILD)/final.v,$(LIBS_SS))
 
 # Constraints and taps of the placed top; needs the sign-off configuration
 vagos_disp-early: vagos_disp-place
