@@ -398,7 +398,6 @@ module vagos_tb;
     env.cfg.lane_mask = 8'hFF;
     env.cfg.valid_pct = 100;
     env.cfg.auto_tags = 1'b1;
-    env.suppress_tags = 1'b0;
     waited = 0;
     while ((env.outstanding.size() > 0 || env.rename_q.size() > 0) && waited < DRAIN_LIMIT) begin
       if (waited % 16 == 0) begin
@@ -1179,10 +1178,45 @@ module vagos_tb;
     end
   endtask
 
+  // 16 waiting ops in the one queue of class cls, woken 8, 4 and 4 at a time
+  // in DRAIN (east) or WDRAIN (west queue); the clock must run until the last
+  task automatic drain_levels(int cls, int first_tag, bit east, int queue);
+    int left [3];
+    left = '{8, 4, 0};
+    for (int i = 0; i < 16; i++) begin
+      void'(env.push_op(cls, first_tag + (i < 8 ? 0 : (i < 12 ? 1 : 2))));
+    end
+    tick(60);
+    if (east) begin
+      reg_write(ADDR_PWR_CTRL, env.pwr_ctrl_reg | 32'h1);
+      wait_east_state(STATE_DRAIN, 1);
+    end else begin
+      reg_write(ADDR_PWR_CTRL, env.pwr_ctrl_reg & ~(32'h100 << queue));
+      wait_queue_clock(queue, 1'b1, 1);
+    end
+    for (int step = 0; step < 3; step++) begin
+      env.inject_tag(first_tag + step);
+      tick(30);
+      if (left[step] > 0) begin
+        if (east) begin
+          wait_east_state(STATE_DRAIN, 1);
+        end else begin
+          wait_queue_clock(queue, 1'b1, 1);
+        end
+      end
+    end
+    if (east) begin
+      wait_east_state(STATE_OFF, 6);
+    end else begin
+      wait_queue_clock(queue, 1'b0, 6);
+      reg_write(ADDR_PWR_CTRL, env.pwr_ctrl_reg | (32'h100 << queue));
+      wait_queue_clock(queue, 1'b1, 2);
+    end
+  endtask
+
   task automatic test_power();
     logic [31:0] value;
     vagos_op     op;
-    int          drain_counts [$];
 
     start_run();
     set_class(20, 8'hFF);
@@ -1225,27 +1259,15 @@ module vagos_tb;
     wait_east_state(STATE_OFF, 10);
     tick(150);
 
-    // DRAIN with exactly k ops left in each east queue: the east group must not stop
-    drain_counts = '{1, 4, 8, 16};
+    // DRAIN with 16, 8, 4 and 0 ops left in one east queue, the others empty:
+    // the group stops only when that queue is empty
     set_class(24, 8'h04);
     set_class(25, 8'h08);
     set_class(26, 8'h40);
     set_class(27, 8'h80);
     power_up_east();
-    foreach (drain_counts[n]) begin
-      for (int i = 0; i < drain_counts[n]; i++) begin
-        for (int q = 0; q < 4; q++) begin
-          void'(env.push_op(24 + q, TAG_MANUAL + 200 + q));
-        end
-      end
-      tick(40);
-      reg_write(ADDR_PWR_CTRL, env.pwr_ctrl_reg | 32'h1);
-      tick(20);
-      wait_east_state(STATE_DRAIN, 1);
-      for (int q = 0; q < 4; q++) begin
-        env.inject_tag(TAG_MANUAL + 200 + q);
-      end
-      wait_east_state(STATE_OFF, 10);
+    for (int q = 0; q < 4; q++) begin
+      drain_levels(24 + q, TAG_MANUAL + 200, 1'b1, 0);
       power_up_east();
     end
 
@@ -1464,7 +1486,6 @@ module vagos_tb;
   task automatic test_clock_enable();
     int issued [QUEUES];
     int transfers;
-    int drain_counts [$];
 
     start_run();
     power_up_east();
@@ -1472,8 +1493,10 @@ module vagos_tb;
     set_class(25, 8'h33);
     set_class(26, 8'h03);
     set_class(27, 8'h01);
-    set_class(28, 8'h10);
-    drain_counts = '{1, 4, 8, 16};
+    set_class(40, 8'h01);
+    set_class(41, 8'h02);
+    set_class(44, 8'h10);
+    set_class(45, 8'h20);
     traffic_classes('{24, 25, 26});
     env.cfg.valid_pct = 100;
     env.cfg.unready_pct[0] = 30;
@@ -1538,19 +1561,11 @@ module vagos_tb;
       env.error("q0 idle after qen was set again during its drain");
     end
 
-    // WDRAIN with exactly k ops left in the queue: its clock must keep running
-    foreach (drain_counts[n]) begin
-      for (int i = 0; i < drain_counts[n]; i++) begin
-        void'(env.push_op(28, TAG_MANUAL + 232));
+    // WDRAIN with 16, 8, 4 and 0 ops left: the clock stops only when empty
+    for (int q = 0; q < QUEUES; q++) begin
+      if (WEST_QUEUES[q]) begin
+        drain_levels(40 + q, TAG_MANUAL + 232, 1'b0, q);
       end
-      tick(40);
-      reg_write(ADDR_PWR_CTRL, env.pwr_ctrl_reg & ~(32'h100 << 4));
-      tick(20);
-      wait_queue_clock(4, 1'b1, 1);
-      env.inject_tag(TAG_MANUAL + 232);
-      wait_queue_clock(4, 1'b0, 8);
-      reg_write(ADDR_PWR_CTRL, env.pwr_ctrl_reg | (32'h100 << 4));
-      wait_queue_clock(4, 1'b1, 2);
     end
 
     // Each west queue in turn

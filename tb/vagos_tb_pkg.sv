@@ -280,7 +280,7 @@ package vagos_tb_pkg;
     int          sched_due [$];
     int          inject_q [$];
     int          producer_pool [$];
-    bit          suppress_tags;
+    int          held_tags [$];
 
     // Drive values for the current cycle
     logic [7:0]   drive_valid;
@@ -318,7 +318,6 @@ package vagos_tb_pkg;
       next_id = 1;
       last_pattern = '0;
       last_stalled = 1'b0;
-      suppress_tags = 1'b0;
       reset_fall = -1000;
       reset_rise = -1000;
       rst_low = 1'b1;
@@ -539,6 +538,10 @@ package vagos_tb_pkg;
     function void hold_tag(int tag);
       pending[tag] = 1'b1;
       due_of[tag] = -1;
+      held_tags.push_back(tag);
+      if (held_tags.size() > 64) begin
+        void'(held_tags.pop_front());
+      end
     endfunction
 
     function void inject_tag(int tag);
@@ -548,23 +551,10 @@ package vagos_tb_pkg;
     // Every waiting tag is presented from now on
     function void flush_tags();
       for (int tag = 0; tag < TAG_COUNT; tag++) begin
-        if (pending[tag] && due_of[tag] < 0) begin
-          schedule(tag, cycle);
-        end else if (pending[tag] && due_of[tag] > cycle) begin
+        if (pending[tag] && (due_of[tag] < 0 || due_of[tag] > cycle)) begin
           schedule(tag, cycle);
         end
       end
-    endfunction
-
-    function int pending_count();
-      int count;
-      count = 0;
-      for (int tag = 0; tag < TAG_COUNT; tag++) begin
-        if (pending[tag]) begin
-          count++;
-        end
-      end
-      return count;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -931,7 +921,7 @@ package vagos_tb_pkg;
         if (due_of[tag] != sched_due[i]) begin
           continue;
         end
-        if (cfg.auto_tags && !suppress_tags && sched_due[i] <= cycle && picked.size() < TAGS) begin
+        if (cfg.auto_tags && sched_due[i] <= cycle && picked.size() < TAGS) begin
           picked.push_back(tag);
           due_of[tag] = -1;
         end else begin
@@ -942,7 +932,7 @@ package vagos_tb_pkg;
       sched_tag = keep_tag;
       sched_due = keep_due;
       for (int lane = picked.size(); lane < TAGS; lane++) begin
-        if (!suppress_tags && cfg.noise_pct > 0 && rng.chance(cfg.noise_pct)) begin
+        if (cfg.noise_pct > 0 && rng.chance(cfg.noise_pct)) begin
           tag = int'(rng.below(TAG_COUNT));
           if (!pending[tag] && waiting[tag] == 0) begin
             picked.push_back(tag);
@@ -950,7 +940,7 @@ package vagos_tb_pkg;
         end
       end
 
-      // Random lanes; an idle lane often carries a pending tag with valid 0
+      // Random lanes; an idle lane often carries a waiting tag with valid 0
       for (int lane = 0; lane < TAGS; lane++) begin
         order[lane] = lane;
       end
@@ -966,7 +956,9 @@ package vagos_tb_pkg;
           drive_res_tag[TAG_W*order[i] +: TAG_W] = picked[i][TAG_W-1:0];
         end else begin
           drive_res_valid[order[i]] = 1'b0;
-          if (sched_tag.size() > 0 && rng.chance(50)) begin
+          if (held_tags.size() > 0 && rng.chance(50)) begin
+            tag = held_tags[rng.below(held_tags.size())];
+          end else if (sched_tag.size() > 0 && rng.chance(50)) begin
             tag = sched_tag[rng.below(sched_tag.size())];
           end else begin
             tag = int'(rng.below(TAG_COUNT));
