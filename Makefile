@@ -50,7 +50,7 @@ doc-pictures:
 	env KIT_LEFS="$(KIT_LEFS)" DEF=$(TILE_PICTURE_DEF) IMAGE=doc/images/vagos_tile.png IMAGE_WIDTH=600 \
 	  $(DRAW) flow/common/picture.tcl
 	env KIT_LEFS="$(KIT_LEFS) build/vagos_tile/abstract/vagos_tile.lef" DEF=$(DISP_PICTURE_DEF) HIDE_LAYERS="M7 M8 M9" \
-	  IMAGE=doc/images/vagos_disp.png IMAGE_WIDTH=800 $(DRAW) flow/common/picture.tcl
+	  IMAGE=doc/images/vagos_disp.png IMAGE_WIDTH=1200 $(DRAW) flow/common/picture.tcl
 
 # ============================================================================
 # The project's own budget checks (scripts/budgets), and the flat timing they read
