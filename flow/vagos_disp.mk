@@ -39,15 +39,15 @@ DISP_ENV = env $(KIT_ENV) KIT_LEFS="$(KIT_LEFS) $(TILE_LEF)" LIBS="$(LIBS_SS) $(
 DISP_ENV_CORNERS = $(DISP_ENV) CORNERS="slow fast" \
                    LIBS_SLOW="$(LIBS_SS) $(TILE_LIB_SS)" LIBS_FAST="$(LIBS_FF) $(TILE_LIB_FF)" KIT_RCX=$(KIT_RCX)
 
-# Hand-off inputs: cell layouts of the flavours in use, the tile's stream, stream layer map
-DISP_ENV_FINAL = $(DISP_ENV_CORNERS) KIT_GDS="$(KIT_GDS)" TILE_GDS=$(TILE_GDS) KIT_LYT=$(KIT_LYT)
+# Hand-off inputs: cell layouts of the flavours in use, stream layer map
+DISP_ENV_FINAL = $(DISP_ENV_CORNERS) KIT_GDS="$(KIT_GDS)" KIT_LYT=$(KIT_LYT)
 
 # The final stage reads the routed database, or the ECO's with DISP_ECO=1
 DISP_ECO ?= 0
 DISP_ROUTED = $(if $(filter 1,$(DISP_ECO)),8_eco,6_route)
 
-# Sign-off's inputs and the hand-off files
-DISP_FINAL := $(addprefix $(DISP_BUILD)/final.,odb def v gds spef sdc)
+# Sign-off's inputs and the hand-off files; the stream is merged with the tile's after the stage
+DISP_FINAL := $(addprefix $(DISP_BUILD)/final.,odb def v spef sdc) $(DISP_BUILD)/7_top.gds
 
 .PHONY: vagos_disp vagos_disp-synth vagos_disp-spine vagos_disp-upf vagos_disp-floorplan
 .PHONY: vagos_disp-pdn vagos_disp-place vagos_disp-cts vagos_disp-route vagos_disp-final vagos_disp-flat
@@ -123,9 +123,13 @@ vagos_disp-final: vagos_disp-route
 	@test -f $(TILE_GDS) || { echo "vagos_disp: no routed tile stream $(TILE_GDS); make vagos_tile"; exit 1; }
 	@$(DISP_STAGE) --stage $(DISP_BUILD)/7_final \
 	  --in $(DISP_BUILD)/$(DISP_ROUTED).odb $(DISP_FLOW)/7_final.tcl flow/common/clock_report.tcl $(DISP_COMMON) \
-	    $(TILE_LIB_FF) $(TILE_GDS) \
+	    $(TILE_LIB_FF) \
 	  --out $(DISP_FINAL) \
 	  -- $(DISP_ENV_FINAL) ROUTED=$(DISP_ROUTED) $(LAYOUT) $(DISP_FLOW)/7_final.tcl
+	@$(DISP_STAGE) --stage $(DISP_BUILD)/7_gds \
+	  --in $(DISP_BUILD)/7_top.gds $(TILE_GDS) $(DISP_FLOW)/merge_gds.py \
+	  --out $(DISP_BUILD)/final.gds \
+	  -- $(PYTHON) $(DISP_FLOW)/merge_gds.py $(DISP_BUILD)/7_top.gds $(TILE_GDS) $(DISP_BUILD)/final.gds
 
 # Flat clock of the top and its eight routed tiles: insertion and skew over every register
 vagos_disp-flat: vagos_disp-final

@@ -4,4 +4,6 @@ vagos_tile_02_signoff,2026-12-21,vagos_tile,3295a0a+tree,signoff,28.7,0.0,8.3,,0
 vagos_tile_03_eco_trial,2026-12-21,vagos_tile,3295a0a+tree,eco,2.1,0.0,8.5,,0,,ECO script on a copy at a 790 ps clock; -22.0 ps to +2.1 ps in two rounds
 vagos_tile_04_signoff,2026-12-21,vagos_tile,3295a0a+tree,signoff,28.7,0.0,8.3,,0,3131.2,SIGNOFF FAIL on gatesim (top RTL assertions at time 0) and sdc (scan port budgets); bench coverage mutants pass; --record
 vagos_tile_05_signoff,2026-12-21,vagos_tile,8fa7f76,signoff,28.7,0.0,8.3,0,0,3131.2,SIGNOFF PASS
+vagos_disp_01_cts_route,2026-12-21,vagos_disp,e314b84+tree,final,25.8,0.0,4.2,0,0,10633.4,own corner trunk and H-tree to four column taps; flat insertion 477.7 ps and skew 31.3 ps at SS; equivalence exit 0
 vagos_disp_02_signoff,2026-12-21,vagos_disp,e314b84,signoff (partial),25.8,0.0,-198.5,0,,10633.4,first whole run: netlist name clash stopped six checks; shift hold misses; not ended
+vagos_disp_03_signoff,2026-12-21,vagos_disp,45ffd60+tree,signoff (partial),112.1,0.0,-35.3,0,,9842.0,second whole run stopped in drc; IR VDD 2.80% VDD_SW 2.04% VSS 3.13% against 1.9%; shift hold on 2 synchroniser first stages; grid changed after it

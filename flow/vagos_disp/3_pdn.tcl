@@ -185,26 +185,32 @@ for {set i 0} {$i < [llength $bump_xs]} {incr i} {
 # Upper mesh: M7, M8, M9 straps
 # ============================================================================
 # M9 and M8 carry power only. Under each bump column (M9) and bump row (M8) four straps,
-# power, ground, power, ground, 2 um wide at 4 um pitch, all under the pad; midway between
-# bump lines a further power and ground pair. M8 stops at 2 um, its widest. The midway power
-# straps of M9 over the east columns stay VDD_SW across the spine (B): they join the two
-# islands, so that VDD_SW is one grid on the die, and no pad lands on them.
+# power, ground, power, ground, 2 um wide at 4 um pitch, all under the pad; midway between bump
+# lines four more, and a power and ground pair at each quarter. M8 stops at 2 um, its widest. The
+# midway power straps of M9 over the east columns stay VDD_SW across the spine (B): they join the
+# two islands, so that VDD_SW is one grid on the die, and no pad lands on them.
+# With one pair midway and none at the quarters, the drop on VDD_SW was 2.04% against the top's
+# share of 1.9%, and 0.75% with M8 and M9 taken as ideal (run 03, ir); the mesh now has twelve
+# straps in each 50 um where it had six.
 set wide_width 2.0
 set under_pad {-6.0 P -2.0 G 2.0 P 6.0 G}
-set between {-2.0 B 2.0 G}
+set between {-6.0 B -2.0 G 2.0 B 6.0 G}
+set quarter {-2.0 P 2.0 G}
 
-proc strap_lines {bumps pitch length pattern_under pattern_between} {
+proc strap_lines {bumps pitch length pattern_under pattern_between pattern_quarter} {
   set lines {}
   set first [lindex $bumps 0]
   set start [expr {$first - $pitch * ceil($first / $pitch)}]
-  for {set centre $start} {$centre <= $length + $pitch} {set centre [expr {$centre + $pitch / 2.0}]} {
-    set on_bump 0
-    foreach at $bumps {
-      if {abs($at - $centre) < 1e-6} {
-        set on_bump 1
-      }
+  for {set centre $start} {$centre <= $length + $pitch} {set centre [expr {$centre + $pitch / 4.0}]} {
+    set phase [expr {fmod($centre - $first + 100 * $pitch, $pitch) / $pitch}]
+    if {abs($phase) < 1e-6 || abs($phase - 1.0) < 1e-6} {
+      set pattern $pattern_under
+    } elseif {abs($phase - 0.5) < 1e-6} {
+      set pattern $pattern_between
+    } else {
+      set pattern $pattern_quarter
     }
-    foreach {offset kind} [expr {$on_bump ? $pattern_under : $pattern_between}] {
+    foreach {offset kind} $pattern {
       lappend lines [list [expr {$centre + $offset}] $kind]
     }
   }
@@ -264,10 +270,10 @@ proc add_strap {layer axis centre width kind} {
   }
 }
 
-foreach line [strap_lines $bump_xs $bump_pitch $die_width $under_pad $between] {
+foreach line [strap_lines $bump_xs $bump_pitch $die_width $under_pad $between $quarter] {
   add_strap M9 V [lindex $line 0] $wide_width [lindex $line 1]
 }
-foreach line [strap_lines $bump_ys $bump_pitch $die_height $under_pad $between] {
+foreach line [strap_lines $bump_ys $bump_pitch $die_height $under_pad $between $quarter] {
   add_strap M8 H [lindex $line 0] $wide_width [lindex $line 1]
 }
 for {set centre [expr {$m7_pitch / 4.0}]} {$centre < $die_width} {set centre [expr {$centre + $m7_pitch}]} {
@@ -405,13 +411,15 @@ foreach bump $bumps {
 # ============================================================================
 # Grid below M7 and the vias
 # ============================================================================
-# Rails on M1 and M2, straps on M5 and M6 at 10.8 um: the top's cells draw little, and M6 is
-# half of the spine's east-west tracks
+# Rails on M1 and M2, straps on M5 and M6 at 5.4 um as in the tile. At 10.8 um the dispatch
+# path's dense west end dropped 2.80% on VDD and 3.13% on VSS against 1.9%; taking M5, M6 and
+# their vias as ideal left 1.04%, the rails and their stacks 1.43%, and the straps at 5.4 um 1.64%
+# and 1.84% (run 03, ir, and trials on its layout). M6 then gives 12% of the spine's tracks to power
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3 -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

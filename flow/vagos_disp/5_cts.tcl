@@ -38,10 +38,10 @@ proc clock_cell {name master input x y} {
 }
 
 # Mean of the early and late clock arrival at a pin, at one corner, in ps
-proc clock_arrival {pin corner} {
+proc clock_arrival {pin corner {clock core_clk}} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-  if {![regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
-    error "cts: no core_clk arrival at [get_full_name $pin]"
+  if {![regexp "\\($clock \\^\\) r (\[-\\d.\]+):(\[-\\d.\]+)" $text -> early late]} {
+    error "cts: no $clock arrival at [get_full_name $pin]"
   }
   return [expr {($early + $late) / 2.0}]
 }
@@ -208,6 +208,7 @@ foreach name [concat [list [$clk_net getName]] $trunk_nets] {
 set_wire_rc -clock -layer M5
 
 set rp_net [[$block findBTerm rp_clk] getNet]
+set rp_registers [lmap iterm [$rp_net getITerms] { [$iterm getInst] getName }]
 set leaf_trees [concat [lmap column {0 1 2 3} { string cat clk_leaf_ $column }] [list [$rp_net getName]]]
 
 # The leaf skew bound keeps each column's port registers well inside sign-off's 30 ps window
@@ -274,56 +275,72 @@ proc tile_arrivals {corner} {
   return $arrivals
 }
 
-proc leaf_mean {names corner} {
-  return [mean [lmap name $names { clock_arrival [get_pins $name/CLK] $corner }]]
+proc leaf_mean {names corner {clock core_clk}} {
+  return [mean [lmap name $names { clock_arrival [get_pins $name/CLK] $corner $clock }]]
 }
 
 set tiles [tile_arrivals $corner]
 set target [mean [lmap {queue row} $tiles { expr {[lindex $row 0] + [lindex $row 1]} }]]
 puts [format "cts: tile registers' mean arrival at SS %.1f ps" $target]
 
-# LVT buffers in a chain before each leaf root, added while the column stays early by more than
+# LVT buffers in a chain before a tree's root, added while its registers stay early by more than
 # half a stage; then the last one takes the size, LVT or RVT, that lands nearest the target. The
 # chain alone left column 3 7.2 ps early, and LVT sizes alone moved it too little (5_cts.balance.rpt)
-set delay_cell BUFx4_ASAP7_75t_L
-set trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-  BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+proc delay_chain {name loads location names clock target} {
+  set delay_cell BUFx4_ASAP7_75t_L
+  set trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+    BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+  set corner slow
+  set before [leaf_mean $names $corner $clock]
+  set now $before
+  set cells {}
+  set stage 0.0
+  while {$target - $now > $stage / 2.0 && [llength $cells] < 24} {
+    set inst [insert_buffer -buffer_cell $delay_cell -load_pins $loads -location $location \
+      -buffer_name clk_delay_buffer_$name -net_name clk_delay_$name]
+    lappend cells [get_full_name $inst]
+    estimate_parasitics -placement
+    set last $now
+    set now [leaf_mean $names $corner $clock]
+    set stage [expr {$now - $last}]
+  }
+  if {[llength $cells]} {
+    set last_cell [lindex $cells end]
+    set best [list [expr {abs($target - $now)}] $delay_cell]
+    foreach cell $trim_cells {
+      replace_cell $last_cell $cell
+      estimate_parasitics -placement
+      set trial [leaf_mean $names $corner $clock]
+      if {abs($target - $trial) < [lindex $best 0]} {
+        set best [list [expr {abs($target - $trial)}] $cell]
+      }
+    }
+    replace_cell $last_cell [lindex $best 1]
+    estimate_parasitics -placement
+    set now [leaf_mean $names $corner $clock]
+  }
+  return [list $before $cells $now]
+}
+
 set delay_cells {}
 set balance_rows {}
 dict for {column names} $leaf_registers {
-  set before [leaf_mean $names $corner]
-  set now $before
-  set added 0
-  set stage 0.0
-  set last_inst ""
-  while {$target - $now > $stage / 2.0 && $added < 24} {
-    set inst [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins clk_leaf_${column}_buffer/A] \
-      -location [list [lindex $taps $column] [expr {$spine_y - 2.0}]] \
-      -buffer_name clk_delay_buffer_$column -net_name clk_delay_$column]
-    lappend delay_cells [get_full_name $inst]
-    set last_inst [get_full_name $inst]
-    estimate_parasitics -placement
-    set last $now
-    set now [leaf_mean $names $corner]
-    set stage [expr {$now - $last}]
-    incr added
-  }
-  if {$last_inst ne ""} {
-    set best [list [expr {abs($target - $now)}] $delay_cell $now]
-    foreach cell $trim_cells {
-      replace_cell $last_inst $cell
-      estimate_parasitics -placement
-      set trial [leaf_mean $names $corner]
-      if {abs($target - $trial) < [lindex $best 0]} {
-        set best [list [expr {abs($target - $trial)}] $cell $trial]
-      }
-    }
-    replace_cell $last_inst [lindex $best 1]
-    estimate_parasitics -placement
-    set now [leaf_mean $names $corner]
-  }
-  lappend balance_rows [list $column [llength $names] $before $added $now]
+  lassign [delay_chain $column [get_pins clk_leaf_${column}_buffer/A] \
+    [list [lindex $taps $column] [expr {$spine_y - 2.0}]] $names core_clk $target] before cells now
+  lappend delay_cells {*}$cells
+  lappend balance_rows [list $column [llength $names] $before [llength $cells] $now]
 }
+
+# In shift both clocks come from the tester together, and the shift constraints time the reset pin
+# on both: with the register port's tree at 92 ps and core_clk's at 252 ps (TT), rst_n to core_clk
+# registers missed hold by 149 ps at sign-off (run 02, shift/TT/hold.rpt). The register port's tree
+# waits for the same target, at its pin on the south edge
+set rp_loads [lmap iterm [[[$block findBTerm rp_clk] getNet] getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+lassign [box_centre [[$block findBTerm rp_clk] getBBox]] rp_x rp_y
+lassign [delay_chain register_port [get_pins $rp_loads] [list $rp_x [expr {$rp_y + 2.0}]] \
+  $rp_registers rp_clk $target] before cells now
+lappend delay_cells {*}$cells
+lappend balance_rows [list rp_clk [llength $rp_registers] $before [llength $cells] $now]
 detailed_placement
 
 # Repair keeps to the built structure: trunk, taps, gates, delays and leaf roots as they are

@@ -1,9 +1,9 @@
 # ============================================================================
 # 7_final.tcl
-# Top hand-off: DEF, database, netlist, merged GDS, SPEF, reports
+# Top hand-off: DEF, database, netlist, GDS, SPEF, reports
 # ============================================================================
-# Environment: ROUTED (6_route or 8_eco), KIT_GDS (cell layouts), TILE_GDS (routed tile),
-#              KIT_LYT (stream layer map), KIT_RCX (extraction rules)
+# Environment: ROUTED (6_route or 8_eco), KIT_GDS (cell layouts), KIT_LYT (stream layer map),
+#              KIT_RCX (extraction rules)
 source flow/common/flow.tcl
 source flow/common/clock_report.tcl
 
@@ -32,11 +32,13 @@ foreach library [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical [file join $build final.v]
 
-# The tile's own stream holds vagos_tile and its cells; it is copied in as it is
+# The top's own stream, the tile an empty cell: given the tile's stream here as well, each kit cell
+# that both levels use got its shapes twice. merge_gds.py fills the tile in afterwards
 write_gds \
   -tech [flow_env KIT_LYT] \
-  -cells [concat [flow_env KIT_GDS] [flow_env TILE_GDS]] \
-  [file join $build final.gds]
+  -cells [flow_env KIT_GDS] \
+  -allow_empty {^vagos_tile$} \
+  [file join $build 7_top.gds]
 
 # ============================================================================
 # Extraction and timing at both corners
