@@ -18,6 +18,11 @@ SYNTHESIZE = $(SYNTH_TOOL) tools/synth.tcl -threads $(THREADS)
 # One layout stage script, run to its end
 LAYOUT = $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 
+# Four-state netlist simulation, without the cells' timing: {files} is the file list, {top} the
+# bench's module, {seed} the draw of the random start. --repeat, since runs without it stalled at a random cycle with memory growing to
+# about 10 GB (power-off run, three times)
+SIMULATE_NETLIST ?= poppy sim -nospecify --repeat --threads $(THREADS) --build-threads $(THREADS) -f {files} --top {top} --seed {seed}
+
 # Pictures: the layout tool draws none, so the open tool reads the DEF
 DRAW = env QT_QPA_PLATFORM=offscreen $(DRAW_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 
