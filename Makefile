@@ -6,6 +6,8 @@ include tools/tools.mk
 include flow/common/kit.mk
 include flow/vagos_tile.mk
 -include flow/vagos_disp.mk
+include tb/netlist/scan_flush/scan_flush.mk
+include tb/netlist/power_off/power_off.mk
 
 .PHONY: all test ci model bench bench-tile signoff clean doc-pictures
 
@@ -55,8 +57,10 @@ doc-pictures:
 # ============================================================================
 # The project's own budget checks (scripts/budgets), and the flat timing they read
 # ============================================================================
-FLAT_DIR     := build/budgets/flat/func
-FLAT_CORNERS := SS FF
+FLAT_DIR     := build/budgets/flat
+FLAT_MODES   := func func_swoff shift
+FLAT_CORNERS := SS TT FF
+FLAT_RUNS    := $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(m)/$(c)))
 
 .PHONY: budgets budgets-test flat-timing
 
@@ -67,13 +71,14 @@ budget-%:
 
 budget-clock budget-flat: flat-timing
 
-flat-timing: $(foreach c,$(FLAT_CORNERS),$(FLAT_DIR)/$(c)/summary.tsv)
+flat-timing: $(foreach r,$(FLAT_RUNS),$(FLAT_DIR)/$(r)/summary.tsv)
 
-# One corner a session, as the sign-off reads it
-$(FLAT_DIR)/%/summary.tsv: flow/common/flat_timing.tcl constraints/vagos_disp.func.sdc build/vagos_disp/final.v \
+# One mode and corner a session, as the sign-off reads them
+$(FLAT_DIR)/%/summary.tsv: flow/common/flat_timing.tcl $(wildcard constraints/vagos_disp.*.sdc) build/vagos_disp/final.v \
     build/vagos_disp/final.spef build/vagos_tile/final.v build/vagos_tile/final.spef
 	@mkdir -p $(@D)
-	FLAT_CORNER=$* THREADS=$(THREADS) sta -no_splash -exit flow/common/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1
+	FLAT_MODE=$(firstword $(subst /, ,$*)) FLAT_CORNER=$(lastword $(subst /, ,$*)) THREADS=$(THREADS) \
+	  sta -no_splash -exit flow/common/flat_timing.tcl > $(@D).log 2>&1
 
 budgets-test:
 	$(PYTHON) -m pytest scripts/budgets/tests -q -p no:cacheprovider

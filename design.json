@@ -64,7 +64,8 @@
       "+test=power",
       "+test=reset",
       "+test=stall_reset",
-      "+test=clock_enable"
+      "+test=clock_enable",
+      "+test=power_literal"
     ],
     "timescale": "1ns/1ps"
   },

@@ -76,17 +76,23 @@ set_input_delay  {*}$rp -min 0   [get_ports {scan_in[31]}]
 set_output_delay {*}$rp -max 375 [get_ports {scan_out[31]}]
 set_output_delay {*}$rp -min 0   [get_ports {scan_out[31]}]
 
-# Reset, asynchronous at the pin
+# Reset, asynchronous at the pin. It also gets a minimum delay on rp_clk, as the shift constraints
+# give it, so that hold repair covers the pin into the register port's flops and its synchroniser.
+# No maximum on rp_clk: the rp_clk to core_clk bound below would then time the pin into every core
+# register without the capture clock's latency (-61 ps at rdata_q, 5_cts log of this change's first
+# run), a path that func times on core_clk alone
 set_input_delay  {*}$core -max 0 [get_ports rst_n]
 set_input_delay  {*}$core -min 0 [get_ports rst_n]
+set_input_delay  {*}$rp   -min 0 -add_delay [get_ports rst_n]
 
 # ============================================================================
 # Crossings
 # ============================================================================
-# Reset pin to the first stage of each reset synchroniser: asynchronous, so no hold check. One
-# core period delivers the pin to both synchronisers within one core cycle.
+# Reset pin to the first stage of each reset synchroniser: asynchronous in func, so one core
+# period delivers the pin to both synchronisers within one core cycle. Hold stays timed: in shift
+# the tester drives the pin on both clocks with a minimum delay of 0, and with hold left out here
+# the pin missed it into both first stages by up to 35 ps at FF (top run 03, shift hold).
 set_max_delay 833.3 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_core_rst_sync.stage1_q*/D u_rp_rst_sync.stage1_q*/D}] ;# reset pin to synchronisers
-set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_core_rst_sync.stage1_q*/D u_rp_rst_sync.stage1_q*/D}] ;# asynchronous pin
 
 # Register port, rp_clk to core_clk: the request level passes a two-flop synchroniser and the
 # fields (we, addr, wdata) are held from the request's edge to the next request. The core reads

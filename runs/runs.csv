@@ -7,3 +7,4 @@ vagos_tile_05_signoff,2026-12-21,vagos_tile,8fa7f76,signoff,28.7,0.0,8.3,0,0,313
 vagos_disp_01_cts_route,2026-12-21,vagos_disp,e314b84+tree,final,25.8,0.0,4.2,0,0,10633.4,own corner trunk and H-tree to four column taps; flat insertion 477.7 ps and skew 31.3 ps at SS; equivalence exit 0
 vagos_disp_02_signoff,2026-12-21,vagos_disp,e314b84,signoff (partial),25.8,0.0,-198.5,0,,10633.4,first whole run: netlist name clash stopped six checks; shift hold misses; not ended
 vagos_disp_03_signoff,2026-12-21,vagos_disp,45ffd60+tree,signoff (partial),112.1,0.0,-35.3,0,,9842.0,second whole run stopped in drc; IR VDD 2.80% VDD_SW 2.04% VSS 3.13% against 1.9%; shift hold on 2 synchroniser first stages; grid changed after it
+vagos_disp_04_signoff,2026-12-21,vagos_disp,45ffd60+grid,signoff (partial),116.9,0.0,-32.9,0,,,third whole run on the new grid; stopped with drc and mutants unreported; IR VDD 1.29% VDD_SW 1.42% VSS 1.42% against 1.9%; shift hold on 2 synchroniser first stages; 20 unread write-data bits and 5872 register-port crossings unlisted

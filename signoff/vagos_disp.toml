@@ -40,6 +40,35 @@ from = ["rst_n"]
 modes = ["func", "func_swoff"]
 reason = "asynchronous reset pin, two-flop synchroniser in each clock domain"
 
+# Register port: four-phase handshake between rp_clk and core_clk (vagos-disp Ports and
+# Registers, section 8; vagos-disp Integration Notes, section 3)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rp_front.req_q", "u_regs.done_q"]
+reason = "request and done levels, each through a two-flop synchroniser in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rp_front.we_q", "u_rp_front.addr_q", "u_rp_front.wdata_q"]
+reason = "request fields, loaded at the request's rising edge and held until done returns; the core_clk register file reads them only while the synchronised request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_q"]
+to = ["u_rp_front.rdata_q"]
+reason = "read data, held while done is high; the front end loads it only on the synchronised done"
+
+# ============================================================================
+# Netlist structure
+# ============================================================================
+[[allow]]
+what = "unread_input"
+names = ["rp_wdata_i[10]", "rp_wdata_i[11]", "rp_wdata_i[14]", "rp_wdata_i[15]", "rp_wdata_i[16]",
+  "rp_wdata_i[17]", "rp_wdata_i[18]", "rp_wdata_i[19]", "rp_wdata_i[20]", "rp_wdata_i[21]",
+  "rp_wdata_i[22]", "rp_wdata_i[23]", "rp_wdata_i[24]", "rp_wdata_i[25]", "rp_wdata_i[26]",
+  "rp_wdata_i[27]", "rp_wdata_i[28]", "rp_wdata_i[29]", "rp_wdata_i[30]", "rp_wdata_i[31]"]
+reason = "no register field sits on these write-data bits: the east queues' qen bits [11:10] and [15:14] are read-only zero and bits [31:16] hold no writable field (vagos-disp Ports and Registers, section 8.3)"
+
 # ============================================================================
 # Port budgets beyond the locked ones
 # ============================================================================

@@ -1002,6 +1002,53 @@ module vagos_tb;
     wait_until_idle(400);
   endtask
 
+  // Every entry index written by each write port, in every queue at once.
+  // Single ops fill entries 0 upward through port 0; then entries k - 1 and k
+  // are emptied and refilled by a pair, port 0 taking k - 1 and port 1 k.
+  // Entry i of every queue always holds an op waiting for tag TAG_MANUAL + i.
+  task automatic entry_sweep();
+    int waited;
+
+    for (int i = 0; i < QUEUE_ENTRIES; i++) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        void'(env.push_op(8 + q, TAG_MANUAL + i));
+      end
+    end
+    waited = 0;
+    while (env.rename_q.size() > 0 && waited < 200) begin
+      tick(1);
+      waited++;
+    end
+    tick(30);
+
+    for (int k = 1; k < QUEUE_ENTRIES; k++) begin
+      env.inject_tag(TAG_MANUAL + k - 1);
+      env.inject_tag(TAG_MANUAL + k);
+      tick(30);
+      for (int q = 0; q < QUEUES; q++) begin
+        void'(env.push_op(8 + q, TAG_MANUAL + k - 1));
+        void'(env.push_op(8 + q, TAG_MANUAL + k));
+      end
+      waited = 0;
+      while (env.rename_q.size() > 0 && waited < 100) begin
+        tick(1);
+        waited++;
+      end
+      tick(10);
+    end
+    if (env.rename_q.size() > 0) begin
+      env.error($sformatf("entry sweep: %0d ops never entered a queue", env.rename_q.size()));
+    end
+
+    for (int i = 0; i < QUEUE_ENTRIES; i++) begin
+      env.inject_tag(TAG_MANUAL + i);
+      if (i % 8 == 7) begin
+        tick(1);
+      end
+    end
+    wait_until_idle(400);
+  endtask
+
   task automatic test_thresholds();
     vagos_op op;
     logic [31:0] value;
@@ -1019,6 +1066,7 @@ module vagos_tb;
     for (int round = 0; round < 3; round++) begin
       fill_all(round);
     end
+    entry_sweep();
 
     threshold_fill(0, 16, 0);
     threshold_fill(6, 17, 3);
@@ -1582,6 +1630,161 @@ module vagos_tb;
   endtask
 
   // ==========================================================================
+  // power_literal: PWR_CTRL written 0x0000_0001 in traffic, then restored
+  // ==========================================================================
+
+  // Every queue whose bit is set in running shows its clock in each read until
+  // queue stops; the east group stays in state code
+  task automatic wait_queue_stop(int queue, logic [7:0] running, int code, int reads);
+    logic [31:0] value;
+    int          count;
+    count = 0;
+    do begin
+      read_pwr_stat(value);
+      count++;
+      if ((value[23:16] & running) != running) begin
+        env.error($sformatf("PWR_STAT %h: a queue still holding ops (%b) stopped its clock", value, running));
+      end
+      if (int'(value[7:4]) != code) begin
+        env.error($sformatf("PWR_STAT %h: east state %0d while q%0d drains, expected %0d", value, value[7:4],
+                            queue, code));
+      end
+    end while (value[16 + queue] && count < reads);
+    if (value[16 + queue]) begin
+      env.error($sformatf("q%0d clock running %0d reads after its last op issued", queue, count));
+    end
+  endtask
+
+  task automatic expect_pwr_stat(logic [31:0] expected, string when);
+    logic [31:0] value;
+    read_pwr_stat(value);
+    if (value !== expected) begin
+      env.error($sformatf("PWR_STAT reads %h %s, expected %h", value, when, expected));
+    end
+  endtask
+
+  task automatic test_power_literal();
+    logic [31:0] value;
+    logic [7:0]  running;
+    int          issued [QUEUES];
+    int          transfers;
+
+    start_run();
+    power_up_east();
+    set_class(20, 8'hFF);
+    set_class(21, 8'h33);
+    for (int q = 0; q < QUEUES; q++) begin
+      set_class(8 + q, 8'(1 << q));
+    end
+    traffic_classes('{20, 21});
+    env.cfg.valid_pct = 100;
+    env.cfg.unready_pct[0] = 30;
+    env.cfg.enable = 1'b1;
+    tick(150);
+
+    // Two waiting ops in every queue hold its drain until their tag comes
+    for (int q = 0; q < QUEUES; q++) begin
+      void'(env.push_op(8 + q, TAG_MANUAL + q));
+      void'(env.push_op(8 + q, TAG_MANUAL + q));
+    end
+    tick(60);
+
+    // Literal write: sw_off = 1, every west qen bit 0
+    reg_write(ADDR_PWR_CTRL, 32'h0000_0001);
+    reg_check(ADDR_PWR_CTRL);
+    tick(30);
+    expect_pwr_stat(32'h00FF_0050, "with every queue draining");
+
+    // Each west queue stops once its own ops have issued, the others still run.
+    // The traffic placed before the mask has left by now, so an issue while the
+    // queue's own ops wait would be an op placed in a masked queue.
+    running = 8'hFF;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (!WEST_QUEUES[q]) begin
+        continue;
+      end
+      issued = env.issues_per_queue;
+      tick(20);
+      if (env.issues_per_queue[q] != issued[q]) begin
+        env.error($sformatf("q%0d issued while masked, with only its own waiting ops left", q));
+      end
+      running[q] = 1'b0;
+      env.inject_tag(TAG_MANUAL + q);
+      wait_queue_stop(q, running, STATE_DRAIN, 8);
+      issued = env.issues_per_queue;
+      tick(40);
+      if (env.issues_per_queue[q] != issued[q]) begin
+        env.error($sformatf("q%0d issued after its clock stopped", q));
+      end
+    end
+
+    // East group: DRAIN until its last op issues, then the sequence to OFF
+    expect_pwr_stat(32'h00CC_0050, "with the west queues stopped and the east draining");
+    for (int q = 0; q < QUEUES; q++) begin
+      if (!WEST_QUEUES[q]) begin
+        env.inject_tag(TAG_MANUAL + q);
+      end
+    end
+    wait_east_state(STATE_OFF, 8);
+    expect_pwr_stat(32'h0000_0003, "after the literal write of 0x0000_0001");
+
+    // Every queue masked and stopped: nothing issues, nothing enters, no queue found
+    issued = env.issues_per_queue;
+    transfers = env.transfers;
+    tick(200);
+    for (int q = 0; q < QUEUES; q++) begin
+      if (env.issues_per_queue[q] != issued[q]) begin
+        env.error($sformatf("q%0d issued with every queue masked and stopped", q));
+      end
+    end
+    if (env.transfers != transfers) begin
+      env.error($sformatf("%0d ops transferred with every queue masked", env.transfers - transfers));
+    end
+    if (disp_stall_o !== 8'hFF) begin
+      env.error($sformatf("disp_stall_o %b with every queue masked and the FIFO full", disp_stall_o));
+    end
+    reg_read(ADDR_ERR_STAT, value);
+    if (value[0] !== 1'b1 || !(value[13:8] inside {6'd20, 6'd21}) || (value & ~32'h0000_3F01) !== 32'h0) begin
+      env.error($sformatf("ERR_STAT reads %h with every queue masked, expected no_queue and class 20 or 21", value));
+    end
+
+    // qen restored, east still off: the west queues restart and take the waiting ops
+    reg_write(ADDR_PWR_CTRL, 32'h0000_3301);
+    for (int q = 0; q < QUEUES; q++) begin
+      if (WEST_QUEUES[q]) begin
+        wait_queue_clock(q, 1'b1, 2);
+      end
+    end
+    expect_pwr_stat(32'h0033_0003, "after qen was restored");
+    issued = env.issues_per_queue;
+    transfers = env.transfers;
+    tick(150);
+    for (int q = 0; q < QUEUES; q++) begin
+      if (WEST_QUEUES[q] && env.issues_per_queue[q] == issued[q]) begin
+        env.error($sformatf("q%0d did not issue after qen was restored", q));
+      end
+    end
+    if (env.transfers == transfers) begin
+      env.error("dispatch did not resume after qen was restored");
+    end
+    reg_write(ADDR_ERR_STAT, 32'h1);
+    expect_err_stat(32'h0);
+
+    // Supply back, sw_off = 0: the east group takes ops again
+    reg_write(ADDR_PWR_CTRL, 32'h0000_3300);
+    wait_east_state(STATE_RUN, 6);
+    expect_pwr_stat(32'h00FF_0040, "after sw_off = 0");
+    issued = env.issues_per_queue;
+    tick(200);
+    for (int q = 0; q < QUEUES; q++) begin
+      if (env.issues_per_queue[q] == issued[q]) begin
+        env.error($sformatf("q%0d did not issue after the east group came back", q));
+      end
+    end
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -1605,6 +1808,7 @@ module vagos_tb;
       "reset":         test_reset();
       "stall_reset":   test_stall_reset();
       "clock_enable":  test_clock_enable();
+      "power_literal": test_power_literal();
       default: begin
         $display("ERROR: unknown test %s", test_name);
         $display("BENCH FAIL");

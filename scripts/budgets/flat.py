@@ -9,7 +9,7 @@ import pathlib
 
 from common import MISSED, PASS, TILES, InputError, build, need, number, read_flat, run, table
 
-SESSIONS = ("func/SS", "func/FF")
+SESSIONS = tuple(f"{mode}/{corner}" for mode in ("func", "func_swoff", "shift") for corner in ("SS", "TT", "FF"))
 
 
 def boundary(path):

@@ -108,15 +108,24 @@ def test_clock_missing_corner(tmp_path):
 
 
 # Flat slack
+# The cases hold func at SS and FF
+FLAT_CASES = ["--sessions", "func/SS", "func/FF"]
+
+
 def test_flat_pass(tmp_path):
-    code, out = budget("flat.py", "--flat", flat_copy(tmp_path))
+    code, out = budget("flat.py", "--flat", flat_copy(tmp_path), *FLAT_CASES)
     assert code == 0, out
 
 
 def test_flat_hold_across_boundary(tmp_path):
-    code, out = budget("flat.py", "--flat", flat_copy(tmp_path, "flat_hold_boundary.tsv", "boundary.tsv"))
+    code, out = budget("flat.py", "--flat", flat_copy(tmp_path, "flat_hold_boundary.tsv", "boundary.tsv"), *FLAT_CASES)
     assert code == 1, out
     assert "-6.5" in out
+
+
+def test_flat_missing_session(tmp_path):
+    code, out = budget("flat.py", "--flat", flat_copy(tmp_path))
+    assert code == 2, out
 
 
 # IR drop
