@@ -20,7 +20,7 @@ set mode [setting FLAT_MODE func]
 set corner [setting FLAT_CORNER SS]
 set out [setting FLAT_OUT $root/build/budgets/flat/$mode/$corner]
 file mkdir $out
-foreach file {summary.tsv summary.part setup.rpt hold.rpt boundary.rpt boundary.tsv registers.tsv} {
+foreach file {summary.tsv summary.part setup.rpt hold.rpt boundary.rpt boundary.tsv free.tsv free.rpt registers.tsv} {
   file delete $out/$file
 }
 
@@ -119,14 +119,57 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 fact sdc $sdc
 
-with_output_to_variable annotation { report_parasitic_annotation }
+# Shift holds scan_en at 1, and a clock gate whose SE is held at 1 passes no edge here, which left
+# every tile register untimed in shift (no path across any tile's edge, first flat run). Hold the
+# scan flops' own SE pins at 1 instead, and leave the gates' SE free
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_pins {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
+    lappend scan_pins [get_pins [get_full_name $cell]/SE]
+  }
+  if {![llength $scan_pins]} {
+    error "flat_timing: no scan flop found for shift"
+  }
+  set_case_analysis 1 $scan_pins
+  fact shift_scan_enables [llength $scan_pins]
+}
+
+# A driver without parasitics counts unless its net has no load: full adders' unused CON and SN
+# outputs have no wire, so the SPEF holds nothing for them (19 of them, all in the top)
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set found -1
+set listing 0
 set unannotated 0
+set unloaded 0
 foreach line [split $annotation \n] {
   if {[regexp {Found (\d+) unannotated drivers} $line -> count]} {
-    set unannotated $count
+    set found $count
+    set listing 1
+  } elseif {$listing && [regexp {^\s+(\S+)$} $line -> name]} {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      error "flat_timing: unannotated driver $name is no pin"
+    }
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    set ports [get_ports -quiet -of_objects [get_nets -of_objects $pin]]
+    if {[llength $loads] || [llength $ports]} {
+      incr unannotated
+    } else {
+      incr unloaded
+    }
+  } elseif {[regexp {Found (\d+) partially unannotated drivers} $line -> count]} {
+    # A net with only part of its wire counts whatever its loads
+    set listing 0
+    incr found $count
+    incr unannotated $count
   }
 }
+if {$found < 0 || $unannotated + $unloaded != $found} {
+  error "flat_timing: read $unannotated + $unloaded of the $found unannotated drivers reported"
+}
 fact unannotated_drivers $unannotated
+fact unloaded_drivers $unloaded
 
 # ============================================================================
 # Worst setup and hold
@@ -189,6 +232,29 @@ foreach direction {in out} {
   }
 }
 close $boundary
+
+# ============================================================================
+# Free counts of the far column
+# ============================================================================
+# The east column's free counts cross most of the spine to the credit registers in D1 (design
+# review DR-11): worst setup and hold from each tile's free_o, where the mode times them
+set free [open $out/free.tsv w]
+puts $free "tile\tcheck\tslack_ps\tstartpoint\tendpoint"
+foreach tile $tiles {
+  foreach check {max min} {
+    set path [find_timing_paths -through [get_pins $tile/free_o*] -path_delay $check -group_path_count 1]
+    set name [expr {$check eq "max" ? "setup" : "hold"}]
+    if {[llength $path]} {
+      set path [lindex $path 0]
+      puts $free "$tile\t$name\t[ps [get_property $path slack]]\t[get_full_name [get_property $path startpoint]]\t[get_full_name [get_property $path endpoint]]"
+    } else {
+      puts $free "$tile\t$name\tnone\t-\t-"
+    }
+  }
+}
+close $free
+report_checks -through [get_pins {u_tile3/free_o* u_tile7/free_o*}] -path_delay max -group_path_count 2 \
+  -format full_clock_expanded -digits 1 > $out/free.rpt
 
 # ============================================================================
 # Port registers, traced from the top's ports

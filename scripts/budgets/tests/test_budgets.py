@@ -123,6 +123,12 @@ def test_flat_hold_across_boundary(tmp_path):
     assert "-6.5" in out
 
 
+def test_flat_free_count_setup(tmp_path):
+    code, out = budget("flat.py", "--flat", flat_copy(tmp_path, "flat_free_setup.tsv", "free.tsv"), *FLAT_CASES)
+    assert code == 1, out
+    assert "-3.5" in out
+
+
 def test_flat_missing_session(tmp_path):
     code, out = budget("flat.py", "--flat", flat_copy(tmp_path))
     assert code == 2, out
