@@ -97,8 +97,8 @@ much early against the top's mean (sign-off's window is 30 ps).
 Global routing left no overflow in the spine or elsewhere (``6_grt.spine.rpt``); the tightest place
 was at 113% of what detailed routing fills, 0.8% of the die over 100%.
 
-The final netlist proved equal to the RTL with the tile boxed (``make vagos_disp-equiv``, eqcheck
-exit 0 in 32 s, 8 boxes, scan_en held at 0). The same job with one clamp AND2 changed to an OR2 in
+The final netlist proved equal to the RTL with the tile boxed (``make vagos_disp-equiv``, the equivalence checker
+exiting 0 in 32 s, 8 boxes, scan_en held at 0). The same job with one clamp AND2 changed to an OR2 in
 the netlist ended NOT-EQUIVALENT (exit 1).
 
 5. Not checked here

@@ -66,8 +66,8 @@ overflow, gcell edges         n/a         n/a          0           n/a
 router violations             n/a         n/a          n/a         0
 ============================  ==========  ===========  ==========  ==========
 
-The final netlist proved equal to the RTL (``make vagos_tile-equiv``, eqcheck exit 0 in 11 s, scan_en
-held at 0, scan outputs removed). The same job with one AND2 changed to an OR2 in the netlist ended
+The final netlist proved equal to the RTL (``make vagos_tile-equiv``, the equivalence checker
+exiting 0 in 11 s, scan_en held at 0, scan outputs removed). The same job with one AND2 changed to an OR2 in the netlist ended
 NOT-EQUIVALENT (exit 1).
 
 5. Not checked here
