@@ -33,10 +33,11 @@ bench-tile:
 # ============================================================================
 # Sign-off of every level, tile first
 # ============================================================================
+# Each run's figures go to runs/signoff.csv; the own checks all run (-k), and any miss fails the target
 signoff: vagos_tile vagos_disp
-	signoff run signoff/vagos_tile.toml -j $(THREADS)
-	signoff run signoff/vagos_disp.toml -j $(THREADS)
-	$(MAKE) budgets
+	signoff run signoff/vagos_tile.toml -j $(THREADS) --record
+	signoff run signoff/vagos_disp.toml -j $(THREADS) --record
+	$(MAKE) -k budgets scan-flush power-off-sim
 
 clean:
 	rm -rf build/vagos_tile build/vagos_disp build/signoff

@@ -1,4 +1,24 @@
 name,figure,value
+vagos_disp,bench_cycles,1816
+vagos_disp,bench_dispatch_per_cycle,8
+vagos_disp,bench_issue_per_cycle,8
+vagos_disp,bench_slot_to_entry_cycles,6
+vagos_disp,bench_wakeup_to_select_cycles,1
+vagos_disp,bench_window_end_ns,1348.2
+vagos_disp,bench_window_start_ns,681
+vagos_disp,cell_area_um2,9893.62
+vagos_disp,core_area_um2,77335.1
+vagos_disp,die_area_um2,78037.8
+vagos_disp,excepted_endpoints,3724
+vagos_disp,exceptions,27
+vagos_disp,hold_slack_ns,0.00515
+vagos_disp,max_delays_ns,0.8333
+vagos_disp,period_ns,0.8333
+vagos_disp,power_mw,103.317
+vagos_disp,setup_slack_ns,0.058472
+vagos_disp,synth_cells,49819
+vagos_disp,timed_endpoints,58922
+vagos_disp,wire_length_um,790128
 vagos_tile,bench_cycles,1816
 vagos_tile,bench_dispatch_per_cycle,8
 vagos_tile,bench_issue_per_cycle,8

@@ -5,12 +5,19 @@
 # ============================================================================
 """Writes runs/excerpts/LEVEL.txt from the latest build: the worst setup and
 hold path of the final timing report, the final congestion table, the flat
-clock table where the top has one, and the sign-off figures of the level's
-last whole run. Each file names its sources; it is generated, not edited."""
+clock table where the top has one, and from the level's last whole sign-off
+run its figures, its worst setup path at SS and hold path at FF in func, and
+a drop map of each rail. Each file names its sources; it is generated, not
+edited."""
+import csv
 import json
 import pathlib
 import re
 import sys
+
+# Drop map: bins across the die, worst drop in each, in mV
+MAP_COLUMNS = 24
+MAP_ROWS = 8
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 OUT = ROOT / "runs" / "excerpts"
@@ -22,6 +29,34 @@ def first_path(text, kind):
             lines = block.strip().splitlines()
             return "\n".join(lines[:8] + ["   ..."] + lines[-12:])
     return None
+
+
+def drop_map(path, rail):
+    """Worst drop per bin, in mV from the rail's nominal (0.7 V, or 0 V for VSS)"""
+    points = []
+    with path.open() as handle:
+        for row in csv.DictReader(handle):
+            try:
+                points.append((float(row["X location"]), float(row["Y location"]), float(row["Voltage"])))
+            except (KeyError, ValueError):
+                sys.exit(f"excerpts: unparsed line in {path}: {row}")
+    if not points:
+        sys.exit(f"excerpts: no points in {path}")
+    nominal = 0.0 if rail == "VSS" else 0.7
+    width = max(x for x, _, _ in points) or 1.0
+    height = max(y for _, y, _ in points) or 1.0
+    worst = [[None] * MAP_COLUMNS for _ in range(MAP_ROWS)]
+    for x, y, volts in points:
+        column = min(int(x / width * MAP_COLUMNS), MAP_COLUMNS - 1)
+        row = min(int(y / height * MAP_ROWS), MAP_ROWS - 1)
+        drop = abs(volts - nominal) * 1000.0
+        if worst[row][column] is None or drop > worst[row][column]:
+            worst[row][column] = drop
+    lines = [f"{rail}: worst drop in mV per bin of {width / MAP_COLUMNS:.1f} x {height / MAP_ROWS:.1f} um, "
+             f"north row first; worst {max(max(v for v in row if v is not None) for row in worst if any(row)):.2f} mV"]
+    for row in reversed(worst):
+        lines.append(" ".join("  . " if value is None else f"{value:4.1f}" for value in row))
+    return "\n".join(lines)
 
 
 def section(title, body, source):
@@ -59,6 +94,20 @@ def main():
             failing = [name for name, check in data.get("checks", {}).items() if check.get("status") in ("fail", "error")]
             body += "\nchecks failed: " + (" ".join(failing) if failing else "none")
             parts.append(section("last whole sign-off run", body, report.relative_to(ROOT)))
+            run = report.parent
+            for mode, corner, kind, title in (("func", "SS", "setup", "sign-off worst setup path, func, SS"),
+                                              ("func", "FF", "hold", "sign-off worst hold path, func, FF")):
+                path_report = run / "timing" / mode / corner / f"{kind}.rpt"
+                if not path_report.exists():
+                    sys.exit(f"excerpts: no {path_report}")
+                lines = path_report.read_text().strip().splitlines()
+                parts.append(section(title, "\n".join(lines[:60]), path_report.relative_to(ROOT)))
+            rails = sorted((run / "ir").glob("*.voltage.csv"))
+            if not rails:
+                sys.exit(f"excerpts: no drop reports in {run / 'ir'}")
+            for rail_file in rails:
+                rail = rail_file.name.split(".")[0]
+                parts.append(section(f"static drop map, {rail}", drop_map(rail_file, rail), rail_file.relative_to(ROOT)))
         (OUT / f"{level}.txt").write_text("".join(parts))
         print(f"excerpts: wrote {(OUT / f'{level}.txt').relative_to(ROOT)}")
     return 0
