@@ -37,7 +37,7 @@ bench-tile:
 signoff: vagos_tile vagos_disp
 	signoff run signoff/vagos_tile.toml -j $(THREADS) --record
 	signoff run signoff/vagos_disp.toml -j $(THREADS) --record
-	$(MAKE) -k budgets scan-flush power-off-sim
+	$(MAKE) -k budgets endpoints scan-flush power-off-sim
 
 clean:
 	rm -rf build/vagos_tile build/vagos_disp build/signoff
@@ -80,6 +80,17 @@ $(FLAT_DIR)/%/summary.tsv: flow/common/flat_timing.tcl $(wildcard constraints/va
 	@mkdir -p $(@D)
 	FLAT_MODE=$(firstword $(subst /, ,$*)) FLAT_CORNER=$(lastword $(subst /, ,$*)) THREADS=$(THREADS) \
 	  sta -no_splash -exit flow/common/flat_timing.tcl > $(@D).log 2>&1
+
+# Flow's SDC against sign-off's func SDC on the final netlists (design review DR-6)
+.PHONY: endpoints endpoints-bad
+endpoints:
+	$(PYTHON) scripts/endpoints.py --level vagos_tile --threads $(THREADS)
+	$(PYTHON) scripts/endpoints.py --level vagos_disp --threads $(THREADS)
+
+# Bad input: scan_en tied to 1 after the flow's SDC; passes only when the check reports a miss (exit 1)
+endpoints-bad:
+	$(PYTHON) scripts/endpoints.py --level vagos_tile --threads $(THREADS) \
+	  --extra-flow-sdc scripts/tests/scan_en_tied.sdc --out build/endpoints/bad; test $$? -eq 1
 
 budgets-test:
 	$(PYTHON) -m pytest scripts/budgets/tests -q -p no:cacheprovider

@@ -28,6 +28,8 @@ def steps(threads):
         ("early_tile", f"signoff run {tile} -j {threads} --early build/vagos_tile/4_place.def --out build/ci/signoff_tile_early"),
         ("floorplan_tile", "python3 scripts/floorplan_check.py --level vagos_tile"),
         ("equiv_tile", f"{make} vagos_tile-equiv"),
+        ("endpoints_tile", f"python3 scripts/endpoints.py --level vagos_tile --threads {threads}"),
+        ("endpoints_bad", f"{make} endpoints-bad"),
         ("flow_top", f"{make} vagos_disp-ci"),
         ("early_top", f"signoff run {top} -j {threads} --early build/vagos_disp/4_place.def --out build/ci/signoff_top_early"),
         ("floorplan_top", "python3 scripts/floorplan_check.py --level vagos_disp"),
