@@ -43,6 +43,11 @@ def drop_map(path, rail):
     if not points:
         sys.exit(f"excerpts: no points in {path}")
     nominal = 0.0 if rail == "VSS" else 0.7
+    if len(points) < MAP_COLUMNS * MAP_ROWS:
+        lines = [f"{rail}: drop in mV at each of its {len(points)} points, worst "
+                 f"{max(abs(v - nominal) for _, _, v in points) * 1000.0:.2f} mV"]
+        lines += [f"  x {x:8.1f} um  y {y:8.1f} um  {abs(volts - nominal) * 1000.0:5.2f} mV" for x, y, volts in points]
+        return "\n".join(lines)
     width = max(x for x, _, _ in points) or 1.0
     height = max(y for _, y, _ in points) or 1.0
     worst = [[None] * MAP_COLUMNS for _ in range(MAP_ROWS)]
@@ -57,6 +62,24 @@ def drop_map(path, rail):
     for row in reversed(worst):
         lines.append(" ".join("  . " if value is None else f"{value:4.1f}" for value in row))
     return "\n".join(lines)
+
+
+def worst_signoff_path(run, kind):
+    """(slack, report, excerpt) of the least slack over every mode and corner of a sign-off run"""
+    best = None
+    reports = sorted((run / "timing").glob(f"*/*/{kind}.rpt"))
+    if not reports:
+        return None
+    for report in reports:
+        for block in re.split(r"\n(?=Startpoint:)", report.read_text()):
+            match = re.search(r"(-?\d+(?:\.\d+)?)\s+slack \((MET|VIOLATED)\)", block)
+            if not block.startswith("Startpoint:") or not match:
+                continue
+            slack = float(match.group(1))
+            if best is None or slack < best[0]:
+                lines = block.strip().splitlines()
+                best = (slack, report, "\n".join(lines[:6] + ["   ..."] + lines[-12:]))
+    return best
 
 
 def section(title, body, source):
@@ -95,13 +118,13 @@ def main():
             body += "\nchecks failed: " + (" ".join(failing) if failing else "none")
             parts.append(section("last whole sign-off run", body, report.relative_to(ROOT)))
             run = report.parent
-            for mode, corner, kind, title in (("func", "SS", "setup", "sign-off worst setup path, func, SS"),
-                                              ("func", "FF", "hold", "sign-off worst hold path, func, FF")):
-                path_report = run / "timing" / mode / corner / f"{kind}.rpt"
-                if not path_report.exists():
-                    sys.exit(f"excerpts: no {path_report}")
-                lines = path_report.read_text().strip().splitlines()
-                parts.append(section(title, "\n".join(lines[:60]), path_report.relative_to(ROOT)))
+            for kind, title in (("setup", "sign-off worst setup path"), ("hold", "sign-off worst hold path")):
+                found = worst_signoff_path(run, kind)
+                if found is None:
+                    sys.exit(f"excerpts: no {kind} path under {run / 'timing'}")
+                slack, source, block = found
+                parts.append(section(f"{title}, {source.parent.parent.name} {source.parent.name}", block,
+                                     source.relative_to(ROOT)))
             rails = sorted((run / "ir").glob("*.voltage.csv"))
             if not rails:
                 sys.exit(f"excerpts: no drop reports in {run / 'ir'}")
