@@ -8,11 +8,11 @@
 vagos-disp Design Review
 ========================
 
-The plan of vagos-disp was reviewed before any design work by reviewers who
-had no part in it and were given only the requirements and the plan. Each
-finding below was shown with a concrete failing case, and the plan was fixed
-before the specification was written. Findings DR-1 to DR-12 come from the
-first review and DR-13 to DR-15 from a second review of the fixed plan. No
+The plan of record of vagos-disp was reviewed in one round before any RTL:
+three reviews by reading, each aimed at one kind of failure across the whole
+design. Each finding below came with a concrete failing case, and the plan
+was fixed before the specification was written. Findings DR-1 to DR-12 come
+from that round and DR-13 to DR-15 from a second review of the fixed plan. No
 requirement was eased.
 
 DR-16 to DR-20 are architecture changes made after the review. Each was
@@ -31,24 +31,29 @@ what was checked and what was found.
 * A finding is closed when every test or run of its row has passed on the
   final design. The state column says what has passed so far.
 
-The following has been run.
+The following has been run, all by one ``make signoff`` on a clean checkout
+of commit 8249293 (runs 07), and the endpoint check on the same build.
 
-* Testbench: its eleven runs (workload, random with seed 1, random with seed
-  2, contention, inflight, thresholds, regport, power, reset, stall_reset and
-  clock_enable) pass on the RTL, in the bench check of the top's sign-off
-  configuration. The coverage and mutant checks of that configuration pass on
-  the top: lines 99.1% and branches 97.5% (at least 90% each), mutants 96.7%
-  of all drawn (at least 85%) and 90% of control (at least 70%).
+* Testbench: its twelve runs (workload, random with seed 1, random with seed
+  2, contention, inflight, thresholds, regport, power, reset, stall_reset,
+  clock_enable and power_literal) pass on the RTL and on both netlists, in
+  the bench and gate simulation checks of top run 07. Coverage at the top:
+  lines 99.1% and branches 97.5% (at least 90% each); mutants 96.7% of all
+  drawn (at least 85%) and 90% of control (at least 70%).
 * Reference model: its 116 tests pass, and one stricter test of reset entry
   is kept as a listed expected failure (DR-14).
-* Tile: tile run 05 gives SIGNOFF PASS. Setup +28.7 ps at SS, hold +8.3 ps
-  at FF, gate simulation 22 of 22 runs, coverage and mutants pass, IR drop
-  0.34% against the tile's 0.5% share, port skew 6.9 ps.
-* Top: routed through its flow, with 0 router violations. The figures that
-  the rows quote from the flow's final reports are flow figures, not sign-off
-  results. The top's whole sign-off run is in progress.
-* Not built yet: the four-state power-down simulation on the final netlist
-  and the scan flush of every chain.
+* Tile: tile run 07 gives SIGNOFF PASS. Setup +28.7 ps at SS, hold +8.3 ps
+  at FF, IR drop 0.34% against the tile's 0.5% share, port skew 6.9 ps.
+* Top: top run 07 gives SIGNOFF PASS in func, func_swoff and shift. Setup
+  +58.5 ps at SS, hold +5.2 ps at FF (shift), worst drop 1.46% against the
+  top's 1.9% share, port skew 22.9 ps, no router violation and no DRC
+  marker on the 160 windows drawn.
+* IR drop summed over both levels per rail at 1.25 x peak: VDD 2.07%,
+  VDD_SW 2.15%, VSS 2.24%, against 3%.
+* Flat timing of the top and its eight tiles, nine mode and corner sessions:
+  worst setup +22.5 ps (func, SS), worst hold +0.2 ps (func, FF).
+* Scan flush of all 32 chains and the four-state power-off run, both on the
+  routed netlists: pass.
 
 
 2 Findings
@@ -84,66 +89,88 @@ Bench runs are named as in the testbench.
    |       | entry stays valid and issues       |          |                                  |                                  |                                    |
    |       | twice.                             |          |                                  |                                  |                                    |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
-   | DR-4  | A reset after power-down returns   | Critical | Reset state OFF, sw_off resets   | power, reset; four-state         | power and reset pass on the RTL.   |
-   |       | the sequencer to running. The      |          | to 1 (8.1; Ports and Registers,  | power-down simulation on the     | The four-state run on the final    |
-   |       | clamps open onto the dead domain   |          | 10.4)                            | final netlist                    | netlist is not built yet: open.    |
-   |       | and ops are granted into it.       |          |                                  |                                  |                                    |
+   | DR-4  | A reset after power-down returns   | Critical | Reset state OFF, sw_off resets   | power, reset; four-state         | Closed. power and reset pass on    |
+   |       | the sequencer to running. The      |          | to 1 (8.1; Ports and Registers,  | power-down simulation on the     | the RTL. The four-state power-off  |
+   |       | clamps open onto the dead domain   |          | 10.4)                            | final netlist                    | run on the routed netlists passes  |
+   |       | and ops are granted into it.       |          |                                  |                                  | (make power-off-sim): a reset      |
+   |       |                                    |          |                                  |                                  | while off leaves the east group    |
+   |       |                                    |          |                                  |                                  | off, with no unknown at any        |
+   |       |                                    |          |                                  |                                  | always-on flop or output and no    |
+   |       |                                    |          |                                  |                                  | grant to q2, q3, q6 or q7 until    |
+   |       |                                    |          |                                  |                                  | power-up.                          |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
-   | DR-5  | The iso flop sits on a chain,      | Major    | iso = iso flop AND NOT           | Scan flush of every chain on the | Not built yet: open                |
-   |       | shifts a 1 and clamps the east     |          | ``scan_en``, scan with VDD_SW on | netlist, iso flop at 1 and at 0  |                                    |
-   |       | ``scan_out`` pins, so eight chains |          | (8.4, 11)                        |                                  |                                    |
-   |       | flush wrong.                       |          |                                  |                                  |                                    |
+   | DR-5  | The iso flop sits on a chain,      | Major    | iso = iso flop AND NOT           | Scan flush of every chain on the | Closed. The scan flush of all 32   |
+   |       | shifts a 1 and clamps the east     |          | ``scan_en``, scan with VDD_SW on | netlist, iso flop at 1 and at 0  | chains on the routed netlists      |
+   |       | ``scan_out`` pins, so eight chains |          | (8.4, 11)                        |                                  | passes with the iso flop at 1, at  |
+   |       | flush wrong.                       |          |                                  |                                  | 0 and moving (make scan-flush).    |
+   |       |                                    |          |                                  |                                  | The run with the clamps' scan_en   |
+   |       |                                    |          |                                  |                                  | term tied fails on the twelve east |
+   |       |                                    |          |                                  |                                  | chains.                            |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
-   | DR-6  | West tile gates with the enable    | Major    | Every gate enable from a flop,   | clock_enable; the flow's         | clock_enable passes on the RTL.    |
-   |       | tied to 1: the flow times and      |          | ``scan_en`` free in the flow's   | unconstrained endpoints; flow    | The tile's constrained check       |
-   |       | repairs nothing behind them, and   |          | SDC (6.6, 8.3, 10)               | and sign-off endpoints in        | passes (tile run 05). Top, CI's    |
-   |       | sign-off, which times them, fails. |          |                                  | ``func``                         | early run on its placement: 58,922 |
-   |       |                                    |          |                                  |                                  | timed endpoints, constrained check |
-   |       |                                    |          |                                  |                                  | passes. The top's sign-off run is  |
-   |       |                                    |          |                                  |                                  | in progress: open.                 |
+   | DR-6  | West tile gates with the enable    | Major    | Every gate enable from a flop,   | clock_enable; the flow's         | Closed. clock_enable passes on the |
+   |       | tied to 1: the flow times and      |          | ``scan_en`` free in the flow's   | unconstrained endpoints; flow    | RTL. The constrained check passes  |
+   |       | repairs nothing behind them, and   |          | SDC (6.6, 8.3, 10)               | and sign-off endpoints in        | at both levels (tile run 07; top   |
+   |       | sign-off, which times them, fails. |          |                                  | ``func``                         | run 07). scripts/endpoints.py on   |
+   |       |                                    |          |                                  |                                  | the routed netlists of the same    |
+   |       |                                    |          |                                  |                                  | build: the flow's SDC times every  |
+   |       |                                    |          |                                  |                                  | register pin and output (tile      |
+   |       |                                    |          |                                  |                                  | 10,617; top, flat, 110,471), so    |
+   |       |                                    |          |                                  |                                  | every endpoint that the func SDC   |
+   |       |                                    |          |                                  |                                  | times (7,113; 73,933) is timed in  |
+   |       |                                    |          |                                  |                                  | the flow too. With scan_en tied to |
+   |       |                                    |          |                                  |                                  | 1 after the flow's SDC, the check  |
+   |       |                                    |          |                                  |                                  | fails: 5,837 func-timed endpoints  |
+   |       |                                    |          |                                  |                                  | of the tile lose their check.      |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
-   | DR-7  | Randomised east outputs in a       | Major    | Four-state netlist run, issue op | Four-state power-down simulation | The assertion passes in the eleven |
-   |       | two-state simulator make a leak    |          | zero while not valid (6.4; Ports | on the final netlist (west       | runs on the RTL. The four-state    |
-   |       | look like data. ``iss_op_o`` is    |          | and Registers, 7)                | traffic at full rate, reset and  | run on the final netlist is not    |
-   |       | unknown from clamp release to the  |          |                                  | request change while off);       | built yet: open.                   |
-   |       | first issue.                       |          |                                  | idle-op assertion                |                                    |
+   | DR-7  | Randomised east outputs in a       | Major    | Four-state netlist run, issue op | Four-state power-down simulation | Closed. The assertion passes in    |
+   |       | two-state simulator make a leak    |          | zero while not valid (6.4; Ports | on the final netlist (west       | the twelve runs on the RTL. The    |
+   |       | look like data. ``iss_op_o`` is    |          | and Registers, 7)                | traffic at full rate, reset and  | four-state run on the routed       |
+   |       | unknown from clamp release to the  |          |                                  | request change while off);       | netlists passes: west traffic at   |
+   |       | first issue.                       |          |                                  | idle-op assertion                | the rate the west queues take (3.2 |
+   |       |                                    |          |                                  |                                  | slots a cycle while off), a reset  |
+   |       |                                    |          |                                  |                                  | and register requests while off,   |
+   |       |                                    |          |                                  |                                  | iss_op_o zero whenever iss_valid_o |
+   |       |                                    |          |                                  |                                  | is low.                            |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
-   | DR-8  | At SS, 11 waves, the cut and the   | Major    | Grants registered after the last | workload latency figure; the     | workload: 6 cycles slot register   |
-   |       | fan-out to about 3,100 hold        |          | wave, cut in D4, stationary      | top's timing at SS through D2 to | to entry written (limit 7). Routed |
-   |       | selects take about 840 ps in D3.   |          | payload, waves 12 and 11 (2.1,   | D4                               | top, flow figures: worst setup     |
-   |       |                                    |          | 2.3, 3.1)                        |                                  | +25.8 ps at SS on an output path,  |
-   |       |                                    |          |                                  |                                  | hold +4.2 ps at FF (2.3). The      |
-   |       |                                    |          |                                  |                                  | top's sign-off timing is in        |
-   |       |                                    |          |                                  |                                  | progress: open.                    |
+   | DR-8  | At SS, 11 waves, the cut and the   | Major    | Grants registered after the last | workload latency figure; the     | Closed. workload: 6 cycles slot    |
+   |       | fan-out to about 3,100 hold        |          | wave, cut in D4, stationary      | top's timing at SS through D2 to | register to entry written (limit   |
+   |       | selects take about 840 ps in D3.   |          | payload, waves 12 and 11 (2.1,   | D4                               | 7). Top run 07: setup +58.5 ps at  |
+   |       |                                    |          | 2.3, 3.1)                        |                                  | SS over every path, D2 to D4       |
+   |       |                                    |          |                                  |                                  | included; flat timing +22.5 ps at  |
+   |       |                                    |          |                                  |                                  | SS.                                |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
-   | DR-9  | The bumps of one rail sit 71 to    | Major    | Pad-footprint sources, wide M8   | Sign-off power and IR at both    | Tile 0.34% against its 0.5% share  |
-   |       | 100 um apart. Point sources give   |          | and M9 straps, full via arrays,  | levels; own script summing the   | (tile run 05). The top is routed   |
-   |       | about 4% of drop and pad           |          | VDD_SW lattice parity, targets   | levels per rail at 1.25 x peak   | by its flow. Its IR drop comes     |
-   |       | footprints about 2%, against 1.9%, |          | 1.6% and 0.4% (14)               |                                  | from its sign-off run, in          |
-   |       | and the split has no margin.       |          |                                  |                                  | progress: open.                    |
+   | DR-9  | The bumps of one rail sit 71 to    | Major    | Pad-footprint sources, wide M8   | Sign-off power and IR at both    | Closed. Static drop at the         |
+   |       | 100 um apart. Point sources give   |          | and M9 straps, full via arrays,  | levels; own script summing the   | workload run's power, the peak:    |
+   |       | about 4% of drop and pad           |          | VDD_SW lattice parity, targets   | levels per rail at 1.25 x peak   | tile 0.34% (0.42% at 1.25 x; share |
+   |       | footprints about 2%, against 1.9%, |          | 1.6% and 0.4% (14)               |                                  | 0.5%, tile run 07), top 1.46%      |
+   |       | and the split has no margin.       |          |                                  |                                  | (1.83% at 1.25 x; share 1.9%, top  |
+   |       |                                    |          |                                  |                                  | run 07). Summed per rail by        |
+   |       |                                    |          |                                  |                                  | scripts/budgets/ir.py at 1.25 x:   |
+   |       |                                    |          |                                  |                                  | VDD 2.07%, VDD_SW 2.15%, VSS       |
+   |       |                                    |          |                                  |                                  | 2.24%, against 3%.                 |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
-   | DR-10 | A pipeline spread over two columns | Major    | One-way data flow, spine sized   | Wire count per boundary from the | Count: 1,452 wires at the worst    |
-   |       | sends slot data both ways across   |          | from the wire count at each      | netlist; zero global-route       | boundary, 79.7 um of spine. The    |
-   |       | one boundary, about 1,650 wires    |          | boundary (1.3, 12.3)             | overflow in the spine            | floorplan has 79.4 um, 0.3 um      |
-   |       | against about 1,460 tracks in 40   |          |                                  |                                  | short (12.2). Flow figure: no      |
-   |       | um.                                |          |                                  |                                  | overflow in the spine at global    |
-   |       |                                    |          |                                  |                                  | route. Zero overflow at sign-off   |
-   |       |                                    |          |                                  |                                  | is open.                           |
+   | DR-10 | A pipeline spread over two columns | Major    | One-way data flow, spine sized   | Wire count per boundary from the | Closed. Count: 1,452 wires at the  |
+   |       | sends slot data both ways across   |          | from the wire count at each      | netlist; zero global-route       | worst boundary, 79.7 um of spine.  |
+   |       | one boundary, about 1,650 wires    |          | boundary (1.3, 12.3)             | overflow in the spine            | The floorplan has 79.4 um, 0.3 um  |
+   |       | against about 1,460 tracks in 40   |          |                                  |                                  | short (12.2). Global route of the  |
+   |       | um.                                |          |                                  |                                  | top: no overflow, in the spine or  |
+   |       |                                    |          |                                  |                                  | elsewhere (flow report of the      |
+   |       |                                    |          |                                  |                                  | layout of top run 07).             |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
-   | DR-11 | East free-count flop, clamp, 250   | Major    | Free count registered beside its | Flat timing from the free counts | workload gives 8.0 dispatches and  |
-   |       | um of spine, subtract, compare,    |          | column, credit registers, commit | of ``u_tile3`` and ``u_tile7``;  | 8.0 issues a cycle. Flat timing    |
-   |       | rank and request take about 950 ps |          | delay line (4.1)                 | workload at 8.0 dispatches a     | from the free counts waits for the |
-   |       | in D1.                             |          |                                  | cycle                            | top's sign-off database: open.     |
+   | DR-11 | East free-count flop, clamp, 250   | Major    | Free count registered beside its | Flat timing from the free counts | Closed. workload gives 8.0         |
+   |       | um of spine, subtract, compare,    |          | column, credit registers, commit | of ``u_tile3`` and ``u_tile7``;  | dispatches and 8.0 issues a cycle. |
+   |       | rank and request take about 950 ps |          | delay line (4.1)                 | workload at 8.0 dispatches a     | Flat timing at SS: free count of   |
+   |       | in D1.                             |          |                                  | cycle                            | u_tile7 to the credit registers    |
+   |       |                                    |          |                                  |                                  | +132.0 ps, of u_tile3 +164.2 ps.   |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
-   | DR-12 | A tree within 120 ps of skew can   | Major    | Port registers within 30 ps of   | Sign-off clocks check and port   | Tile: port skew 6.9 ps, clocks     |
-   |       | put D0 at +60 ps and E0 at −60 ps. |          | the mean at SS and FF, mirrored  | skew at both levels; flat script | check passes (tile run 05). Routed |
-   |       | In the tile, gated entries arrive  |          | branches, tile tree balanced     | of port register latency         | top, flow figures at SS: flat      |
-   |       | 40 to 60 ps after the ungated port |          | across the entry gates (13)      |                                  | insertion 477.7 ps (limit 640),    |
-   |       | registers.                         |          |                                  |                                  | flat skew 31.3 ps (limit 120),     |
-   |       |                                    |          |                                  |                                  | port registers within 17.7 ps of   |
-   |       |                                    |          |                                  |                                  | the mean (13.2). The top's clocks  |
-   |       |                                    |          |                                  |                                  | check is in its sign-off run, in   |
-   |       |                                    |          |                                  |                                  | progress: open.                    |
+   | DR-12 | A tree within 120 ps of skew can   | Major    | Port registers within 30 ps of   | Sign-off clocks check and port   | Closed. Tile: port skew 6.9 ps,    |
+   |       | put D0 at +60 ps and E0 at −60 ps. |          | the mean at SS and FF, mirrored  | skew at both levels; flat script | clocks check passes (tile run 07). |
+   |       | In the tile, gated entries arrive  |          | branches, tile tree balanced     | of port register latency         | Top run 07: port skew 22.9 ps,     |
+   |       | 40 to 60 ps after the ungated port |          | across the entry gates (13)      |                                  | clocks check passes. Flat at SS:   |
+   |       | registers.                         |          |                                  |                                  | insertion 453.1 ps (limit 640),    |
+   |       |                                    |          |                                  |                                  | skew 35.7 ps (limit 120), port     |
+   |       |                                    |          |                                  |                                  | registers within 18.8 ps of the    |
+   |       |                                    |          |                                  |                                  | mean.                              |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
    | DR-13 | Tags arriving while a slot is      | Critical | Ready-bit rule by transfer cycle | inflight (tags at every offset,  | Passes on the RTL                  |
    |       | stalled at the input are caught by |          | (5.2; Ports and Registers, 5.3)  | also while the slot is stalled   |                                    |
@@ -171,9 +198,10 @@ Bench runs are named as in the testbench.
    |       | never issue.                       |          |                                  |                                  |                                    |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
    | DR-16 | At 28 entries a tile holds 3,504   | Major    | Three chains a tile of 1,168     | Floorplan and scan check in CI   | No failing case found (this        |
-   |       | flops. Two chains a tile would     |          | flops, 32 chains in all (6.7,    | on the placed tile and top; scan | review, 3.1). The check passes on  |
-   |       | hold 1,752 each, over the          |          | 11; Ports and Registers, 11)     | flush of every chain (DR-5)      | both levels. The scan flush is not |
-   |       | 1,600-flop chain limit.            |          |                                  |                                  | built yet: open.                   |
+   |       | flops. Two chains a tile would     |          | flops, 32 chains in all (6.7,    | on the placed tile and top; scan | review, 3.1). The floorplan and    |
+   |       | hold 1,752 each, over the          |          | 11; Ports and Registers, 11)     | flush of every chain (DR-5)      | scan check passes on both levels,  |
+   |       | 1,600-flop chain limit.            |          |                                  |                                  | and the scan flush of every chain  |
+   |       |                                    |          |                                  |                                  | passes on the routed netlists.     |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
    | DR-17 | With the FIFO's snoop one edge     | Critical | Crossbar head register loaded at | inflight; reference model tests  | No failing case found (this        |
    |       | behind E1 (DR-18), a tag whose E0  |          | D4, tag compares in D4 and in T0 | of tag offsets 0 to 11, and 0 to | review, 3.2). Passes on the RTL.   |
@@ -223,8 +251,10 @@ Bench runs are named as in the testbench.
 * Found: no failing case. The floorplan and scan check of CI passes on the
   placed tile (3 chains of 1,168 flops) and on the placed top (8 chains,
   longest 1,208 flops, 8,506 scan flops each on one chain).
-* Open: no simulation shifts through the chains yet. The scan flush of DR-5
-  covers them once it is built.
+* Covered by: the scan flush of DR-5, which shifts 0011 and a walking 1
+  through every chain of the routed netlists and finds each length equal to
+  the flow's chain order (1,168 flops a tile chain, 55 to 1,208 at the
+  top).
 
 3.2 DR-17 Crossbar head register and second tag compare
 -------------------------------------------------------

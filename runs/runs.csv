@@ -10,3 +10,6 @@ vagos_disp_03_signoff,2026-12-21,vagos_disp,45ffd60+tree,signoff (partial),112.1
 vagos_disp_04_signoff,2026-12-21,vagos_disp,45ffd60+grid,signoff (partial),116.9,0.0,-32.9,0,,,third whole run on the new grid; stopped with drc and mutants unreported; IR VDD 1.29% VDD_SW 1.42% VSS 1.42% against 1.9%; shift hold on 2 synchroniser first stages; 20 unread write-data bits and 5872 register-port crossings unlisted
 vagos_disp_05_signoff,2026-12-21,vagos_disp,d8f6266,signoff,58.5,0.0,5.2,0,0,9893.6,whole run: every check passes but levels (the tile's run predates a comment change in the power sequencer); drop 1.46%; 5312 s at -j 8
 vagos_tile_06_signoff,2026-12-21,vagos_tile,5a79300,signoff,28.7,0.0,8.3,0,0,3131.2,SIGNOFF PASS; same layout as run 05, twelve bench runs; 993 s at -j 8, 3.3 GB; --record
+vagos_disp_06_signoff,2026-12-21,vagos_disp,5a79300,signoff (not ended),,,,,,,whole run cut off when the machine stopped; its build was lost; no verdict
+vagos_tile_07_signoff,2026-12-21,vagos_tile,8249293,signoff,28.7,0.0,8.3,0,0,3131.2,SIGNOFF PASS; make signoff on a clean checkout; 867 s at -j 8; figures equal to run 06
+vagos_disp_07_signoff,2026-12-21,vagos_disp,8249293,signoff,58.5,0.0,5.2,0,0,9893.6,SIGNOFF PASS in func func_swoff and shift; make signoff on a clean checkout; drop 1.46%; 4040 s at -j 8

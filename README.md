@@ -8,66 +8,98 @@ the oldest ready op. The four east tiles sit on a supply that the chip switches 
 
 ![vagos_tile, routed](doc/images/vagos_tile.png)
 
-The design is **not signed off**. The tile `vagos_tile` gives SIGNOFF PASS. The top `vagos_disp` is routed
-to GDS; its first whole sign-off run does not pass (see Status). Every open item stands in `signoff/pending`.
+![vagos_disp, routed, M7 to M9 hidden](doc/images/vagos_disp.png)
+
+The tile `vagos_tile` and the top `vagos_disp` give SIGNOFF PASS in every mode (func and shift at the
+tile; func, func_swoff and shift at the top), from `make signoff` on a clean checkout of commit 8249293.
+Two of the requirements' targets stay open, tile utilisation at the final DEF and the instance count; each
+stands in `signoff/pending`.
 
 ## Targets and results
 
 The targets are the specification's: the locked limits in `signoff/*.limits.toml` and the requirements'
-targets. Tile figures come from its whole sign-off run 05 (`runs/vagos_tile_05_signoff.rst`, RTL of commit
-8fa7f76). Top figures marked "flow" come from the top's flow reports of run 01
-(`runs/vagos_disp_01_cts_route.rst`, stage scripts of commit 46ae5fc), not from sign-off. Bench figures come
-from the sign-off command's bench check at the top. Short excerpts of the reports are in `runs/excerpts/`.
+targets. Every figure comes from one run of `make signoff THREADS=8` on a clean checkout of commit 8249293
+(RTL unchanged since commit 1fa6cfc; record `runs/vagos_disp_07_signoff.rst`). Tile run 07 and top run 07
+are its whole sign-off runs (`runs/signoff.csv`, `runs/runs.csv`); "flat" is its flat timing over nine
+mode and corner sessions (`scripts/budgets/flat.py`, `scripts/budgets/clock.py`); "flow" is the top's
+flow report of the same build. Short excerpts of the reports are in `runs/excerpts/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Dispatches a cycle, workload run | >= 8.0 | 8.0 | bench check |
-| Issues a cycle, workload run | >= 8.0 | 8.0 | bench check |
-| Slot register to entry written | <= 7 cycles | 6 cycles | bench FIGURE |
-| Wakeup to select | 1 cycle | 1 cycle | bench FIGURE |
-| Tile setup slack, SS 0.63 V 100 C, 5% OCV, 25 ps | >= 0 | +28.7 ps | tile run 05 |
-| Tile hold slack, FF, 8 ps | >= 0 | +8.3 ps | tile run 05 |
-| Top setup slack, SS | >= 0 | +25.8 ps | flow, top run 01 |
-| Top hold slack, FF | >= 0 | +4.2 ps | flow, top run 01 |
-| Clock insertion from the corner pin, flat | <= 640 ps | 477.7 ps at SS | flow, top run 01 |
-| Skew over all registers of all tiles and the top, flat | <= 120 ps | 31.3 ps at SS | flow, top run 01 |
-| Port registers to the mean arrival | <= 30 ps | tile 6.9 ps; top 17.7 ps (flow) | tile run 05; top run 01 |
-| Tile IR drop, its share of 3% at 1.25 x peak | <= 0.5% | 0.34% | tile run 05 |
-| Top IR drop, its share | <= 1.9% | not measured | open |
-| Tile utilisation | 68% | 68.0% placed; 73.0% routed | flow reports |
+| Dispatches a cycle, workload run | >= 8.0 | 8.0 | top run 07, bench |
+| Issues a cycle, workload run | >= 8.0 | 8.0 | top run 07, bench |
+| Slot register to entry written | <= 7 cycles | 6 cycles | top run 07, bench FIGURE |
+| Wakeup to select | 1 cycle | 1 cycle | top run 07, bench FIGURE |
+| Tile setup slack, SS 0.63 V 100 C, 5% OCV, 25 ps | >= 0 | +28.7 ps | tile run 07 |
+| Tile hold slack, FF, 8 ps | >= 0 | +8.3 ps | tile run 07 |
+| Top setup slack, SS, tile by its views | >= 0 | +58.5 ps (func) | top run 07 |
+| Top hold slack, FF, tile by its views | >= 0 | +5.2 ps (shift) | top run 07 |
+| Setup slack, flat, top and eight tiles | >= 0 | +22.5 ps (func, SS) | flat |
+| Hold slack, flat, top and eight tiles | >= 0 | +0.2 ps (func, FF, `disp_slot_i` into the FIFO) | flat |
+| Free count of the far column to the credit registers, flat, SS | >= 0 | +132.0 ps (`u_tile7`) | flat |
+| Clock insertion from the corner pin, flat | <= 640 ps | 453.1 ps at SS, 281.3 ps at FF | flat |
+| Skew over all registers of all tiles and the top, flat | <= 120 ps | 35.7 ps at SS, 23.8 ps at FF | flat |
+| Port registers to the mean arrival | <= 30 ps | tile 6.9 ps; top 22.9 ps; flat 18.8 ps at SS | tile run 07; top run 07; flat |
+| Tile IR drop, its share of 3% at 1.25 x peak | <= 0.5% | 0.34% at peak, 0.42% at 1.25 x | tile run 07 |
+| Top IR drop, its share | <= 1.9% | 1.46% at peak, 1.83% at 1.25 x | top run 07 |
+| IR drop, top plus tile per rail, 1.25 x peak | <= 3% | VDD 2.07%, VDD_SW 2.15%, VSS 2.24% | `scripts/budgets/ir.py` |
+| Tile utilisation | 68% | 68.0% placed; 73.0% routed | `scripts/budgets/utilisation.py` |
 | Plain channels between tiles | <= 12 um | 9.99 um | `scripts/budgets/utilisation.py` |
 | SLVT share, all levels | <= 25% | 0% | `scripts/budgets/slvt.py` |
-| Placed instances, whole block | about 275,000 | 232,286 cells; 244,737 with taps | `scripts/budgets/instances.py` |
-| Global-route overflow, top spine | 0 | 0 | flow, top run 01 |
-| Router violations | 0 | tile 0; top 0 (flow) | tile run 05; top run 01 |
+| Placed instances, whole block | about 275,000 | 229,412 cells; 241,863 with taps | `scripts/budgets/instances.py` |
+| Global-route overflow, top spine | 0 | 0 | flow |
+| Router violations, DRC markers | 0 | 0 and 0 at both levels | tile run 07; top run 07 |
+| Power, workload run | | 103.3 mW, 7.0 mW a tile | top run 07 |
 
-The size stays 15% below 275,000 instances. The sizing parameter QUEUE_ENTRIES is at 28, the top of its
-range; a tile synthesises to 16,555 cells, where the plan estimated 31,000. Nothing is padded.
+Peak power is the power of the workload run, at 8 dispatches and 8 issues a cycle; sign-off computes the
+static drop at that power, and the drop scales linearly to 1.25 x.
+
+The size stays 17% below 275,000 instances. The sizing parameter QUEUE_ENTRIES is at 28, the top of its
+range; a tile synthesises to 16,549 cells, where the plan estimated 31,000. Nothing is padded.
 
 ## Status
+
+RTL freeze: `rtl/` is frozen at commit 1fa6cfc. From then on an RTL change names its reason: a report, a
+review finding or a failing test.
 
 Closed:
 - Specification, ports and registers, integration notes and the design review with twenty findings (`doc/`).
 - RTL of both levels at full size (`rtl/`), the cycle model with 116 tests (`model/`), and the self-checking
-  bench of eleven runs (`tb/`). At the top, the bench, coverage (lines 99.1%, branches 97.5%) and mutants
-  (96.7% of all, 90% of control) pass.
-- `vagos_tile`: SIGNOFF PASS in func and shift (run 05).
-- `vagos_disp`: floorplan at 2:1 with the spine sized from the wire count, bump lattice, clock trunk and
-  H-tree, routing to M7 and GDS, in the flow; the early sign-off checks of constraints and taps pass.
+  bench of twelve runs (`tb/`). At the top, coverage is 99.1% of lines and 97.5% of branches, and mutants
+  96.7% of all and 90% of control.
+- `vagos_tile`: SIGNOFF PASS in func and shift (tile run 07).
+- `vagos_disp`: SIGNOFF PASS in func, func_swoff and shift (top run 07), with the tile's views, GDS and
+  its own run 07 on the same RTL.
+- IR drop summed over both levels per rail at 1.25 x peak: at most 2.24% (VSS) against 3%.
+- `make signoff` rebuilds every result from committed files: on a clean checkout of commit 8249293 it ran in
+  138 minutes at 8 threads, with 12.6 GB in its largest process (tile flow 64 s, top flow 431 s, tile run
+  07 867 s, top run 07 4,040 s, own checks about 48 minutes). It exits non-zero only on the open tile
+  utilisation. The endpoint check, added to it after that commit, ran on the same build in 5 minutes.
+- The flow's SDC times every endpoint that sign-off's func SDC times, at both levels
+  (`scripts/endpoints.py`, design review DR-6).
+- Scan flush of all 32 chains on the routed netlists (`make scan-flush`): 0011 and a walking 1 with the iso
+  flop at 1, at 0 and moving; lengths 55 to 1,208 flops.
+- Four-state power-off run on the routed netlists (`make power-off-sim`): east tiles unknown while off,
+  west traffic, a reset and register requests while off; no unknown at any always-on flop or output, no
+  grant to an east queue. The same run with the clamps tied open fails (`make power-off-defeated`).
+- Flat timing of the top and its eight tiles in func, func_swoff and shift at SS, TT and FF.
 
 Open (each in `signoff/pending` with its figure and reason):
-- The top's whole sign-off run 02 failed. A clock net and a clock buffer of the trunk shared one name, which
-  stopped the netlist reader of the rtl, structure, crossings, equiv, power and ir checks and left 15 clock
-  nets without parasitics; the flow now names them apart (commit 46ae5fc), and the run is to be made again.
-  Hold in shift misses by 199 ps at SS from rst_n into the core reset synchroniser, with 61 more endpoints
-  on flops off the scan chains (`runs/vagos_disp_02_signoff.rst`).
-- Tile utilisation at the final DEF (73.0% against 68%): hold repair added 1,434 buffers, 864 of them on
-  scan shift paths.
+- Tile utilisation at the final DEF is 73.0% against 68%. The floorplan sizes the core for 68% at
+  placement (68.0% measured); the clock tree and hold repair then add 1,581 cells, 1,434 of them hold
+  buffers (864 on scan shift paths). 68% at the final DEF needs a core of about 4,630 um2 for the
+  4,317 um2 now, which moves the tile's outline and with it the top's floorplan.
 - Size below the requirement's 275,000 instances, as above.
-- IR drop summed over both levels at 1.25 x peak, and the top's own IR share: need the top's sign-off.
-- The four-state power-off simulation on the final netlist (design review DR-4, DR-7) and the scan flush of
-  every chain (DR-5) are not built.
-- RTL freeze is not declared.
+
+Weaknesses found and kept:
+- Three drawn mutants survive at the top, and no test within the specification tells them apart
+  (`runs/vagos_disp_05_signoff.rst`, section 4): 17, a lost reset of the request synchroniser's first
+  stage; 99, a lost clear of a west drain counter; 109, a lost reset of an east tile's issue valid flop.
+- 5,760 top flops (FIFO slots, crossbar heads and sources, match class halves) have no reset and are
+  unknown after reset until first written; the power-off run counts them apart and fails any flop that
+  goes from known to unknown.
+- Rename must not reuse a tag value in the cycle before a consumer's transfer (Integration Notes,
+  section 7).
 
 ## Use
 
@@ -78,21 +110,29 @@ with pytest.
 - `make test` runs what continuous integration runs: the model's tests, the budget scripts' tests, the
   sign-off command's lock, design, bench, coverage and mutant checks at both levels, the bench figures
   against the model's, the flow of both levels at full size through detailed routing, the early sign-off
-  checks on each placed level, the floorplan and scan check, equivalence of each level's final netlist, and
-  the flow's slack against the pending list.
+  checks on each placed level, the floorplan and scan check, equivalence of each level's final netlist, the
+  tile's endpoint check and its bad-input run, and the flow's slack against the pending list.
 - `make vagos_tile` and `make vagos_disp` build each level; every stage writes its database under
   `build/LEVEL/`, and a stage is redone only when the content of its inputs changes.
-- `make signoff` rebuilds every level, runs the sign-off command on the tile and then the top, and the
-  budget checks.
-- `make budgets` runs the project's own budget checks; `make doc-pictures` redraws `doc/images/`;
-  `python3 scripts/excerpts.py` rewrites `runs/excerpts/`.
+- `make signoff` rebuilds every level, runs the sign-off command on the tile and then the top (each with
+  `--record`), then the budget checks, the endpoint check, the scan flush and the power-off run. It leaves each level's hand-off files in
+  `build/LEVEL/` (GDS, DEF, netlist, SPEF, SDC; the tile's LEF and Liberty views in
+  `build/vagos_tile/abstract/`), the sign-off reports in `build/signoff/LEVEL/`, and the budget, flush and
+  power-off reports in `build/budgets/`, `build/scan_flush/` and `build/power_off/`.
+- `make budgets` runs the project's own budget checks, and `make flat-timing` the flat sessions they read
+  (one mode and corner a session, about 8 minutes and 5 GB each).
+- `make scan-flush` flushes every chain of the routed netlists, and `make power-off-sim` runs the
+  four-state power-off simulation (about 4 minutes, 4 GB); `make power-off-defeated` shows that run fail
+  with the clamps tied open.
+- `make doc-pictures` redraws `doc/images/`; `python3 scripts/excerpts.py` rewrites `runs/excerpts/`
+  from the latest build and whole sign-off runs.
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file |
-| `tb/` | self-checking testbench of the top |
+| `tb/` | self-checking testbench of the top; netlist runs in `tb/netlist/` |
 | `model/` | cycle model of the block and its tests |
 | `constraints/` | constraints by level and mode |
 | `upf/` | power intent of the two domains |
