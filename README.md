@@ -88,7 +88,10 @@ Open (each in `signoff/pending` with its figure and reason):
 - Tile utilisation at the final DEF is 73.0% against 68%. The floorplan sizes the core for 68% at
   placement (68.0% measured); the clock tree and hold repair then add 1,581 cells, 1,434 of them hold
   buffers (864 on scan shift paths). 68% at the final DEF needs a core of about 4,630 um2 for the
-  4,317 um2 now, which moves the tile's outline and with it the top's floorplan.
+  4,317 um2 now, which moves the tile's outline and with it the top's floorplan. A trial with that core
+  (runs 08 and 09, `runs/vagos_tile_08_utilisation_trial.rst`) gave 67.98% and SIGNOFF PASS at the tile,
+  but left the top's flat hold at -0.5 ps and its scan flush and power-off checks failing; it is not
+  adopted, and its record lists what the next attempt needs.
 - Size below the requirement's 275,000 instances, as above.
 
 Weaknesses found and kept:
