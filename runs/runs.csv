@@ -15,3 +15,4 @@ vagos_tile_07_signoff,2026-12-21,vagos_tile,8249293,signoff,28.7,0.0,8.3,0,0,313
 vagos_disp_07_signoff,2026-12-21,vagos_disp,8249293,signoff,58.5,0.0,5.2,0,0,9893.6,SIGNOFF PASS in func func_swoff and shift; make signoff on a clean checkout; drop 1.46%; 4040 s at -j 8
 vagos_tile_08_signoff,2026-12-21,vagos_tile,d62b935+util trial,signoff,29.3,0.0,6.6,0,0,3131.0,SIGNOFF PASS; core sized for 68% routed (67.98%); trial not adopted; make signoff on a clean checkout of the trial tree
 vagos_disp_08_signoff,2026-12-21,vagos_disp,d62b935+util trial,signoff (partial),38.1,0.0,-0.03,0,,,hold in shift at FF -0.03 ps rst_n to u_regs.u_req_sync.meta_q; stopped in drc; setup and hold are sign-off's where known else the flow's
+vagos_disp_09_signoff,2026-12-21,vagos_disp,d62b935+util trial+eco,signoff,41.9,0.0,4.1,0,0,,SIGNOFF PASS; trial tree with the shift hold ECO; 4711 s at -j 8; own checks fail (flat hold -0.5 ps; chain trace; power-off); not adopted

@@ -50,7 +50,10 @@ Sign-off:
   ``rst_n`` net (790 buffers) and func setup from ``rst_n`` to ``u_rp_front.rdata_q`` fell to -67.8 ps.
   Second version: one buffer at ``u_regs.u_req_sync.meta_q/D`` and ``u_regs.no_queue_q/D``; shift hold in
   the flow's view 1.6 -> 5.1 ps, func unchanged.
-- Top run 09, on the ECO build: TOP_RUN_09.
+- Top run 09, on the ECO build (``make vagos_disp`` redid the ECO stage and what follows; the tile's
+  files and its run 08 stand): SIGNOFF PASS vagos_disp, 30 passed, in 4,711 s at -j 8 with 13.2 GB.
+  Setup +41.9 ps, hold +4.1 ps, worst drop 1.34% against 1.9%, port skew 21.6 ps, DRC 0 on 173 of 861
+  windows, 102.9 mW.
 
 Own checks on the build of run 09:
 
@@ -69,7 +72,7 @@ Own checks on the build of run 09:
 4. Decision
 ===========
 
-The trial meets the utilisation target and passes sign-off at the tile, but leaves three own checks
+The trial meets the utilisation target and passes sign-off at both levels, but leaves three own checks
 failing at the top: flat hold by 0.5 ps, the chain trace and the power-off run. It is not adopted in this
 pass, and the utilisation item stays open. The next attempt needs, besides the changes of section 2:
 
