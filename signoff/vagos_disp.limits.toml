@@ -68,3 +68,7 @@ min = 8.0
 [[goal]]
 figure = "bench_issue_per_cycle"      # FIGURE issue_per_cycle, workload run
 min = 8.0
+
+[[goal]]
+figure = "die_area_um2"               # outline fixed at RTL freeze: 2:1 around eight tiles at 68%, channels of 10 um at most, the spine that its wires need
+max = 81700.0

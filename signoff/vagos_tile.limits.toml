@@ -24,3 +24,7 @@ name = "core_clk"
 modes = ["func"]
 period_ns = 0.8333                 # 1.2 GHz at SS 0.63 V 100 C
 uncertainty_ns = [0.008, 0.025]    # hold 8 ps, setup 25 ps
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: core for 68% of the routed cells and taps (3,151 um2), four rows of margin each side
+max = 4950.0
