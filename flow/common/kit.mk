@@ -35,8 +35,10 @@ vt_tag = $(patsubst %VT,%,$(1))
 KIT_TECH_LEF := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef
 KIT_LEFS     := $(KIT_TECH_LEF) $(foreach vt,$(KIT_VT),$(KIT_LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 
-# Barred cells: DFFHQx4 and DFFLQx4 have no scan twin; the weak xp cells crowd their pins
-KIT_DONT_USE := DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*
+# Barred cells: DFFHQx4 and DFFLQx4 have no scan twin; the weak xp cells crowd their pins. The CKINVDC
+# inverters are clock-tree cells and serve no data path: the trees use BUF cells alone, and repair put a
+# CKINVDCx20 into a tile scan chain in the utilisation trial
+KIT_DONT_USE := DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* CKINVDC*_ASAP7_75t_*
 
 # Synthesis also bars scan cells, which the layout swaps in
 SYNTH_DONT_USE := $(KIT_DONT_USE) SDF*_ASAP7_75t_*
