@@ -2,9 +2,11 @@
 # scan_stitch.tcl
 # Scan chains by placed location, per clock and supply
 # ============================================================================
-# scan_stitch -scan_enable PORT -chains {{CLOCK SUPPLY SCAN_IN SCAN_OUT} ..}
+# scan_stitch -scan_enable PORT -chains {{CLOCK SUPPLY SCAN_IN SCAN_OUT [TAIL]} ..}
 #             [-buffer CELL] [-band UM] [-report FILE] [-order FILE]
 #   CLOCK: port behind buffers and clock gates (~ marks an inverted clock); SUPPLY: net on VDD
+#   TAIL: glob of flops with a reset; the one nearest SCAN_OUT ends the chain, so that scan_out holds a
+#         defined value from reset on in the functional modes (Design Specification, section on scan)
 
 namespace eval scan_stitch {}
 
@@ -295,6 +297,37 @@ proc scan_stitch {args} {
       list [lindex [scan_stitch::port_xy [$block findBTerm [lindex $chain 2]]] 0] $chain
     }]]
 
+    # Each chain's tail first: the flop with reset nearest its scan_out port, taken from the group
+    set tails [dict create]
+    foreach entry $chains {
+      lassign [lindex $entry 1] clock supply scan_in scan_out tail
+      if {$tail eq ""} {
+        continue
+      }
+      set port [scan_stitch::port_xy [$block findBTerm $scan_out]]
+      if {![llength $port]} {
+        error "scan_stitch: $scan_out is not placed, so no tail can be chosen for it"
+      }
+      set best -1
+      set best_distance 1e30
+      for {set at 0} {$at < [llength $flops]} {incr at} {
+        lassign [lindex $flops $at] inst x y
+        if {![string match $tail [$inst getName]]} {
+          continue
+        }
+        set distance [expr {abs($x - [lindex $port 0]) + abs($y - [lindex $port 1])}]
+        if {$distance < $best_distance} {
+          set best $at
+          set best_distance $distance
+        }
+      }
+      if {$best < 0} {
+        error "scan_stitch: no flop matches the tail $tail of $scan_out"
+      }
+      dict set tails $scan_out [lindex $flops $best]
+      set flops [lreplace $flops $best $best]
+    }
+
     set count [llength $chains]
     set total [llength $flops]
     for {set index 0} {$index < $count} {incr index} {
@@ -302,6 +335,9 @@ proc scan_stitch {args} {
       set piece [lrange $flops [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
       set in_port [$block findBTerm $scan_in]
       set order [scan_stitch::route $piece [dict get $options -band] [scan_stitch::port_xy $in_port]]
+      if {[dict exists $tails $scan_out]} {
+        lappend order [dict get $tails $scan_out]
+      }
 
       # Stitch: SI from the previous QN, so each stage inverts
       set net [scan_stitch::port_net $block $in_port]

@@ -40,18 +40,20 @@ global_placement -timing_driven -density 0.85
 # ============================================================================
 # Scan chains
 # ============================================================================
-# Seven chains on core_clk and one on rp_clk, all on VDD; the tiles hold chains 0 to 23
+# Seven chains on core_clk and one on rp_clk, all on VDD; the tiles hold chains 0 to 23. Each ends on
+# a flop that reset clears (a FIFO valid bit; a read-data bit of the register port), so scan_out is
+# defined from reset on in func and func_swoff
 set chain_limit 1600
 scan_stitch -scan_enable scan_en \
   -chains {
-    {clk    VDD scan_in[24] scan_out[24]}
-    {clk    VDD scan_in[25] scan_out[25]}
-    {clk    VDD scan_in[26] scan_out[26]}
-    {clk    VDD scan_in[27] scan_out[27]}
-    {clk    VDD scan_in[28] scan_out[28]}
-    {clk    VDD scan_in[29] scan_out[29]}
-    {clk    VDD scan_in[30] scan_out[30]}
-    {rp_clk VDD scan_in[31] scan_out[31]}
+    {clk    VDD scan_in[24] scan_out[24] u_dispatch.u_fifo.valid_q*}
+    {clk    VDD scan_in[25] scan_out[25] u_dispatch.u_fifo.valid_q*}
+    {clk    VDD scan_in[26] scan_out[26] u_dispatch.u_fifo.valid_q*}
+    {clk    VDD scan_in[27] scan_out[27] u_dispatch.u_fifo.valid_q*}
+    {clk    VDD scan_in[28] scan_out[28] u_dispatch.u_fifo.valid_q*}
+    {clk    VDD scan_in[29] scan_out[29] u_dispatch.u_fifo.valid_q*}
+    {clk    VDD scan_in[30] scan_out[30] u_dispatch.u_fifo.valid_q*}
+    {rp_clk VDD scan_in[31] scan_out[31] u_rp_front.rdata_q*}
   } \
   -report [file join $reports 4_place.scan.rpt] \
   -order [file join [flow_env BUILD] 4_place.scan]

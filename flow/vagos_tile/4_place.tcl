@@ -21,12 +21,16 @@ global_placement -timing_driven -density 0.72
 # Scan chains
 # ============================================================================
 # The tile's three chains share its one clock and supply; each takes a third of the flops by place,
-# about 1,170 at 28 entries, under the 1,600-flop chain limit
+# about 1,170 at 28 entries, under the 1,600-flop chain limit. Each ends on the flop nearest its
+# scan_out pin among those that synthesis built with a synchronous reset ($_SDFF in the name), so
+# scan_out is defined from reset on in func (an unreset tail left it unknown in the power-off run of
+# the utilisation trial). An entry's valid flop, 40 um from the pin, cost 17 ps of the top's func
+# setup on scan_out (6_grt.timing.rpt of the top)
 scan_stitch -scan_enable scan_en \
   -chains {
-    {clk VDD scan_in[0] scan_out[0]}
-    {clk VDD scan_in[1] scan_out[1]}
-    {clk VDD scan_in[2] scan_out[2]}
+    {clk VDD scan_in[0] scan_out[0] *$_SDFF*}
+    {clk VDD scan_in[1] scan_out[1] *$_SDFF*}
+    {clk VDD scan_in[2] scan_out[2] *$_SDFF*}
   } \
   -report [file join $reports 4_place.scan.rpt] \
   -order [file join [flow_env BUILD] 4_place.scan]
