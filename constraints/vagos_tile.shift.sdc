@@ -32,20 +32,22 @@ set_load 5 [all_outputs]
 # ============================================================================
 # Port budgets from the mean clock arrival
 # ============================================================================
+# Minimum input delays are the top's flat arrival at FF less a margin (Design Specification, section 9):
+# write ports 74 ps -> 55, result tags 145 ps -> 130, scan_in 5 ps earlier than here -> -10
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # Scan chain ends: 3 ns of the 10 ns period on each side of the tile
 set_input_delay {*}$outside -max 3000 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0    [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -10    [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 3000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0    [get_ports {scan_out[*]}]
 
 # Functional ports keep their core-clock budgets
 set_input_delay {*}$outside -max 450 [get_ports {wr_valid_i[*] wr_slot_i[*]}]
-set_input_delay {*}$outside -min 0   [get_ports {wr_valid_i[*] wr_slot_i[*]}]
+set_input_delay {*}$outside -min 55   [get_ports {wr_valid_i[*] wr_slot_i[*]}]
 set_input_delay {*}$outside -max 300 [get_ports {res_valid_i[*] res_tag_i[*]}]
-set_input_delay {*}$outside -min 0   [get_ports {res_valid_i[*] res_tag_i[*]}]
+set_input_delay {*}$outside -min 130   [get_ports {res_valid_i[*] res_tag_i[*]}]
 set_input_delay {*}$outside -max 300 [get_ports rst_ni]
 set_input_delay {*}$outside -min 0   [get_ports rst_ni]
 set_output_delay {*}$outside -max 400 [get_ports {free_o[*]}]

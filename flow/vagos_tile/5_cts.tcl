@@ -46,9 +46,11 @@ report_clock_spread [file join $reports 5_cts.latency.rpt] core_clk {
 # ============================================================================
 # Repair, setup at the slow corner and hold at the fast one
 # ============================================================================
-# Hold inside a block reads 4 to 6 ps worse in flat timing than alone: 10 ps kept in hand,
-# of which 8.3 ps stood at FF after extraction (7_final.timing.rpt)
-repair_timing -setup -hold -hold_margin 10
+# Hold margin 5 ps. Register-to-register ends read the same flat as alone (runs 07, every u_tile0
+# end at FF within 0.02 ps); the flat difference lies at the ports, which the SDC's minimum input
+# delays carry. The margin covers this stage's estimate against extraction: 10 ps here left 8.3 ps
+# at sign-off (tile run 07)
+repair_timing -setup -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 

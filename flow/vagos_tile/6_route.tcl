@@ -31,7 +31,7 @@ report_corners_to [file join $reports 6_grt.before_repair.timing.rpt]
 
 # Hold margin as at the clock tree stage
 repair_design
-repair_timing -setup -hold -hold_margin 10
+repair_timing -setup -hold -hold_margin 5
 
 global_route -start_incremental
 detailed_placement

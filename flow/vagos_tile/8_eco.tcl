@@ -9,7 +9,7 @@ set build [flow_env BUILD]
 set reports [file join $build reports]
 
 # Hold margin as in the tree and route stages
-set hold_margin 10
+set hold_margin 5
 
 # Rerouting moves slack by a little: a trial at a 790 ps clock ended two rounds at -0.02 ps with no margin
 set setup_margin 2
