@@ -148,11 +148,12 @@ def check_chains(rows, design, chains, expected, domain_of):
     rows.append(("one clock domain a chain", len(chains) - len(mixed), f"== {len(chains)}", not mixed, " ".join(mixed)))
 
 
-def check_tile(rows, design, chains, sizes):
+def check_tile(rows, design, chains, sizes, routed):
     left, bottom, right, top = design["die"]
-    core = sum(width for _, _, width in design["rows"]) * 0.27
+    # Utilisation at the routed DEF, where the clock tree and repairs have added their cells
+    core = sum(width for _, _, width in routed["rows"]) * 0.27
     area = 0.0
-    for _, master, _, _, _ in design["components"]:
+    for _, master, _, _, _ in routed["components"]:
         if master.startswith("FILLER") or master.startswith("DECAP"):
             continue
         if master not in sizes:
@@ -160,7 +161,7 @@ def check_tile(rows, design, chains, sizes):
         width, height = sizes[master]
         area += width * height
     utilisation = 100.0 * area / core
-    rows.append(("utilisation (%)", f"{utilisation:.2f}", f"{TILE_UTIL} +- {UTIL_TOLERANCE}",
+    rows.append(("utilisation at the routed DEF (%)", f"{utilisation:.2f}", f"{TILE_UTIL} +- {UTIL_TOLERANCE}",
                  abs(utilisation - TILE_UTIL) <= UTIL_TOLERANCE, ""))
 
     # Tile frame R0: issue pins south (die edge), every other pin north (spine), clock at the middle
@@ -234,6 +235,7 @@ def main():
     parser.add_argument("--level", choices=["vagos_tile", "vagos_disp"], required=True)
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--chains")
+    parser.add_argument("--routed-def", help="tile: routed DEF for the utilisation (default build/vagos_tile/final.def)")
     args = parser.parse_args()
     build = ROOT / "build" / args.level
     def_file = pathlib.Path(args.def_file) if args.def_file else build / "4_place.def"
@@ -246,7 +248,10 @@ def main():
 
     rows = []
     if args.level == "vagos_tile":
-        check_tile(rows, design, chains, lef_sizes())
+        routed_file = pathlib.Path(args.routed_def) if args.routed_def else build / "final.def"
+        if not routed_file.exists():
+            sys.exit(f"floorplan_check: {routed_file} is missing")
+        check_tile(rows, design, chains, lef_sizes(), read_def(routed_file))
     else:
         check_top(rows, design)
         roots = {inst.replace("\\", ""): port for inst, port in clock_roots(design).items()}

@@ -62,7 +62,9 @@ if {$spine_needed eq ""} {
 # adds 1.5 um of spine.
 set site_width 0.054
 set row_height 0.27
-set wanted [expr {(2 * ($spine_needed + $south_strip + $north_strip + 2 * $tile_height) - $west_strip - $east_strip - 4 * $tile_width) / 3.0}]
+# The grid snaps below take up to 1.2 um of spine (0.65 from the column pitch, 0.54 from the rows):
+# 0.8 um more channel gives it back
+set wanted [expr {(2 * ($spine_needed + $south_strip + $north_strip + 2 * $tile_height) - $west_strip - $east_strip - 4 * $tile_width) / 3.0 + 0.8}]
 set channel [expr {min($channel_limit, max($channel, $wanted))}]
 
 # Tile origins on a 0.432 um grid (sites and M5 tracks both), so that the tiles' M5 pins sit on
@@ -230,6 +232,24 @@ close $channel_out
 puts [exec cat [file join $reports 2_floorplan.plan.rpt]]
 
 report_size [file join $reports 2_floorplan.size.rpt] floorplan
+
+# ============================================================================
+# Clamps: one AND2 a switched output, controlled from the always-on side (Design Specification, section
+# 8). dont_touch keeps each a distinct cell through every later stage: repair had merged one into
+# an AND3 (remap41488) in the utilisation trial. Their nets stay free, so a clamp's control may be buffered
+# ============================================================================
+set clamps 0
+foreach inst [$block getInsts] {
+  if {[string match {u_clamp*.u_and} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr clamps
+  }
+}
+# 105 outputs of each east tile (Design Specification, section 8)
+if {$clamps != 420} {
+  error "floorplan: $clamps clamp cells found, not 420"
+}
+puts "floorplan: $clamps clamp cells kept whole"
 
 # ============================================================================
 # Checkpoint

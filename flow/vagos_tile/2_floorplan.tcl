@@ -17,11 +17,14 @@ set block [ord::get_db_block]
 # ============================================================================
 lassign [cell_area] synth_cells synth_area
 
-# Cells and taps over the core after placement, the specification's target
+# Cells and taps over the core at the routed DEF, the specification's target
 set utilisation 0.68
 
-# Placed over synthesised area (scan cells, port buffers, repair, taps), from 4_place.size.rpt at 28 entries
-set growth 1.17
+# Routed cells and taps over the synthesised area (scan cells, port buffers, clock tree, repair, taps):
+# 3,046 to 3,109 um2 for 2,499 um2 at the 5 ps hold margin (7_final.size.rpt and 2_floorplan.log of
+# trials at 1.225 and 1.25, which gave 69.07% and 66.32%; the synthesised area is read here, before
+# the scan swap). 1.24 gave 67.77%
+set growth 1.24
 
 # Long side along the spine. 1.66 gives a tile of about 87 x 53 um, which with 10 um
 # channels keeps the die at 2:1 around the 78 um spine that the top's wire count across
