@@ -42,16 +42,18 @@ DISP_ENV_CORNERS = $(DISP_ENV) CORNERS="slow fast" \
 # Hand-off inputs: cell layouts of the flavours in use, stream layer map
 DISP_ENV_FINAL = $(DISP_ENV_CORNERS) KIT_GDS="$(KIT_GDS)" KIT_LYT=$(KIT_LYT)
 
-# The final stage reads the routed database, or the ECO's with DISP_ECO=1
-DISP_ECO ?= 0
+# The final stage reads the ECO's database: hold margins at the fast corner in func and shift, which the
+# route stage's repair leaves short on a few port ends (8_eco.ends.rpt). DISP_ECO=0 reads the routed one
+DISP_ECO ?= 1
 DISP_ROUTED = $(if $(filter 1,$(DISP_ECO)),8_eco,6_route)
+DISP_SHIFT_SDC := constraints/vagos_disp.shift.sdc
 
 # Sign-off's inputs and the hand-off files; the stream is merged with the tile's after the stage
 DISP_FINAL := $(addprefix $(DISP_BUILD)/final.,odb def v spef sdc) $(DISP_BUILD)/7_top.gds
 
 .PHONY: vagos_disp vagos_disp-synth vagos_disp-spine vagos_disp-upf vagos_disp-floorplan
 .PHONY: vagos_disp-pdn vagos_disp-place vagos_disp-cts vagos_disp-route vagos_disp-final vagos_disp-flat
-.PHONY: vagos_disp-eco vagos_disp-picture vagos_disp-ci vagos_disp-equiv vagos_disp-early vagos_disp-clean
+.PHONY: vagos_disp-eco vagos_disp-eco-stage vagos_disp-picture vagos_disp-ci vagos_disp-equiv vagos_disp-early vagos_disp-clean
 
 vagos_disp: vagos_disp-final vagos_disp-flat vagos_disp-picture vagos_disp-upf
 
@@ -116,10 +118,10 @@ vagos_disp-cts: vagos_disp-place
 vagos_disp-route: vagos_disp-cts
 	@$(DISP_STAGE) --stage $(DISP_BUILD)/6_route \
 	  --in $(DISP_BUILD)/5_cts.odb $(DISP_FLOW)/6_route.tcl $(DISP_COMMON) $(TILE_LIB_FF) \
-	  --out $(DISP_BUILD)/6_grt.odb $(DISP_BUILD)/6_route.odb \
+	  --out $(DISP_BUILD)/6_grt.odb $(DISP_BUILD)/6_route.odb $(DISP_BUILD)/6_route.spef \
 	  -- $(DISP_ENV_CORNERS) $(LAYOUT) $(DISP_FLOW)/6_route.tcl
 
-vagos_disp-final: vagos_disp-route
+vagos_disp-final: $(if $(filter 1,$(DISP_ECO)),vagos_disp-eco-stage,vagos_disp-route)
 	@test -f $(TILE_GDS) || { echo "vagos_disp: no routed tile stream $(TILE_GDS); make vagos_tile"; exit 1; }
 	@$(DISP_STAGE) --stage $(DISP_BUILD)/7_final \
 	  --in $(DISP_BUILD)/$(DISP_ROUTED).odb $(DISP_FLOW)/7_final.tcl flow/common/clock_report.tcl $(DISP_COMMON) \
@@ -144,11 +146,21 @@ vagos_disp-flat: vagos_disp-final
 # ============================================================================
 # ECO on the routed database, for the last violations
 # ============================================================================
-vagos_disp-eco: vagos_disp-route
+# Ends under margin in shift, in a session of their own, then the ECO in func with them
+vagos_disp-eco-stage: vagos_disp-route
+	@$(DISP_STAGE) --stage $(DISP_BUILD)/8_eco_ends \
+	  --in $(DISP_BUILD)/6_route.odb $(DISP_BUILD)/6_route.spef $(DISP_FLOW)/8_eco_ends.tcl $(DISP_FLOW)/eco_ends.tcl \
+	    $(DISP_COMMON) $(DISP_SHIFT_SDC) $(TILE_LIB_FF) \
+	  --out $(DISP_BUILD)/8_eco.shift_ends.tsv \
+	  -- $(DISP_ENV_CORNERS) SDC=$(DISP_SHIFT_SDC) ROUTE_SPEF=$(DISP_BUILD)/6_route.spef \
+	  HOLD_ENDS_OUT=$(DISP_BUILD)/8_eco.shift_ends.tsv $(LAYOUT) $(DISP_FLOW)/8_eco_ends.tcl
 	@$(DISP_STAGE) --stage $(DISP_BUILD)/8_eco \
-	  --in $(DISP_BUILD)/6_route.odb $(DISP_FLOW)/8_eco.tcl $(DISP_COMMON) $(TILE_LIB_FF) \
+	  --in $(DISP_BUILD)/6_route.odb $(DISP_BUILD)/8_eco.shift_ends.tsv $(DISP_FLOW)/8_eco.tcl $(DISP_FLOW)/eco_ends.tcl \
+	    $(DISP_COMMON) $(TILE_LIB_FF) \
 	  --out $(DISP_BUILD)/8_eco.odb \
-	  -- $(DISP_ENV_CORNERS) $(LAYOUT) $(DISP_FLOW)/8_eco.tcl
+	  -- $(DISP_ENV_CORNERS) HOLD_ENDS_IN=$(DISP_BUILD)/8_eco.shift_ends.tsv $(LAYOUT) $(DISP_FLOW)/8_eco.tcl
+
+vagos_disp-eco: vagos_disp-eco-stage
 	@$(MAKE) --no-print-directory vagos_disp-final vagos_disp-flat vagos_disp-picture DISP_ECO=1
 
 # ============================================================================
