@@ -16,14 +16,19 @@ SCAN_FLUSH_TOP_SCAN  := build/vagos_disp/4_place.scan
 SCAN_FLUSH_TILE_SCAN := build/vagos_tile/4_place.scan
 SCAN_FLUSH_MODELS    := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 
+# Cell classes (buffer, inverter, flop, clock gate) from the Liberty files the layout flow reads
+include flow/common/kit.mk
+SCAN_FLUSH_LIBERTY ?= $(LIBS_SS)
+
 SCAN_FLUSH_INPUTS := $(SCAN_FLUSH_TOP) $(SCAN_FLUSH_TILE) $(SCAN_FLUSH_TOP_SCAN) $(SCAN_FLUSH_TILE_SCAN) \
-                     $(SCAN_FLUSH_MODELS) $(SCAN_FLUSH_DIR)/scan_flush.py $(SCAN_FLUSH_DIR)/scan_flush_tb.sv
+                     $(SCAN_FLUSH_MODELS) $(SCAN_FLUSH_DIR)/scan_flush.py $(SCAN_FLUSH_DIR)/scan_flush_tb.sv \
+                     tb/netlist/kit_cells.py $(SCAN_FLUSH_LIBERTY)
 
 # The four-state netlist simulator's command line stands in tools/tools.mk
 SCAN_FLUSH_RUN = $(PYTHON) $(SCAN_FLUSH_DIR)/scan_flush.py \
   --top $(SCAN_FLUSH_TOP) --tile $(SCAN_FLUSH_TILE) \
   --top-scan $(SCAN_FLUSH_TOP_SCAN) --tile-scan $(SCAN_FLUSH_TILE_SCAN) \
-  --bench $(SCAN_FLUSH_DIR)/scan_flush_tb.sv --platform $(PLATFORM_DIR) \
+  --bench $(SCAN_FLUSH_DIR)/scan_flush_tb.sv --platform $(PLATFORM_DIR) --liberty $(SCAN_FLUSH_LIBERTY) \
   --simulator "$(SIMULATE_NETLIST)"
 
 .PHONY: scan-flush scan-flush-fault

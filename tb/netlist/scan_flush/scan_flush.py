@@ -13,6 +13,9 @@ import sys
 import time
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+import kit_cells  # noqa: E402
+
 CHAINS = 32
 TILE_CHAINS = 3
 CHAIN_LIMIT = 1600
@@ -27,17 +30,27 @@ STATEMENT = re.compile(r"^\s*(\S+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)", re.S)
 KEYWORDS = {"module", "input", "output", "inout", "wire", "endmodule", "assign"}
 
+# Ports held in mode shift (Specification, section 11)
+SHIFT_PORTS = {"scan_en": 1, "test_mode": 1}
+
+
+class Unclassified(Exception):
+    pass
+
 
 class Module:
-    """One flat module: instances, pin nets, drivers and loads."""
+    """One flat module: instances, pin nets, drivers and loads; kit pins take their Liberty direction."""
 
-    def __init__(self, path, name):
+    def __init__(self, path, name, kit):
         self.name = name
+        self.kit = kit
         self.cells = {}
         self.pins = {}
         self.driver = {}
         self.loads = {}
         self.text_span = {}
+        self.shift_cache = {}
+        self.gates = set()
         text = Path(path).read_text()
         start = text.index(f"module {name} ")
         end = text.index("endmodule", start)
@@ -61,79 +74,97 @@ class Module:
                         continue
                     key = pin if len(nets) == 1 else f"{pin}[{bit}]"
                     self.pins[inst][key] = bit_net
-                    if is_output(cell, pin):
+                    if is_output(kit, cell, pin):
                         self.driver[bit_net] = (inst, key)
                     else:
                         self.loads.setdefault(bit_net, []).append((inst, key))
         self.text = text
 
+    def kind(self, inst):
+        """Liberty class of an instance; a hard tile is "tile"; None when the kit does not class it."""
+        cell = self.cells[inst]
+        return "tile" if cell == "vagos_tile" else self.kit.kind(cell)
 
-def base(cell):
-    return re.sub(r"_ASAP7_75t_\w+$", "", cell)
+    def output(self, inst):
+        return self.pins[inst][self.kit.get(self.cells[inst]).outputs[0]]
+
+    def shift_level(self, net):
+        """Level of a net in mode shift, from scan_en = 1 and test_mode = 1 through the logic; None if
+        it depends on a flop, a tile, another port or a cell without a class."""
+        if net in self.shift_cache:
+            return self.shift_cache[net]
+        self.shift_cache[net] = None
+        level = SHIFT_PORTS.get(net)
+        driver = self.driver.get(net)
+        if level is None and driver and self.kind(driver[0]) in ("buffer", "inverter", "and2", "logic", "tie"):
+            inst, pin = driver
+            cell = self.kit.get(self.cells[inst])
+            inputs = {name: self.shift_level(self.pins[inst][name]) for name in cell.inputs if name in self.pins[inst]}
+            level = kit_cells.evaluate(cell.functions[pin], inputs)
+        self.shift_cache[net] = level
+        return level
 
 
-def is_output(cell, pin):
+def is_output(kit, cell, pin):
     if cell == "vagos_tile":
         return pin.endswith("_o") or pin == "scan_out"
-    return pin in {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
+    return kit.is_output(cell, pin)
 
 
-def is_flop(cell):
-    return base(cell).startswith(("SDF", "DFF"))
-
-
-def is_buffer(cell):
-    return re.match(r"(BUF|HB)", base(cell)) is not None
-
-
-def is_inverter(cell):
-    return base(cell).startswith("INV")
-
-
-def is_clamp(inst, cell):
-    return "u_clamp" in inst and base(cell).startswith("AND2")
-
-
-def is_clock_gate(cell):
-    return base(cell).startswith("ICG")
+def passes(module, inst, pin):
+    """For a gate entered on pin: None if it blocks the chain in shift, else whether it inverts."""
+    cell = module.kit.get(module.cells[inst])
+    if len(cell.outputs) != 1:
+        return None
+    levels = {name: module.shift_level(module.pins[inst][name]) for name in cell.inputs if name != pin}
+    function = cell.functions[cell.outputs[0]]
+    table = tuple(kit_cells.evaluate(function, dict(levels, **{pin: level})) for level in (0, 1))
+    return {(0, 1): False, (1, 0): True}.get(table)
 
 
 # ============================================================================
 # Chain trace
 # ============================================================================
 def next_stops(module, net, inverted, clamped=False, depth=0):
-    """Scan stops reached from a net through buffers, inverters and clamps."""
+    """Scan stops reached from a net through buffers, inverters and gates open in shift (the clamps)."""
     stops = []
     if depth > 64:
         return stops
     if net.startswith("scan_out["):
         stops.append(("out", int(net[9:-1]), inverted, clamped))
     for inst, pin in module.loads.get(net, []):
-        cell = module.cells[inst]
-        if is_flop(cell) and pin == "SI":
-            stops.append(("flop", inst, inverted, clamped))
-        elif cell == "vagos_tile" and pin.startswith("scan_in["):
-            stops.append(("tile", (inst, int(pin[8:-1])), inverted, clamped))
-        elif is_buffer(cell) and pin == "A":
-            stops += next_stops(module, module.pins[inst]["Y"], inverted, clamped, depth + 1)
-        elif is_inverter(cell) and pin == "A":
-            stops += next_stops(module, module.pins[inst]["Y"], not inverted, clamped, depth + 1)
-        elif is_clamp(inst, cell):
-            stops += next_stops(module, module.pins[inst]["Y"], inverted, True, depth + 1)
+        kind = module.kind(inst)
+        if kind is None:
+            raise Unclassified(f"{inst} ({module.cells[inst]}) on chain net {net} of {module.name}: "
+                               f"no class in the Liberty files")
+        if kind == "tile":
+            if pin.startswith("scan_in["):
+                stops.append(("tile", (inst, int(pin[8:-1])), inverted, clamped))
+        elif kind == "flop":
+            if pin == module.kit.get(module.cells[inst]).scan_in:
+                stops.append(("flop", inst, inverted, clamped))
+        elif kind in ("buffer", "inverter"):
+            stops += next_stops(module, module.output(inst), inverted ^ (kind == "inverter"), clamped, depth + 1)
+        elif kind in ("and2", "logic"):
+            # A gate the chain passes in shift: the clamp, whose control is open with scan_en = 1
+            inverts = passes(module, inst, pin)
+            if inverts is not None:
+                module.gates.add(inst)
+                stops += next_stops(module, module.output(inst), inverted ^ inverts, True, depth + 1)
     return stops
 
 
 def clock_root(module, net):
-    """Port or pin that a clock net comes from, through buffers and clock gates."""
+    """Port or pin that a clock net comes from, through buffers, inverters and clock gates."""
     for _ in range(128):
         if net not in module.driver:
             return net
         inst, pin = module.driver[net]
-        cell = module.cells[inst]
-        if is_buffer(cell) or is_inverter(cell):
-            net = module.pins[inst]["A"]
-        elif is_clock_gate(cell):
-            net = module.pins[inst]["CLK"]
+        kind = module.kind(inst)
+        if kind in ("buffer", "inverter"):
+            net = module.pins[inst][module.kit.get(module.cells[inst]).inputs[0]]
+        elif kind == "clock_gate":
+            net = module.pins[inst][module.kit.get(module.cells[inst]).clock]
         else:
             return f"{inst}/{pin}"
     return net
@@ -173,16 +204,14 @@ def trace(module, chain, tiles=None):
             return found
         seen.add(where)
         found["flops"] += 1
-        found["clocks"] |= {clock_root(module, module.pins[where]["CLK"])}
+        cell = module.kit.get(module.cells[where])
+        found["clocks"] |= {clock_root(module, module.pins[where][cell.clock])}
         if ISO_FLOP in where:
             found["iso"] = (found["flops"], int(inverted), where)
 
-        # QN holds the complement of the stored bit
-        if "QN" in module.pins[where]:
-            inverted = not inverted
-            net = module.pins[where]["QN"]
-        else:
-            net = module.pins[where]["Q"]
+        # The flop's output shows the scan input, inverted where the Liberty next_state and function say
+        inverted ^= cell.shift_inverts
+        net = module.pins[where][cell.outputs[0]]
 
 
 def chain_map(top, tile):
@@ -200,12 +229,10 @@ def source(module, net, inverted=False):
         if net not in module.driver:
             return net, inverted
         inst, pin = module.driver[net]
-        cell = module.cells[inst]
-        if is_buffer(cell):
-            net = module.pins[inst]["A"]
-        elif is_inverter(cell):
-            net = module.pins[inst]["A"]
-            inverted = not inverted
+        kind = module.kind(inst)
+        if kind in ("buffer", "inverter"):
+            net = module.pins[inst][module.kit.get(module.cells[inst]).inputs[0]]
+            inverted ^= kind == "inverter"
         else:
             return f"{inst}/{pin}", inverted
     return net, inverted
@@ -214,19 +241,17 @@ def source(module, net, inverted=False):
 def untie_scan_enable(top, path):
     """Copy of the top whose clamp control sees scan_en as 0."""
     gates = set()
-    for inst, cell in top.cells.items():
-        if not is_clamp(inst, cell):
-            continue
+    for inst in top.gates:
 
         # The router may swap the AND inputs: the control is the one not from a tile
-        for pin in ("A", "B"):
+        for pin in top.kit.get(top.cells[inst]).inputs:
             gate = source(top, top.pins[inst][pin])[0].split("/")[0]
             if top.cells.get(gate) != "vagos_tile":
                 gates.add(gate)
     edits = []
     for gate in sorted(gates):
         for pin, net in top.pins[gate].items():
-            if is_output(top.cells[gate], pin):
+            if is_output(top.kit, top.cells[gate], pin):
                 continue
             origin, inverted = source(top, net)
             if origin == "scan_en":
@@ -390,6 +415,7 @@ def main():
     parser.add_argument("--tile-scan", required=True, help="tile chain order from the flow")
     parser.add_argument("--bench", required=True, help="testbench source")
     parser.add_argument("--platform", required=True, help="kit platform folder")
+    parser.add_argument("--liberty", required=True, nargs="+", help="the flow's Liberty files, for the cell classes")
     parser.add_argument("--simulator", required=True, help="four-state simulator command, with {files}, {top} and {seed}")
     parser.add_argument("--build", required=True, help="output folder")
     parser.add_argument("--report", help="table written here when every chain passes")
@@ -410,10 +436,26 @@ def main():
     if os.path.getmtime(args.top_scan) > os.path.getmtime(args.top):
         lines.append("note: the top chain order file is newer than the top netlist")
 
-    # Static trace
-    top = Module(args.top, "vagos_disp")
-    tile = Module(args.tile, "vagos_tile")
-    traced = chain_map(top, tile)
+    # Static trace; cells are classed by their Liberty function, and a cell without a class on a
+    # chain net ends the run
+    try:
+        kit = kit_cells.Kit(args.liberty)
+    except kit_cells.LibertyError as error:
+        raise SystemExit(f"scan_flush: {error}")
+    lines.append(f"cell classes from {len(kit.files)} Liberty files: " +
+                 ", ".join(f"{count} {kind}" for kind, count in sorted(kit.summary().items(), key=str)))
+    sys.setrecursionlimit(20000)
+    top = Module(args.top, "vagos_disp", kit)
+    tile = Module(args.tile, "vagos_tile", kit)
+    try:
+        traced = chain_map(top, tile)
+    except Unclassified as error:
+        print("\n".join(lines))
+        print(f"MISS chain trace: {error}")
+        print("scan flush: FAIL (unclassified cell on a chain)")
+        return 1
+    gated = sorted(top.gates)
+    lines.append(f"gates passed in shift: {len(gated)} ({', '.join(sorted({top.cells[g] for g in gated}))})")
     expected = scan_file_lengths(args.top_scan, args.tile_scan)
     misses = []
     for chain, found in traced.items():
