@@ -9,6 +9,9 @@ import pathlib
 import re
 import sys
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent))
+import kit_cells  # noqa: E402
+
 # Model files of the kit's one flavour; the other flavours are renamed copies
 MODEL_FILES = [
     "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
@@ -21,6 +24,13 @@ MODEL_FILES = [
 EAST_TILES = ["u_tile2", "u_tile3", "u_tile6", "u_tile7"]
 TILE_OUTPUTS = ["free_o", "iss_valid_o", "iss_op_o", "scan_out"]
 CLAMP_BITS_PER_TILE = 96 + 1 + 5 + 3
+
+# The clamp passes when iso = iso flop AND NOT scan_en is 0 (Specification, section 8.4)
+ISO_FLOP = "u_pwr_seq.iso_q"
+CLAMP_PASS = {(0, 0): 1, (0, 1): 1, (1, 0): 0, (1, 1): 1}
+
+# The control's cone is the iso flop and scan_en through a few gates; a larger one is an error
+CONE_LIMIT = 64
 
 # Flop outputs switch this long after the clock edge (model time unit 1 ns)
 CLOCK_TO_Q_NS = "0.01"
@@ -141,6 +151,7 @@ def write_east_state(tile_cells, out):
 
 
 def east_output_nets(top_text):
+    """Top net to (tile, output bit) for every output pin of the east tiles."""
     found = {}
     for master, name, connections in instances(top_text):
         if master == "vagos_tile" and name in EAST_TILES:
@@ -148,8 +159,9 @@ def east_output_nets(top_text):
             for port in TILE_OUTPUTS:
                 if port not in tile_pins:
                     fail(f"{name} has no connection on {port}")
-                for net in nets(tile_pins[port]):
-                    found[net] = (name, port)
+                bits = nets(tile_pins[port])
+                for index, net in enumerate(bits):
+                    found[net] = (name, port if len(bits) == 1 else f"{port}[{len(bits) - 1 - index}]")
     return found
 
 
@@ -165,54 +177,191 @@ def write_east_side(top_text, out):
 
 
 # ----------------------------------------------------------------------------
-# Clamps: the first gate behind each east output, through the top's buffers
+# Clamps: one AND2 cell of its own behind each east output, its control always-on
 # ----------------------------------------------------------------------------
-def find_clamps(top_cells, tile_nets):
-    """Gate name to its control pins, for every first gate behind an east output.
+PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\S+?)\s*;", re.M)
 
-    The flow renames a few clamp cells and merges some with the inverter behind
-    them (NAND2), so a gate is taken as a clamp when its other inputs all come
-    from the nets that drive the control pins of the named clamp cells."""
-    loads = {}
-    for master, name, connections in top_cells:
-        if master == "vagos_tile":
-            continue
-        cell_pins = pins(connections)
-        for pin, connection in cell_pins.items():
-            for net in nets(connection):
-                loads.setdefault(net, []).append((master, name, pin, cell_pins))
 
-    # First gates behind each east output bit
-    first = {}
-    for start in tile_nets:
+def ports(text):
+    """Port bit name to direction of a one-module netlist."""
+    found = {}
+    for direction, msb, lsb, name in PORT.findall(text):
+        if msb == "":
+            found[name] = direction
+        else:
+            for bit in range(min(int(msb), int(lsb)), max(int(msb), int(lsb)) + 1):
+                found[f"{name}[{bit}]"] = direction
+    return found
+
+
+class Netlist:
+    """Drivers and loads of the top, pin directions from the Liberty files and the tile's ports."""
+
+    def __init__(self, top_text, tile_text, kit):
+        self.ports = ports(top_text)
+        tile_ports = {name.split("[")[0]: direction for name, direction in ports(tile_text).items()}
+        self.cells = {}
+        self.driver = {}
+        self.loads = {}
+        unclassed = set()
+        for master, name, connections in instances(top_text):
+            cell_pins = pins(connections)
+            self.cells[name] = (master, cell_pins)
+            if master != "vagos_tile" and kit.kind(master) is None:
+                unclassed.add(master)
+            for pin, connection in cell_pins.items():
+                bits = nets(connection)
+                for index, net in enumerate(bits):
+                    key = pin if len(bits) == 1 else f"{pin}[{len(bits) - 1 - index}]"
+                    output = tile_ports.get(pin) == "output" if master == "vagos_tile" else kit.is_output(master, pin)
+                    if output:
+                        self.driver[net] = (name, key)
+                    else:
+                        self.loads.setdefault(net, []).append((name, key))
+        self.unclassed = sorted(unclassed)
+        self.kit = kit
+
+    def master(self, name):
+        return self.cells[name][0]
+
+    def kind(self, name):
+        master = self.master(name)
+        return "tile" if master == "vagos_tile" else self.kit.kind(master)
+
+    def net(self, name, pin):
+        return self.cells[name][1][pin]
+
+    def output_net(self, name):
+        cell = self.kit.get(self.master(name))
+        return self.net(name, cell.outputs[0])
+
+
+def find_clamps(netlist, east_nets, iso_flop):
+    """Clamp name to its control pin; errors for every east output without a clamp of its own.
+
+    Each east output net, followed through the top's buffers, must reach one cell only: a cell of
+    the clamp's function (two-input AND), reached from no other east output. The clamp's other
+    input is its control. Every control, traced back through buffers and inverters, must come from
+    one top cell, whose logic cone holds the iso flop and scan_en only and no east output, and must
+    pass the output exactly when the iso flop holds 0 or scan_en is 1."""
+    errors = []
+    clamps = {}
+    owner = {}
+    east_side = set()
+
+    # Forward: the loads of each east output through buffers
+    for start in sorted(east_nets):
         pending = [start]
+        gates = []
         while pending:
             net = pending.pop()
-            for master, name, pin, cell_pins in loads.get(net, []):
-                if master.startswith(("BUF", "HB")):
-                    if pin == "A":
-                        pending.append(cell_pins["Y"])
-                    continue
-                first.setdefault(start, []).append((master, name, pin, cell_pins))
+            east_side.add(net)
+            if net in netlist.ports:
+                errors.append(f"east output net {start} reaches port {net} without a clamp")
+            for name, pin in netlist.loads.get(net, []):
+                if netlist.kind(name) == "buffer":
+                    pending.append(netlist.output_net(name))
+                else:
+                    gates.append((name, pin))
+        tile, port = east_nets[start]
+        label = f"{tile}.{port} (net {start})"
+        if len(gates) != 1:
+            found = ", ".join(f"{netlist.master(n)} {n}/{p}" for n, p in gates) or "nothing"
+            errors.append(f"east output {label} has no clamp of its own: reaches {len(gates)} gates ({found})")
+            continue
+        name, pin = gates[0]
+        if netlist.kind(name) != "and2":
+            errors.append(f"east output {label} has no clamp of its own: reaches {netlist.master(name)} {name}/{pin}, "
+                          f"not a cell of the clamp's function (two-input AND)")
+            continue
+        if name in owner:
+            errors.append(f"clamp {name} serves {owner[name]} and {label}")
+            continue
+        owner[name] = label
+        cell = netlist.kit.get(netlist.master(name))
+        clamps[name] = {next(p for p in cell.inputs if p != pin)}
 
-    # Control nets: the other pin of each named clamp cell
-    control_nets = set()
-    for gates in first.values():
-        for master, name, pin, cell_pins in gates:
-            if name.startswith("\\u_clamp") and master.startswith("AND2"):
-                control_nets.add(cell_pins["B" if pin == "A" else "A"])
+    # Backward: each control through buffers and inverters to its source
+    sources = {}
+    for name, controls in clamps.items():
+        net = netlist.net(name, next(iter(controls)))
+        inverted = 0
+        for _ in range(256):
+            if net in east_side:
+                errors.append(f"clamp {name}: control net {net} is on the east side of the clamps")
+            if net not in netlist.driver:
+                break
+            driver, pin = netlist.driver[net]
+            if netlist.kind(driver) not in ("buffer", "inverter"):
+                break
+            inverted ^= netlist.kind(driver) == "inverter"
+            cell = netlist.kit.get(netlist.master(driver))
+            net = netlist.net(driver, cell.inputs[0])
+        source = netlist.driver.get(net, (net if net in netlist.ports else None, None))
+        sources.setdefault((source, inverted, net), []).append(name)
 
-    clamps = {}
-    for start in tile_nets:
-        gates = first.get(start, [])
-        if not gates:
-            fail(f"east output net {start} reaches no gate")
-        for master, name, pin, cell_pins in gates:
-            others = [p for p in cell_pins if p not in (pin, "Y")]
-            if not master.startswith(("AND2", "NAND2")) or any(cell_pins[p] not in control_nets for p in others):
-                fail(f"east output net {start} reaches {master} {name} without the clamp control")
-            clamps.setdefault(name, set()).update(others)
-    return clamps
+    for (source, inverted, net), names in sorted(sources.items(), key=lambda item: -len(item[1])):
+        name, pin = source
+        if name is None:
+            errors.append(f"clamp control net {net} has no driver ({len(names)} clamps, {names[0]} first)")
+        elif name in netlist.ports:
+            errors.append(f"clamp control comes straight from port {name} ({len(names)} clamps)")
+        elif netlist.kind(name) == "tile":
+            domain = "switched" if name in EAST_TILES else "tile"
+            errors.append(f"clamp control comes from {name}/{pin}, the {domain} domain ({len(names)} clamps, "
+                          f"{names[0]} first)")
+    if len(sources) != 1:
+        errors.append(f"clamp controls come from {len(sources)} sources: " +
+                      "; ".join(f"{s[0][0]}/{s[0][1]} {'inverted ' if s[1] else ''}({len(n)} clamps)"
+                                for s, n in sources.items()))
+    if errors:
+        return clamps, errors, None
+
+    # The source's cone: top logic back to flops and ports; its function of the iso flop and scan_en
+    (source, source_pin), inverted, net = next(iter(sources))
+    leaves = {}
+    cone = set()
+
+    def value(net, assignment, cache):
+        if net in cache:
+            return cache[net]
+        cache[net] = None
+        driver = netlist.driver.get(net)
+        kind = netlist.kind(driver[0]) if driver else None
+        if net in east_side:
+            errors.append(f"clamp control cone reaches east output net {net}")
+        elif driver is None or kind in ("flop", "latch", "clock_gate", "tile"):
+            leaves[net] = driver[0] if driver else net
+            cache[net] = assignment.get(net)
+        elif len(cone) > CONE_LIMIT:
+            errors.append(f"clamp control cone holds over {CONE_LIMIT} cells")
+        else:
+            cone.add(driver[0])
+            cell = netlist.kit.get(netlist.master(driver[0]))
+            inputs = {pin: value(netlist.net(driver[0], pin), assignment, cache) for pin in cell.inputs}
+            cache[net] = kit_cells.evaluate(cell.functions[driver[1]], inputs)
+        return cache[net]
+
+    value(net, {}, {})
+    if errors:
+        return clamps, errors, None
+    iso_nets = [n for n, d in leaves.items() if re.fullmatch(re.escape(iso_flop) + r"(\$.*)?", d.lstrip("\\"))]
+    if len(iso_nets) != 1 or "scan_en" not in leaves or len(leaves) != 2:
+        errors.append(f"clamp control cone ends at {sorted(leaves.values())}, not at the iso flop and scan_en alone")
+        return clamps, errors, None
+
+    # The iso flop's stored bit b shows at its output as b, or as !b for an inverting output
+    flop = netlist.kit.get(netlist.master(leaves[iso_nets[0]]))
+    table = {}
+    for iso in (0, 1):
+        for scan_en in (0, 1):
+            level = value(net, {iso_nets[0]: iso ^ flop.data_inverts, "scan_en": scan_en}, {})
+            table[(iso, scan_en)] = None if level is None else level ^ inverted
+    if table != CLAMP_PASS:
+        errors.append(f"clamp control (1 = pass) is {table} for (iso flop, scan_en), expected {CLAMP_PASS}")
+    summary = {"source": f"{source}/{source_pin}", "inverted": inverted, "cone": len(cone),
+               "leaves": sorted(leaves.values())}
+    return clamps, errors, summary
 
 
 # ----------------------------------------------------------------------------
@@ -239,32 +388,88 @@ def write_defeated(top_text, clamps, out):
     return count
 
 
+# ----------------------------------------------------------------------------
+# Bad input: one clamp merged with the gate behind it into an AND3
+# ----------------------------------------------------------------------------
+def write_merged(top_text, netlist, clamps, path):
+    """Copy of the top whose first clamp before logic takes a third input, as a resizer's remap would."""
+    others = []
+    for name in sorted(clamps):
+        pending = [netlist.output_net(name)]
+        while pending and not others:
+            for load, pin in netlist.loads.get(pending.pop(), []):
+                if netlist.kind(load) in ("buffer", "inverter"):
+                    pending.append(netlist.output_net(load))
+                elif netlist.kind(load) in ("and2", "logic"):
+                    cell = netlist.kit.get(netlist.master(load))
+                    others += [netlist.net(load, p) for p in cell.inputs if p != pin]
+        if others:
+            break
+    if not others:
+        fail("no clamp drives logic to merge with")
+    master = netlist.master(name)
+    merged = re.sub(r"^AND2x\d+", "AND3x1", master)
+    statement = re.compile(rf"^(\s*){re.escape(master)}\s+{re.escape(name)}\s*\((.*?)\);", re.M | re.S)
+    text, count = statement.subn(lambda m: f"{m.group(1)}{merged} {name} ({m.group(2)},\n    .C({others[0]}));",
+                                 top_text, count=1)
+    if count != 1:
+        fail(f"clamp {name} not found in the netlist text")
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text(text)
+    print(f"merged copy {path}: {master} {name} -> {merged} with .C({others[0]})")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", type=pathlib.Path, required=True)
     parser.add_argument("--tile", type=pathlib.Path, required=True)
-    parser.add_argument("--models", type=pathlib.Path, required=True)
-    parser.add_argument("--bench", type=pathlib.Path, required=True)
-    parser.add_argument("--out", type=pathlib.Path, required=True)
+    parser.add_argument("--liberty", type=pathlib.Path, nargs="+", required=True, help="the flow's Liberty files")
+    parser.add_argument("--models", type=pathlib.Path)
+    parser.add_argument("--bench", type=pathlib.Path)
+    parser.add_argument("--out", type=pathlib.Path)
+    parser.add_argument("--write-merged", type=pathlib.Path, help="write a copy with one clamp merged, then stop")
     args = parser.parse_args()
-    args.out.mkdir(parents=True, exist_ok=True)
+    if args.write_merged is None and None in (args.models, args.bench, args.out):
+        fail("--models, --bench and --out are needed unless --write-merged is given")
 
     top_text = read(args.top)
     tile_text = read(args.tile)
     top_cells = instances(top_text)
     tile_cells = instances(tile_text)
-    used = {m for m, _, _ in top_cells + tile_cells if m != "vagos_tile"}
+    try:
+        kit = kit_cells.Kit(args.liberty)
+    except kit_cells.LibertyError as error:
+        fail(str(error))
 
+    # Every east output bit has a clamp of its own; every control is always-on
+    netlist = Netlist(top_text, tile_text, kit)
+    if netlist.unclassed:
+        fail(f"masters the Liberty files do not class: {' '.join(netlist.unclassed)}")
+    east_nets = east_output_nets(top_text)
+    clamps, errors, control = find_clamps(netlist, east_nets, ISO_FLOP)
+    if len(east_nets) != len(EAST_TILES) * CLAMP_BITS_PER_TILE:
+        errors.append(f"{len(east_nets)} east output nets, expected {len(EAST_TILES) * CLAMP_BITS_PER_TILE}")
+    if not errors and len(clamps) != len(east_nets):
+        errors.append(f"{len(clamps)} clamps for {len(east_nets)} east output nets")
+    if errors:
+        for error in errors[:20]:
+            print(f"power_off_files: CLAMP FAIL {error}", file=sys.stderr)
+        fail(f"clamp check FAILED on {args.top}, errors: {len(errors)}")
+    if args.write_merged:
+        write_merged(top_text, netlist, clamps, args.write_merged)
+        return
+
+    # Stale lists never stand for a netlist that failed
+    args.out.mkdir(parents=True, exist_ok=True)
+    for name in ("run.f", "defeated.f"):
+        (args.out / name).unlink(missing_ok=True)
+    used = {m for m, _, _ in top_cells + tile_cells if m != "vagos_tile"}
     clones = write_models(args.models, used, args.out)
     aon = write_aon(top_cells, args.out)
     east = write_east_state(tile_cells, args.out)
     side = write_east_side(top_text, args.out)
-    if side != len(EAST_TILES) * CLAMP_BITS_PER_TILE:
-        fail(f"{side} east output nets, expected {len(EAST_TILES) * CLAMP_BITS_PER_TILE}")
-
-    # Every east output bit passes a clamp gate before any other logic
-    clamps = find_clamps(top_cells, east_output_nets(top_text))
     renamed = sorted(name for name in clamps if not name.startswith("\\u_clamp"))
+    sizes = sorted({netlist.master(name) for name in clamps})
     defeated = write_defeated(top_text, clamps, args.out)
     if defeated != len(clamps):
         fail(f"{defeated} clamps tied to pass, expected {len(clamps)}")
@@ -275,16 +480,21 @@ def main():
                  str(args.tile.resolve()), str(top), str(args.bench.resolve())]
         (args.out / name).write_text("\n".join(files) + "\n")
 
-    print("item                  count")
-    print(f"top cells             {len(top_cells):>6}")
-    print(f"tile cells            {len(tile_cells):>6}")
-    print(f"renamed cell models   {clones:>6}")
-    print(f"always-on flops       {aon:>6}")
-    print(f"east state cells/tile {east:>6}")
-    print(f"east output nets      {side:>6}")
-    print(f"clamp gates           {len(clamps):>6}")
-    print(f"clamps renamed        {len(renamed):>6}  {' '.join(renamed)}")
-    print(f"clamps tied to pass   {defeated:>6}  (defeated copy)")
+    copies = len({netlist.net(name, next(iter(pins_))) for name, pins_ in clamps.items()})
+    print("item                      count")
+    print(f"top cells                 {len(top_cells):>6}")
+    print(f"tile cells                {len(tile_cells):>6}")
+    print(f"renamed cell models       {clones:>6}")
+    print(f"always-on flops           {aon:>6}")
+    print(f"east state cells/tile     {east:>6}")
+    print(f"east output nets          {side:>6}")
+    print(f"clamps, one a bit         {len(clamps):>6}  {' '.join(sizes)}")
+    print(f"clamps renamed            {len(renamed):>6}  {' '.join(renamed)}")
+    print(f"clamp control nets        {copies:>6}  buffered copies of {control['source']}"
+          f"{' inverted' if control['inverted'] else ''}")
+    print(f"control cone cells        {control['cone']:>6}  leaves {' '.join(control['leaves'])}")
+    print(f"clamps tied to pass       {defeated:>6}  (defeated copy)")
+    print("clamp check PASSED")
 
 
 if __name__ == "__main__":
