@@ -141,7 +141,7 @@ module power_off_tb;
   logic [AON_FLOPS-1:0] unwritten_seen;
   logic [AON_FLOPS-1:0] aon_known = '0;
   logic [OUT_BITS-1:0]  x_out_seen;
-  logic [31:0]          scan_known = '0;
+  int                   phase_x_scan [PH_COUNT];
 
   task automatic error(string text);
     phase_errors[phase]++;
@@ -164,7 +164,7 @@ module power_off_tb;
   // ==========================================================================
   logic [OUT_BITS-1:0] out_q;
 
-  // scan_out is checked outside shift only, and shift is never entered here
+  // Every scan_out bit, east and west chains, is a block output: shift is never entered here
   assign out_q = {iss_valid_o, iss_op_o, disp_stall_o, rp_ack_o, rp_rdata_o, scan_out};
 
   function automatic string out_name(int index);
@@ -213,30 +213,22 @@ module power_off_tb;
       aon_known = '1;
     end
 
-    // scan_out shows the last flop of a chain, which may be one without reset
+    // No output may be unknown from the end of the first reset, scan_out included: the hand-off
+    // asks that no unknown reach a block output while the west queues dispatch, so a chain that
+    // ends on a flop without reset fails here even before that flop is first written
     if ($isunknown(out_q)) begin
       for (int i = 0; i < OUT_BITS; i++) begin
-        if (!$isunknown(out_q[i])) begin
-          if (i < 32 && checking) begin
-            scan_known[i] = 1'b1;
-          end
-        end else if (!x_out_seen[i]) begin
+        if ($isunknown(out_q[i]) && !x_out_seen[i]) begin
           x_out_seen[i] = 1'b1;
-          if (!checking) begin
-            phase_x_outputs[phase]++;
-          end else if (i < 32 && !scan_known[i] && !warm) begin
-            phase_unwritten[phase]++;
-            if (list_unknown) begin
-              $display("%0t ps [%s] not yet written: %s", $time, PHASE_NAME[phase], out_name(i));
-            end
-          end else begin
-            phase_x_outputs[phase]++;
+          phase_x_outputs[phase]++;
+          if (i < 32) begin
+            phase_x_scan[phase]++;
+          end
+          if (checking) begin
             error($sformatf("unknown at output %s", out_name(i)));
           end
         end
       end
-    end else if (checking) begin
-      scan_known = '1;
     end
 
     // The forced unknowns must reach the clamps, or the run proves nothing
@@ -691,7 +683,7 @@ module power_off_tb;
 
     // Table
     $display("");
-    $display("phase            cycles  unwritten  x_flops  x_outputs  east_grants  transfers  issues  result");
+    $display("phase            cycles  unwritten  x_flops  x_outputs  x_scan_out  east_grants  transfers  issues  result");
     for (int p = 0; p < PH_COUNT; p++) begin
       issued = 0;
       for (int q = 0; q < QUEUES; q++) begin
@@ -705,8 +697,8 @@ module power_off_tb;
         result = $sformatf("FAIL (%0d)", phase_errors[p]);
         failures++;
       end
-      $display("%s %6d  %9d  %7d  %9d  %11d  %9d  %6d  %s", pad(PHASE_NAME[p], 16), phase_cycles[p],
-               phase_unwritten[p], phase_x_flops[p], phase_x_outputs[p], phase_east_grants[p],
+      $display("%s %6d  %9d  %7d  %9d  %10d  %11d  %9d  %6d  %s", pad(PHASE_NAME[p], 16), phase_cycles[p],
+               phase_unwritten[p], phase_x_flops[p], phase_x_outputs[p], phase_x_scan[p], phase_east_grants[p],
                phase_transfers[p], issued, result);
     end
     $display("always-on flops %0d, east state cells %0d a tile, east output nets %0d",
