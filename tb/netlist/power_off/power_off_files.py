@@ -441,6 +441,11 @@ def main():
     except kit_cells.LibertyError as error:
         fail(str(error))
 
+    # Stale lists never stand for a netlist that fails
+    if args.out:
+        for name in ("run.f", "defeated.f"):
+            (args.out / name).unlink(missing_ok=True)
+
     # Every east output bit has a clamp of its own; every control is always-on
     netlist = Netlist(top_text, tile_text, kit)
     if netlist.unclassed:
@@ -459,10 +464,7 @@ def main():
         write_merged(top_text, netlist, clamps, args.write_merged)
         return
 
-    # Stale lists never stand for a netlist that failed
     args.out.mkdir(parents=True, exist_ok=True)
-    for name in ("run.f", "defeated.f"):
-        (args.out / name).unlink(missing_ok=True)
     used = {m for m, _, _ in top_cells + tile_cells if m != "vagos_tile"}
     clones = write_models(args.models, used, args.out)
     aon = write_aon(top_cells, args.out)
