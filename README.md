@@ -80,8 +80,10 @@ Closed:
 - Scan flush of all 32 chains on the routed netlists (`make scan-flush`): 0011 and a walking 1 with the iso
   flop at 1, at 0 and moving; lengths 55 to 1,208 flops.
 - Four-state power-off run on the routed netlists (`make power-off-sim`): east tiles unknown while off,
-  west traffic, a reset and register requests while off; no unknown at any always-on flop or output, no
-  grant to an east queue. The same run with the clamps tied open fails (`make power-off-defeated`).
+  west traffic, a reset and register requests while off; no unknown at any always-on flop or at any output
+  but `scan_out`, no grant to an east queue. The same run with the clamps tied open fails
+  (`make power-off-defeated`). Its netlist step finds a clamp of its own on each of the 420 east outputs,
+  with one always-on control; it fails on a clamp merged into an AND3 (`make power-off-merged`).
 - Flat timing of the top and its eight tiles in func, func_swoff and shift at SS, TT and FF.
 
 Open (each in `signoff/pending` with its figure and reason):
@@ -93,6 +95,11 @@ Open (each in `signoff/pending` with its figure and reason):
   but left the top's flat hold at -0.5 ps and its scan flush and power-off checks failing; it is not
   adopted, and its record lists what the next attempt needs.
 - Size below the requirement's 275,000 instances, as above.
+
+Own check failing on the runs 07 build:
+- `make power-off-sim`: `scan_out[24]` to `[28]` are unknown from the end of reset into the first
+  traffic, since top chains 24 to 28 end on FIFO slot flops without reset (power-off run of 2026-12-22,
+  `tb/netlist/power_off/README.rst`, section 5). Each chain is to end on a flop with reset.
 
 Weaknesses found and kept:
 - Three drawn mutants survive at the top, and no test within the specification tells them apart
@@ -126,7 +133,7 @@ with pytest.
   (one mode and corner a session, about 8 minutes and 5 GB each).
 - `make scan-flush` flushes every chain of the routed netlists, and `make power-off-sim` runs the
   four-state power-off simulation (about 4 minutes, 4 GB); `make power-off-defeated` shows that run fail
-  with the clamps tied open.
+  with the clamps tied open, and `make power-off-merged` its netlist step fail on a merged clamp.
 - `make doc-pictures` redraws `doc/images/`; `python3 scripts/excerpts.py` rewrites `runs/excerpts/`
   from the latest build and whole sign-off runs.
 
