@@ -37,7 +37,7 @@ bench-tile:
 signoff: vagos_tile vagos_disp
 	signoff run signoff/vagos_tile.toml -j $(THREADS) --record
 	signoff run signoff/vagos_disp.toml -j $(THREADS) --record
-	$(MAKE) -k budgets endpoints scan-flush power-off-sim
+	$(MAKE) -k budgets endpoints scan-flush power-off-sim power-off-merged
 
 clean:
 	rm -rf build/vagos_tile build/vagos_disp build/signoff

@@ -31,12 +31,17 @@ reason = "scan flops are swapped and stitched by the layout flow"
 name = "clk"
 driver = "BUFx8_ASAP7_75t_R"
 
+# Minimum input delays: the top's flat arrival at FF less a margin (the specification, tile ports)
 [[timing.port]]
 name = "wr_*"
-input_ns = [0.0, 0.45]
+input_ns = [0.055, 0.45]
 
 [[timing.port]]
-name = ["res_*", "rst_ni"]
+name = "res_*"
+input_ns = [0.13, 0.30]
+
+[[timing.port]]
+name = "rst_ni"
 input_ns = [0.0, 0.30]
 
 [[timing.port]]
@@ -52,7 +57,7 @@ output_ns = [0.0, 0.425]
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [-0.01, 0.45]
 
 [[timing.port]]
 name = "scan_out*"
@@ -62,7 +67,7 @@ output_ns = [0.0, 0.40]
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.0, 3.0]
+input_ns = [-0.01, 3.0]
 
 [[timing.port]]
 name = "scan_out*"
