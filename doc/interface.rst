@@ -822,7 +822,11 @@ reset.
    | ``rp_req_i`` and its     | Ignored.                               | Sampled from Q3. A request still high  |
    | fields                   |                                        | is performed (section 10.5).           |
    +--------------------------+----------------------------------------+----------------------------------------+
-   | ``scan_out``             | Not defined outside shift.             | Not defined outside shift.             |
+   | ``scan_out``             | Defined from the first edge that       | The chain end flop's state, inverted   |
+   |                          | resets the chain's last flop: each     | where the chain's length is odd.       |
+   |                          | chain ends on a flop that reset        | Defined in ``func`` and                |
+   |                          | clears (Specification, section 11).    | ``func_swoff``; an east chain shows 0  |
+   |                          | An east chain shows 0 while clamped.   | while clamped.                         |
    +--------------------------+----------------------------------------+----------------------------------------+
 
 10.4 Reset in each power state

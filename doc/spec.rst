@@ -675,6 +675,12 @@ clock enable only. West queues have no clamp and no reset hold.
   (1 + 96 + 5 + 3) and 420 clamp cells in all.
 * Each clamp is one AND2x2_ASAP7_75t_R instantiated in ``vagos_clamp``:
   output = tile output AND NOT iso.
+* Each clamp stays a distinct cell through every layout stage: the top's
+  floorplan sets dont_touch on all 420. Their control nets may be buffered
+  on the always-on side. The power-off run's netlist step fails on an east
+  output without a clamp of its own and on a clamp control driven from the
+  switched domain; it is seen to fail on a netlist with one clamp merged
+  into an AND3.
 * iso = iso flop AND NOT ``scan_en``. Shift therefore passes the east chains,
   and scan runs with VDD_SW on. The iso flop alone would let a 1 shifted
   into it block eight chains.
@@ -705,13 +711,13 @@ following table.
    | Ports                    | Input delay min | Output delay    | Derivation                                 |
    |                          | / max           | min / max       |                                            |
    +==========================+=================+=================+============================================+
-   | ``wr_valid_i``,          | 0 / 450 ps      | none            | The top spends 450 ps from the FIFO flop   |
+   | ``wr_valid_i``,          | 55 / 450 ps     | none            | The top spends 450 ps from the FIFO flop   |
    | ``wr_slot_i``            |                 |                 | through the 8:1 crossbar mux and up to 270 |
    |                          |                 |                 | um of spine wire and buffers to the tile   |
    |                          |                 |                 | pin. The tile keeps about 330 ps for its   |
    |                          |                 |                 | input buffer and the T0 flop.              |
    +--------------------------+-----------------+-----------------+--------------------------------------------+
-   | ``res_valid_i``,         | 0 / 300 ps      | none            | The top spends 300 ps from the E0 flop     |
+   | ``res_valid_i``,         | 130 / 300 ps    | none            | The top spends 300 ps from the E0 flop     |
    | ``res_tag_i``            |                 |                 | through the fan-out to all eight tiles.    |
    |                          |                 |                 | The tile keeps about 480 ps to its E1      |
    |                          |                 |                 | flop.                                      |
@@ -729,8 +735,8 @@ following table.
    | ``rst_ni``               | 0 / 300 ps      | none            | A top flop and the spine wire to the tile, |
    |                          |                 |                 | like the tags.                             |
    +--------------------------+-----------------+-----------------+--------------------------------------------+
-   | ``scan_in``,             | 0 / 450 ps;     | 0 / 400 ps;     | In ``func`` timed like the write ports and |
-   | ``scan_out``             | 0 / 3.0 ns in   | 0 / 3.0 ns in   | the free count. In ``shift`` 3.0 ns of the |
+   | ``scan_in``,             | -10 / 450 ps;   | 0 / 400 ps;     | In ``func`` timed like the write ports and |
+   | ``scan_out``             | -10 / 3.0 ns in | 0 / 3.0 ns in   | the free count. In ``shift`` 3.0 ns of the |
    |                          | shift           | shift           | 10 ns period outside the tile, of which    |
    |                          |                 |                 | the top's own share is 2.0 ns.             |
    +--------------------------+-----------------+-----------------+--------------------------------------------+
@@ -740,6 +746,22 @@ following table.
 
 Every tile port except ``clk`` is driven by BUFx2_ASAP7_75t_R and loaded with
 5 fF, and ``clk`` by BUFx8_ASAP7_75t_R, as at the top.
+
+The minimum budgets come from flat timing of the top with its eight tiles at
+FF (build of runs 07, u_tile0, every end within 200 ps of hold slack), less a
+margin of at least 15 ps for a new top layout:
+
+* Register-to-register ends inside the tile read the same hold slack flat as
+  alone, within 0.02 ps. The tile's hold margin (5 ps in the flow) therefore
+  covers only its own estimate against extraction.
+* The write ports arrive at least 74.3 ps later flat than a minimum input
+  delay of 0 assumes, the result tags 145.3 ps: budgets of 55 ps and 130 ps.
+* ``scan_in`` arrives up to 5.2 ps earlier flat than a minimum of 0 assumes:
+  budget -10 ps.
+* The outputs keep a minimum of 0: alone they meet it by 52.8 ps
+  (``iss_op_o``) or more, with no hold buffer.
+* ``rst_ni`` keeps 0.
+* Flat timing of every build checks the budgets against the real arrival.
 
 
 10 Modes and case analysis
@@ -788,6 +810,12 @@ analysis of the table.
   asynchronous level.
 * Tile chains go from the top's ``scan_in`` pins straight to the tile and
   from the tile through its clamp (east tiles) to ``scan_out``.
+* Every chain ends on a flop that reset clears, the one nearest its
+  ``scan_out`` pin: in the tile a flop that synthesis built with a
+  synchronous reset, in the top a FIFO valid flop (chains 24 to 30) or a
+  register port read-data flop (chain 31). ``scan_out`` is therefore defined
+  from reset on in ``func`` and ``func_swoff``. The four-state power-off run
+  checks all 32 bits in every phase after the first reset.
 
 The chains are numbered as given in the following table. The flop counts come
 from the scan reports of the placement of the tile and of the top.
@@ -1027,6 +1055,18 @@ The clock budgets are given in the following table.
   balances the entry gates against the port registers.
 * ``rp_clk`` has its own small tree for the register port front end and its
   synchronisers.
+* The top's port budgets count from the mean register arrival. The top's own
+  view, with the tiles as timing models, takes that mean over the top's
+  registers; flat timing takes it over every register, the tiles' included.
+  At FF the flat reference stands 7.1 ps earlier (build of runs 07, ``func``:
+  a ``u_tile1`` register at 250.7 ps against ``u_dispatch.u_xbar.head_q`` at
+  257.8 ps), so paths from the top's input ports lose 7.1 ps of hold flat.
+* The top's ECO stage therefore holds every path from an input port to 10 ps
+  of hold slack at FF, in ``func`` and in ``shift``, with one BUFx2 at the
+  end, and register paths to 3 ps. An end keeps its path when its setup slack
+  at SS is under 40 ps. The ECO's end report lists each end.
+* Clock-tree cells serve no data path. The trees use BUF cells alone, and the
+  flow bars the kit's CKINVDC inverters from synthesis and every repair.
 
 The routed top gives the figures in the following table in its flow. They
 are flow figures. The clocks check of the top's sign-off run is in progress.
