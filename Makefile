@@ -8,6 +8,7 @@ include flow/vagos_tile.mk
 -include flow/vagos_disp.mk
 include tb/netlist/scan_flush/scan_flush.mk
 include tb/netlist/power_off/power_off.mk
+include flow/handoff.mk
 
 .PHONY: all test ci model bench bench-tile signoff clean doc-pictures
 
@@ -54,6 +55,8 @@ doc-pictures:
 	  $(DRAW) flow/common/picture.tcl
 	env KIT_LEFS="$(KIT_LEFS) build/vagos_tile/abstract/vagos_tile.lef" DEF=$(DISP_PICTURE_DEF) HIDE_LAYERS="M7 M8 M9" \
 	  IMAGE=doc/images/vagos_disp.png IMAGE_WIDTH=1200 $(DRAW) flow/common/picture.tcl
+	$(MAKE) --no-print-directory build/handoff/vagos_disp_bumps.png
+	cp build/handoff/vagos_disp_bumps.png doc/images/vagos_disp_bumps.png
 
 # ============================================================================
 # The project's own budget checks (scripts/budgets), and the flat timing they read
