@@ -55,8 +55,7 @@ doc-pictures:
 	  $(DRAW) flow/common/picture.tcl
 	env KIT_LEFS="$(KIT_LEFS) build/vagos_tile/abstract/vagos_tile.lef" DEF=$(DISP_PICTURE_DEF) HIDE_LAYERS="M7 M8 M9" \
 	  IMAGE=doc/images/vagos_disp.png IMAGE_WIDTH=1200 $(DRAW) flow/common/picture.tcl
-	$(MAKE) --no-print-directory build/handoff/vagos_disp_bumps.png
-	cp build/handoff/vagos_disp_bumps.png doc/images/vagos_disp_bumps.png
+	$(MAKE) --no-print-directory handoff-doc-picture
 
 # ============================================================================
 # The project's own budget checks (scripts/budgets), and the flat timing they read

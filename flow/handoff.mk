@@ -38,10 +38,16 @@ HO_VIEWS := $(HANDOFF)/vagos_disp.gds $(HANDOFF)/vagos_disp.lef $(HANDOFF)/vagos
 # (func at SS, func_swoff at TT, shift at FF, so that each SDC and each corner's top SPEF is read);
 # the chip's view of LEF and Liberty; GDS, LEF, Liberty and bump map by script
 HO_READBACK_TOP := func:SS func_swoff:TT shift:FF
-HO_READBACKS := $(foreach p,$(HO_READBACK_TOP),$(HANDOFF)/readback/top_$(firstword $(subst :, ,$(p))).tsv) \
+HO_READBACKS := $(foreach p,$(HO_READBACK_TOP),$(HANDOFF)/readback/top_$(firstword $(subst :, ,$(p))).tsv \
+    $(HANDOFF)/readback/timing_$(firstword $(subst :, ,$(p))).tsv) \
   $(HANDOFF)/readback/chip.tsv $(HANDOFF)/readback/views.tsv
 
+# Sign-off's timer (openroad) with sign-off's settings, for the SDC against sign-off's slacks
+HO_TIMER   = $(DRAW_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+HO_SIGNOFF := build/signoff/vagos_disp/report.json
+
 .PHONY: handoff handoff-views handoff-readback handoff-power-off handoff-clean handoff-test handoff-figures
+.PHONY: handoff-doc-picture
 
 handoff:
 	@mkdir -p $(HANDOFF_WORK)
@@ -144,9 +150,9 @@ $(HANDOFF)/vagos_disp.upf: flow/handoff/upf.tcl upf/vagos_disp.upf $(HANDOFF)/va
 # ============================================================================
 # Power-down run on the shipped netlists; the defeated run must report the leak
 # ============================================================================
-# The defeated run is shortened as in the bench's notes (Power-Off Simulation on Netlist, section
-# 6): its unknowns appear in bring_up and off, and the full-length drain only waits on ops that
-# the unknowns stopped
+# The defeated run is shortened as in vagos-disp Power-Off Simulation on Netlist, section 6: its
+# unknowns appear in bring_up and off, and the full-length drain only waits on ops that the
+# unknowns stopped (a full-length run was still in drain, 52 ops outstanding, after 12 minutes)
 HO_DEFEATED_ARGS ?= +traffic_cycles=60 +off_cycles=40 +east_cycles=20 +drain_cycles=20
 
 # THREADS=1 on the sub-make's command line: the runs' own one-thread setting (power_off.mk) is
@@ -176,6 +182,19 @@ $(HANDOFF)/readback/top_$(1).tsv: flow/handoff/readback_top.tcl $(HANDOFF)/vagos
 endef
 $(foreach p,$(HO_READBACK_TOP),$(eval $(call handoff_readback_top,$(firstword $(subst :, ,$(p))),$(lastword $(subst :, ,$(p))))))
 
+define handoff_readback_timing
+$(HANDOFF)/readback/timing_$(1).tsv: flow/handoff/readback_timing.tcl scripts/handoff/signoff_slack.py $(HANDOFF)/vagos_disp.v \
+    $(HANDOFF)/vagos_disp_$(2).spef $(HANDOFF)/vagos_disp.$(1).sdc $(HO_TILE_LEF) $(HO_SIGNOFF)
+	@mkdir -p $$(@D)
+	env KIT_LEFS="$(KIT_LEFS)" TILE_LEF=$(HO_TILE_LEF) LIBS="$(LIBS_$(2)) $(HO_TILE_ABS)/vagos_tile_$(call lower,$(2)).lib" \
+	  NETLIST=$(HANDOFF)/vagos_disp.v SPEF=$(HANDOFF)/vagos_disp_$(2).spef SDC=$(HANDOFF)/vagos_disp.$(1).sdc MODE=$(1) CORNER=$(2) \
+	  SIGNOFF_SETUP_PS=$$$$($(PYTHON) scripts/handoff/signoff_slack.py $(HO_SIGNOFF) $(1) $(2) setup) \
+	  SIGNOFF_HOLD_PS=$$$$($(PYTHON) scripts/handoff/signoff_slack.py $(HO_SIGNOFF) $(1) $(2) hold) OUT=$$@ \
+	  $(HO_TIMER) flow/handoff/readback_timing.tcl > $(HANDOFF_WORK)/readback_timing_$(1).log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/readback_timing_$(1).log; exit 1; }
+endef
+$(foreach p,$(HO_READBACK_TOP),$(eval $(call handoff_readback_timing,$(firstword $(subst :, ,$(p))),$(lastword $(subst :, ,$(p))))))
+
 $(HANDOFF_WORK)/chip.v: scripts/handoff/chip_wrapper.py $(HANDOFF)/vagos_disp.v
 	$(PYTHON) scripts/handoff/chip_wrapper.py $(HANDOFF)/vagos_disp.v $@
 
@@ -201,3 +220,7 @@ handoff-test:
 # The integration notes' figures, as tables, from the hand-off files
 handoff-figures:
 	$(PYTHON) scripts/handoff/figures.py $(HANDOFF) "$(HANDOFF_BUILD)"
+
+# The bump map's picture for the integration notes (doc/images/vagos_disp_bumps.png, committed)
+handoff-doc-picture: $(HANDOFF)/vagos_disp_bumps.png
+	cp $< doc/images/vagos_disp_bumps.png

@@ -90,8 +90,11 @@ def main():
         rows.append((f"SPEF top {corner}", f"vagos_disp_{corner}.spef",
                      top if session[0] == "pass" and top[0] == "pass" else (session if session[0] != "pass" else top)))
         rows.append((f"SPEF tile {corner}", f"vagos_tile_{corner}.spef", session))
+    timing = {mode: table(folder / "readback" / f"timing_{mode}.tsv") for mode in MODES}
     for mode in MODES:
-        rows.append((f"SDC {mode}", f"vagos_disp.{mode}.sdc", top_checks(mode, ["sdc read", "setup at", "hold at"])))
+        layout = top_checks(mode, ["sdc read"])
+        signoff = verdict(timing[mode], [f"setup {mode}", f"hold {mode}"])
+        rows.append((f"SDC {mode}", f"vagos_disp.{mode}.sdc", signoff if layout[0] == "pass" else layout))
     rows.append(("UPF", "vagos_disp.upf", top_checks("func", ["domains", "PD_SW elements", "isolation iso_sw",
                                                                "isolation control net"])))
     rows.append(("Clock insertion", "clock_insertion.tsv", clock_session("SS")))
