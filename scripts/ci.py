@@ -21,6 +21,7 @@ def steps(threads):
     return [
         ("model", "python3 -m pytest model -q -p no:cacheprovider"),
         ("budget_scripts", "python3 -m pytest scripts/budgets/tests -q -p no:cacheprovider"),
+        ("handoff_scripts", "python3 -m pytest scripts/handoff/tests -q -p no:cacheprovider"),
         ("bench_tile", f"signoff run {tile} -j {threads} --only {bench} --out build/ci/signoff_tile_bench"),
         ("bench_top", f"signoff run {top} -j {threads} --only {bench} --out build/ci/signoff_top_bench"),
         ("figures", "python3 scripts/figures_check.py build/ci/signoff_top_bench/report.json"),

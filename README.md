@@ -117,7 +117,7 @@ The project needs these tools on the machine: the sign-off command `signoff`, th
 simulation and equivalence tools named in `tools/README.rst`, OpenROAD, KLayout, Verilator, and Python 3
 with pytest.
 
-- `make test` runs what continuous integration runs: the model's tests, the budget scripts' tests, the
+- `make test` runs what continuous integration runs: the model's tests, the budget and hand-off scripts' tests, the
   sign-off command's lock, design, bench, coverage and mutant checks at both levels, the bench figures
   against the model's, the flow of both levels at full size through detailed routing, the early sign-off
   checks on each placed level, the floorplan and scan check, equivalence of each level's final netlist, the
@@ -134,6 +134,11 @@ with pytest.
 - `make scan-flush` flushes every chain of the routed netlists, and `make power-off-sim` runs the
   four-state power-off simulation (about 4 minutes, 4 GB); `make power-off-defeated` shows that run fail
   with the clamps tied open, and `make power-off-merged` its netlist step fail on a merged clamp.
+- `make handoff` writes the chip's views of `vagos_disp` into `build/handoff/` from the final databases
+  (GDS, LEF with the bump pads, bump map and its picture, Liberty at SS, TT and FF, netlists and SPEF of
+  both levels, UPF, one stand-alone SDC a mode), runs the power-down simulation on the netlists it ships,
+  reads every view back and writes `build/handoff/handoff.tsv`; a missing or unreadable view fails it
+  (about 15 minutes). `make handoff-figures` prints the figures that the integration notes quote.
 - `make doc-pictures` redraws `doc/images/`; `python3 scripts/excerpts.py` rewrites `runs/excerpts/`
   from the latest build and whole sign-off runs.
 
@@ -146,7 +151,7 @@ with pytest.
 | `model/` | cycle model of the block and its tests |
 | `constraints/` | constraints by level and mode |
 | `upf/` | power intent of the two domains |
-| `flow/` | stage scripts of each level and the shared procedures |
+| `flow/` | stage scripts of each level, the hand-off scripts and the shared procedures |
 | `tools/` | the tool layer: make include, synthesis script, equivalence jobs, versions |
 | `signoff/` | sign-off configurations, locked limits, bump list, pending items |
 | `scripts/` | stage runner, CI driver, budget checks and the project's other checks |
