@@ -40,8 +40,22 @@ The block has three supply nets, given in the following table.
 * No power switch, level shifter or isolation cell is inside the block. Both
   domains run at the same voltage, and the clamps are ordinary gates in the
   always-on top.
-* The UPF of the hand-off describes the domains PD_TOP and PD_SW, their
-  supplies and the isolation by the existing clamps.
+* The UPF of the hand-off (``vagos_disp.upf``, section 6) describes the
+  supplies, the domains PD_TOP and PD_SW, the power states ``run`` (all on)
+  and ``off`` (VDD_SW off), and the isolation by the existing clamps with
+  their control.
+* The clamps are one AND2 for each of the 420 east tile outputs, in PD_TOP,
+  clamp value 0. Their control is the sequencer's iso flop AND NOT
+  ``scan_en`` (Specification, section 8.4). In the hand-off netlist it is the
+  net the UPF names as ``-isolation_signal``, active low at the clamps; the
+  net's name is taken from the netlist by the script that writes the UPF,
+  since synthesis renamed the RTL's ``clamp_iso``.
+* In the netlist of the build of runs 07 (commit 8249293), 27 of the 420
+  east outputs pass one to five buffers on VDD, added by timing repair, before
+  their clamp (``vagos_disp.upf`` lists them). The inputs of these buffers
+  float while VDD_SW is off. The power-down run shows no unknown past the
+  clamps (section 9), but it does not model the current such a floating input
+  draws.
 
 
 2 Power controller protocol
@@ -49,35 +63,70 @@ The block has three supply nets, given in the following table.
 
 The chip's power controller drives the block through the register port. The
 sequences are given in Ports and Registers, section 9.1, and are repeated here
-as the controller must run them.
+at the level of register accesses, as the controller must run them. The
+register map is given in Ports and Registers, section 8.3, and the fields of
+PWR_CTRL and PWR_STAT in section 8.5.
 
-2.1 Removing VDD_SW
+2.1 One register access
+-----------------------
+
+Each write or read below is one four-phase access on ``rp_clk`` (Ports and
+Registers, section 8.1).
+
+1. Drive ``rp_we_i`` (1 for a write, 0 for a read), ``rp_addr_i`` and
+   ``rp_wdata_i``, and raise ``rp_req_i`` in the same cycle.
+2. Hold all four until ``rp_ack_o`` = 1. For a read, take ``rp_rdata_o``
+   while ``rp_ack_o`` = 1.
+3. Lower ``rp_req_i``.
+4. Wait until ``rp_ack_o`` = 0 before the next access.
+
+* ``rp_ack_o`` rises at ``rp_clk`` edge P0 + 3 when ``rp_req_i`` is sampled
+  high at edge P0, and falls at Q0 + 3 when it is sampled low at Q0 (Ports
+  and Registers, section 8.2).
+* A write is performed at a core edge C3 between P0 and P0 + 1. A PWR_CTRL
+  write is seen by the sequencers in the cycle after C3, and a state change
+  follows at C3 + 1 at the earliest (Ports and Registers, section 8.2).
+
+2.2 Removing VDD_SW
 -------------------
 
-1. Write PWR_CTRL (address 0x48) with sw_off = 1, keeping the west qen bits.
-2. Poll PWR_STAT (address 0x49) until off (bit 1) = 1. DRAIN lasts at least
-   8 core cycles and until every op already in an east queue has issued, so
-   the wait depends on the ops in flight and has no fixed bound. The east
-   group reaches OFF 12 ``clk`` edges after the edge at which the write is
-   performed at the earliest.
+1. Write PWR_CTRL (address 0x48) with sw_off (bit 0) = 1, keeping the west
+   qen bits [8], [9], [12] and [13]. With every west queue running the value
+   is 0x0000_3301.
+2. Read PWR_STAT (address 0x49) until off (bit 1) = 1. ack (bit 0) rises to 1
+   with off. DRAIN lasts at least 8 core cycles and until every op already in
+   an east queue has issued, so the wait depends on the ops in flight and has
+   no fixed bound. The east group reaches OFF 12 ``clk`` edges after the edge
+   at which the write is performed at the earliest (DRAIN 8, STOP, CLAMP and
+   HOLD 1 each; Ports and Registers, section 9.2). PWR_STAT.state [7:4] reads
+   0 in OFF.
 3. Remove VDD_SW.
 
-2.2 Restoring VDD_SW
+2.3 Restoring VDD_SW
 --------------------
 
 1. Restore VDD_SW and wait until it is within its tolerance.
-2. Write PWR_CTRL with sw_off = 0.
-3. Poll PWR_STAT until ack (bit 0) = 0. The east group reaches RUN 10
-   ``clk`` edges after the edge at which the write is performed.
+2. Write PWR_CTRL with sw_off = 0, keeping the west qen bits: 0x0000_3300
+   with every west queue running.
+3. Read PWR_STAT until ack (bit 0) = 0. The east group reaches RUN 10
+   ``clk`` edges after the edge at which the write is performed (UP_CLK 4,
+   UP_RST 2, UP_ISO 3; Ports and Registers, section 9.2). PWR_STAT.state
+   reads 4 in RUN. The east tiles are reset in UP_CLK, with their clocks
+   running, and the clamps open at UP_ISO (Specification, section 8.1).
 
-2.3 Rules
+2.4 Rules
 ---------
 
 * VDD_SW is removed only while PWR_STAT.off = 1.
 * sw_off = 0 is written only while VDD_SW is present and stable.
+* sw_off = 1 written in UP_CLK or UP_RST returns the group to OFF at the
+  next edge. Written in UP_ISO, the step completes and RUN moves to DRAIN.
+  sw_off = 0 written in DRAIN returns the group to RUN at the next edge
+  (Ports and Registers, section 9.3). The controller therefore reads off = 1
+  again before it removes VDD_SW.
 * After every reset the east group is OFF and PWR_CTRL.sw_off = 1, whatever
-  the supply. If VDD_SW is on after a reset, the controller restores service
-  by writing sw_off = 0.
+  the supply (Ports and Registers, section 10.4). If VDD_SW is on after a
+  reset, the controller restores service by writing sw_off = 0.
 * While the east group is out of service, an op whose class allows only east
   queues stops dispatch and sets ERR_STAT.no_queue. The op-class table
   (CLASS registers) must allow a west queue for every class that can appear
@@ -98,10 +147,41 @@ as the controller must run them.
   where the core's clock spine ends. It is driven by a BUFx8_ASAP7_75t_R or
   an equal driver.
 * The insertion delay from the corner pin to every register is at most
-  640 ps, to balance with the neighbouring blocks of the core.
+  640 ps, to balance with the neighbouring blocks of the core (Specification,
+  section 13.2).
 * ``rp_clk`` is 200 MHz, asynchronous to ``clk``, on the south edge.
 * In scan shift both pins carry a 10 ns clock.
 * Both clocks run during reset.
+
+The insertion delays of the build of runs 07 (commit 8249293) are given in
+the following table. Each corner was timed in a session of its own, with the
+hand-off netlists of both levels linked flat and their SPEF, in mode
+``func``. An arrival is taken midway between its early and late values
+(derated), from the edge at the clock pin; clock gates are left out. Latest
+is the latest late arrival. The figures are ``clock_insertion.tsv`` of
+``make handoff``.
+
+.. table:: Clock insertion from the clock pin, every register, flat
+
+   +----------+--------+-----------+-----------+----------------+-----------+-------------+
+   | Clock    | Corner | Registers | Mean (ps) | Range (ps)     | Skew (ps) | Latest (ps) |
+   +==========+========+===========+===========+================+===========+=============+
+   | core_clk | SS     | 36487     | 438.4     | 420.3 to 455.5 | 35.1      | 488.8       |
+   +----------+--------+-----------+-----------+----------------+-----------+-------------+
+   | core_clk | TT     | 36487     | 332.6     | 318.0 to 345.6 | 27.5      | 370.4       |
+   +----------+--------+-----------+-----------+----------------+-----------+-------------+
+   | core_clk | FF     | 36487     | 273.0     | 260.2 to 283.9 | 23.8      | 303.9       |
+   +----------+--------+-----------+-----------+----------------+-----------+-------------+
+   | rp_clk   | SS     | 59        | 421.3     | 419.4 to 422.9 | 3.5       | 448.9       |
+   +----------+--------+-----------+-----------+----------------+-----------+-------------+
+   | rp_clk   | TT     | 59        | 312.8     | 311.6 to 314.3 | 2.7       | 333.2       |
+   +----------+--------+-----------+-----------+----------------+-----------+-------------+
+   | rp_clk   | FF     | 59        | 248.6     | 247.0 to 250.1 | 3.1       | 264.9       |
+   +----------+--------+-----------+-----------+----------------+-----------+-------------+
+
+* The latest ``core_clk`` arrival, 488.8 ps at SS, is within the 640 ps
+  limit, and the skew over all 36,487 registers, 35.1 ps at SS, within the
+  120 ps limit (Specification, section 13.2).
 
 
 4 Reset and test pins
@@ -112,6 +192,14 @@ as the controller must run them.
   domains see it.
 * The first transfer after reset is sampled at the fifth ``clk`` edge that
   sees ``rst_n`` high (edge R5 of Ports and Registers, section 10.2).
+* Every reset returns the east group to OFF with PWR_CTRL.sw_off = 1 and
+  every west queue to RUN (Ports and Registers, section 10.4). The east tiles
+  are not reset by ``rst_n`` while their clocks are stopped; they are reset
+  at every power-up, in UP_CLK.
+* ``rp_ack_o`` is 0 from P3, the third ``rp_clk`` edge that samples
+  ``rst_n`` low, until a request is performed after reset. A request held
+  high across reset is performed once on the reset values (Ports and
+  Registers, section 10.5).
 * ``scan_en`` and ``test_mode`` are 0 in functional use. For scan shift both
   are 1 and VDD_SW is on.
 * The 32 scan chains are given in Ports and Registers, section 11: three
@@ -119,67 +207,168 @@ as the controller must run them.
   flops (24 to 30) and one for its ``rp_clk`` flops (31).
 
 
-5 Bumps
-=======
+5 Supply pins and bump map
+==========================
 
-The bumps sit at 50 um pitch over the whole outline, as given in the
-following table. The figures come from the top's power grid, on a die of
-395.064 x 197.532 um.
+The block's supply pins are its bump pads on M9. The bump map and its picture
+are written by ``make handoff`` from the bump file of the top's grid stage,
+which sign-off's IR analysis reads as well. The figures of this section are
+those of the build of runs 07 (commit 8249293): ``vagos_disp_bumps.csv`` and
+``tiles.tsv`` of ``make handoff``, printed by ``make handoff-figures``.
 
-.. table:: Bumps
+* The bumps sit at 50 um pitch over the whole outline of 395.064 x
+  197.532 um: 8 columns (x = 22.5 to 372.5 um) and 4 rows (y = 24.0 to
+  174.0 um), 32 sites.
+* Each pad is 16 um square on M9, centred on its site. The LEF abstract gives
+  each of the supply pins VDD, VDD_SW and VSS as its pads, one port a pad.
+* Power and ground alternate. Site (i, j), counted from the south-west, is a
+  power site when i + j is even.
+* Each east tile has one power pad wholly over it, which is VDD_SW. The other
+  power pads are VDD and the ground pads VSS.
+* Under each pad the top's grid has four 2 um M9 straps (power, ground,
+  power, ground at 4 um pitch); sign-off's IR analysis feeds each bump at the
+  eight points on the two straps of its own net.
 
-   +--------+-------+----------------------------------------------------------+
-   | Net    | Sites | Where                                                    |
-   +========+=======+==========================================================+
-   | VDD_SW | 4     | One over each east tile                                  |
-   +--------+-------+----------------------------------------------------------+
-   | VDD    | 12    | The other power sites of the lattice                     |
-   +--------+-------+----------------------------------------------------------+
-   | VSS    | 16    | Alternating with the power sites                         |
-   +--------+-------+----------------------------------------------------------+
+.. table:: Supply pads
 
-The lattice has 8 columns (x = 22.5 to 372.5 um) and 4 rows (y = 24.0 to
-174.0 um). Site (i, j), counted from the south-west, is a power site when
-i + j is even. Each pad is 16 um wide, and the sign-off IR analysis feeds each
-bump at eight points on the M9 straps of its net under the pad. The final
-bump map is part of the abstract and replaces this table.
+   +--------+------+---------------------------------------------------------------+
+   | Net    | Pads | Bumps (centre x, y in um)                                     |
+   +========+======+===============================================================+
+   | VDD    | 12   | B00 (22.5, 24.0), B02 (22.5, 124.0), B05 (72.5, 74.0),        |
+   |        |      | B07 (72.5, 174.0), B08 (122.5, 24.0), B10 (122.5, 124.0),     |
+   |        |      | B13 (172.5, 74.0), B15 (172.5, 174.0), B18 (222.5, 124.0),    |
+   |        |      | B21 (272.5, 74.0), B26 (322.5, 124.0), B29 (372.5, 74.0)      |
+   +--------+------+---------------------------------------------------------------+
+   | VDD_SW | 4    | B16 (222.5, 24.0) over q2, B23 (272.5, 174.0) over q6,        |
+   |        |      | B24 (322.5, 24.0) over q3, B31 (372.5, 174.0) over q7         |
+   +--------+------+---------------------------------------------------------------+
+   | VSS    | 16   | Every other site: B01, B03, B04, B06, B09, B11, B12, B14,     |
+   |        |      | B17, B19, B20, B22, B25, B27, B28, B30                        |
+   +--------+------+---------------------------------------------------------------+
+
+.. figure:: images/vagos_disp_bumps.png
+   :width: 100%
+
+   Bump map of vagos_disp: pads by net over the tiles, west tiles on VDD (grey)
+   and east tiles on VDD_SW (orange). Drawn by ``scripts/handoff/bump_picture.py``
+   from ``vagos_disp_bumps.csv`` of the build of runs 07 (commit 8249293);
+   ``make handoff-doc-picture`` draws it again into ``doc/images``.
 
 
 6 Hand-off views
 ================
 
-The Makefile builds the hand-off views from the final routed databases of
-both levels. They are given in the following table.
+``make handoff`` builds every hand-off view from the final routed databases
+of both levels into one folder, ``build/handoff/``, reads each back once and
+fails on a view that is missing or unreadable. Each file is written by a
+script of the repository; none is committed. The views are given in the
+following table.
 
-.. table:: Hand-off views
+.. table:: Hand-off views in build/handoff
 
-   +-----------------------+-----------------------------------------------------------------------------------+
-   | View                  | Contents                                                                          |
-   +=======================+===================================================================================+
-   | GDS                   | The block with the eight tiles merged, at the top level                           |
-   +-----------------------+-----------------------------------------------------------------------------------+
-   | LEF abstract          | Outline, pins by edge and layer, blockages of M1 to M7, supply pins VDD, VDD_SW   |
-   |                       | and VSS, and the bump map                                                         |
-   +-----------------------+-----------------------------------------------------------------------------------+
-   | Liberty               | Timing model of the block at SS and FF, for each mode                             |
-   +-----------------------+-----------------------------------------------------------------------------------+
-   | Netlist               | Final netlist of the top with the tile netlist                                    |
-   +-----------------------+-----------------------------------------------------------------------------------+
-   | SPEF                  | Extracted parasitics of both levels                                               |
-   +-----------------------+-----------------------------------------------------------------------------------+
-   | SDC                   | Constraints for the chip by mode (``func``, ``func_swoff``, ``shift``), with the  |
-   |                       | port budgets of Ports and Registers, section 2.1                                  |
-   +-----------------------+-----------------------------------------------------------------------------------+
-   | UPF                   | Power domains, supplies and isolation                                             |
-   +-----------------------+-----------------------------------------------------------------------------------+
-   | Power-down simulation | Four-state run on the final netlist with the east tiles' outputs forced unknown   |
-   |                       | while off and west traffic at full rate, showing that no unknown reaches an       |
-   |                       | always-on flop or an output                                                       |
-   +-----------------------+-----------------------------------------------------------------------------------+
+   +-----------------------------+-------------------------------------------------------+----------------------------------+
+   | File                        | Contents                                              | Written by                       |
+   +=============================+=======================================================+==================================+
+   | ``vagos_disp.gds``          | The block's stream, the top merged with the eight     | Copy of the top's final merged   |
+   |                             | routed tiles                                          | stream (``merge_gds.py``)        |
+   +-----------------------------+-------------------------------------------------------+----------------------------------+
+   | ``vagos_disp.lef``          | Abstract: outline, each signal pin on its edge and    | ``flow/handoff/lef.tcl``         |
+   |                             | layer (M4 west and east, M5 south and north),         |                                  |
+   |                             | blockages of M1 to M9, and the supply pins VDD,       |                                  |
+   |                             | VDD_SW and VSS as the M9 pads at the bump sites       |                                  |
+   +-----------------------------+-------------------------------------------------------+----------------------------------+
+   | ``vagos_disp_bumps.csv``    | Bump map: each bump's name, net, centre, pad size,    | ``scripts/handoff/bump_map.py``  |
+   |                             | layer and feed points                                 |                                  |
+   +-----------------------------+-------------------------------------------------------+----------------------------------+
+   | ``vagos_disp_bumps.png``    | Picture of the bump map (section 5)                   | ``scripts/handoff/               |
+   |                             |                                                       | bump_picture.py``                |
+   +-----------------------------+-------------------------------------------------------+----------------------------------+
+   | ``vagos_disp_ss.lib``,      | Timing model of the block at SS, TT and FF, one       | ``flow/handoff/liberty.tcl``     |
+   | ``vagos_disp_tt.lib``,      | corner a session, from the hand-off top netlist, its  |                                  |
+   | ``vagos_disp_ff.lib``       | SPEF of the corner and the tile's model of the        |                                  |
+   |                             | corner                                                |                                  |
+   +-----------------------------+-------------------------------------------------------+----------------------------------+
+   | ``vagos_disp.v``,           | Final netlists of the top and of the tile             | Copies of the final netlists     |
+   | ``vagos_tile.v``            |                                                       |                                  |
+   +-----------------------------+-------------------------------------------------------+----------------------------------+
+   | ``vagos_disp_SS.spef`` and  | Parasitics of both levels at SS, TT and FF            | Copies of sign-off's extraction  |
+   | TT, FF; ``vagos_tile_SS.    |                                                       | of each level                    |
+   | spef`` and TT, FF           |                                                       |                                  |
+   +-----------------------------+-------------------------------------------------------+----------------------------------+
+   | ``vagos_disp.upf``          | Supplies, domains PD_TOP and PD_SW, power states,     | ``flow/handoff/upf.tcl``         |
+   |                             | the clamps as isolation with their control            |                                  |
+   +-----------------------------+-------------------------------------------------------+----------------------------------+
+   | ``vagos_disp.func.sdc``,    | Chip constraints, one file a mode, stand-alone: the   | ``scripts/handoff/sdc.py``       |
+   | ``vagos_disp.func_swoff.    | port budgets' reference registers written in, the     |                                  |
+   | sdc``, ``vagos_disp.shift.  | clock latency the budgets assume stated, each         |                                  |
+   | sdc``                       | exception with its reason                             |                                  |
+   +-----------------------------+-------------------------------------------------------+----------------------------------+
+   | ``clock_insertion.tsv``,    | Clock insertion by clock and corner (section 3); the  | ``flow/handoff/clocks.tcl``,     |
+   | ``clock_reference.tsv``     | budgets' reference registers (section 8)              | ``scripts/handoff/clocks.py``    |
+   +-----------------------------+-------------------------------------------------------+----------------------------------+
+   | ``power_off.log``,          | Power-down run on the hand-off netlists, and the same | ``make power-off-sim`` and       |
+   | ``power_off_defeated.log``  | run with every clamp tied to pass                     | ``make power-off-defeated``      |
+   +-----------------------------+-------------------------------------------------------+----------------------------------+
+   | ``readback/*.tsv``,         | Read-back results, and one row a view with its size,  | ``flow/handoff/readback_*.tcl``, |
+   | ``handoff.tsv``             | checksum and read-back result                         | ``scripts/handoff/               |
+   |                             |                                                       | readback_views.py``,             |
+   |                             |                                                       | ``report.py``                    |
+   +-----------------------------+-------------------------------------------------------+----------------------------------+
 
-None of these views has been built yet for the block. The tile's abstract
-and timing models exist for the top's own flow. Each view is listed with its
-run once it has been built.
+* The timing models are written from the flow's constraints without any
+  ``set_driving_cell``: a driving cell on the clock port would count into
+  every arc, 25 ps on this kit. The flow's constraints leave ``scan_en`` and
+  ``test_mode`` free, so the models hold the arcs of every mode; the chip's
+  own case analysis selects the mode.
+* The timing models leave out the exceptions given with ``-to`` or
+  ``-through`` (the layout tool warns so): the reset pin's bound into the two
+  synchronisers and the false path from ``scan_en`` to the issue outputs.
+  The model is then tighter than the block on those two arcs.
+* The parasitics are sign-off's extraction with the kit's one set of
+  extraction rules. The three corners' files of a level are therefore the
+  same; the corners differ in the cells' Liberty only.
+* ``make handoff-figures`` prints every hand-off figure quoted in these notes
+  from the files above.
+
+6.1 Read-back
+-------------
+
+Each view is read back once as the chip reads it, in the sessions of the
+following table. A view that is missing, a read that fails or a check that
+fails ends ``make handoff`` with an error; ``handoff.tsv`` gives each view's
+result. The counts in the table are those of the build of runs 07 (commit
+8249293), from ``readback/*.tsv``.
+
+.. table:: Read-back sessions
+
+   +-------------------------------+---------------------------------------------------------------+-----------------------------+
+   | Session                       | Reads and checks                                              | Views                       |
+   +===============================+===============================================================+=============================+
+   | Layout tool, one mode and     | Kit and tile LEF, Liberty of the corner, the top netlist      | ``vagos_disp.v``, SPEF of   |
+   | corner a session: ``func`` at | linked (70,908 instances, 8 tiles), the top's SPEF, the       | the top, the three SDC,     |
+   | SS, ``func_swoff`` at TT,     | mode's SDC, the UPF: domains, PD_SW's elements, the isolation | UPF                         |
+   | ``shift`` at FF               | strategy and its control net in the netlist                   |                             |
+   +-------------------------------+---------------------------------------------------------------+-----------------------------+
+   | Sign-off's timer (openroad),  | The same netlist, SPEF and SDC with sign-off's settings;      | The three SDC               |
+   | the same three sessions       | worst setup and hold within 2 ps of sign-off's                |                             |
+   +-------------------------------+---------------------------------------------------------------+-----------------------------+
+   | Layout tool's timer, one      | Both netlists linked flat, the top's SPEF and the tile's      | Both netlists, SPEF of both |
+   | corner a session              | under each of the eight copies; no loaded driver without      | levels at each corner       |
+   |                               | parasitics; every register's clock arrival (section 3)        |                             |
+   +-------------------------------+---------------------------------------------------------------+-----------------------------+
+   | Layout tool, the chip's view  | Kit LEF and ``vagos_disp.lef``, the three models in their     | LEF, the three Liberty      |
+   |                               | corners, a chip netlist holding vagos_disp once, linked: a    | models                      |
+   |                               | block of the die's size, 1,792 signal pins all connected,     |                             |
+   |                               | the supply pads, each model's pins as the LEF's, paths timed  |                             |
+   |                               | through each model                                            |                             |
+   +-------------------------------+---------------------------------------------------------------+-----------------------------+
+   | Script                        | GDS: one top cell, eight instances of a non-empty tile,       | GDS, LEF, Liberty, bump map |
+   |                               | inside the LEF's outline. LEF: every signal pin on its        | and picture                 |
+   |                               | edge and layer, blockages on M1 to M9, the supply pads as     |                             |
+   |                               | the bump map's, VDD_SW pads over the east tiles. Liberty:     |                             |
+   |                               | one cell, the LEF's pins, the kit corner's voltage. Picture:  |                             |
+   |                               | a PNG                                                         |                             |
+   +-------------------------------+---------------------------------------------------------------+-----------------------------+
 
 
 7 What the chip must guarantee
@@ -208,4 +397,164 @@ The block relies on the following from its neighbours and the chip.
 * ``rst_n`` meets the width of section 4, and ``scan_en`` and ``test_mode``
   are 0 in functional use.
 * The ports see the drivers, loads and delays assumed by the block's
-  constraints, which are the budgets of Ports and Registers, section 2.1.
+  constraints, which are the budgets of Ports and Registers, section 2.1,
+  counted as section 8 gives them.
+
+
+8 Port budgets by mode
+======================
+
+The chip constraints (``vagos_disp.func.sdc``, ``vagos_disp.func_swoff.sdc``
+and ``vagos_disp.shift.sdc``, section 6) hold the port budgets of Ports and
+Registers, sections 2.1 and 2.2. They are the sign-off constraints of each
+mode with the reference register written in, so that they source nothing.
+
+8.1 Clock latency the budgets assume
+------------------------------------
+
+* Each budget counts from the clock edge at the mean arrival of the top's own
+  registers (Ports and Registers, section 2.1), not from the edge at the
+  clock pin.
+* The constraints name one reference register a clock, the top register
+  nearest that mean at every corner:
+  ``u_dispatch.u_fifo.match_class_high_o[51]$_DFF_P_/CLK`` for ``core_clk``
+  and ``u_rp_front.rdata_q[7]$_SDFFE_PP0P_/CLK`` for ``rp_clk``.
+* A chip that times the block flat with the hand-off netlists and SPEF uses
+  that register's arrival at each corner, as sign-off does. A chip that
+  budgets its neighbours from the clock pin adds the latency of the following
+  table to each input budget and to each output's clock-to-output.
+
+.. table:: Latency the budgets assume, from the clock pin
+
+   +----------+--------+---------------------+-------------------------+--------------------------+
+   | Clock    | Corner | Top registers' mean | Reference register      | Reference against mean   |
+   |          |        | (ps)                | (ps)                    | (ps)                     |
+   +==========+========+=====================+=========================+==========================+
+   | core_clk | SS     | 444.2               | 444.2                   | +0.1                     |
+   +----------+--------+---------------------+-------------------------+--------------------------+
+   | core_clk | TT     | 339.1               | 339.2                   | +0.1                     |
+   +----------+--------+---------------------+-------------------------+--------------------------+
+   | core_clk | FF     | 279.9               | 279.9                   | -0.1                     |
+   +----------+--------+---------------------+-------------------------+--------------------------+
+   | rp_clk   | SS     | 421.3               | 421.8                   | +0.5                     |
+   +----------+--------+---------------------+-------------------------+--------------------------+
+   | rp_clk   | TT     | 312.8               | 312.7                   | -0.1                     |
+   +----------+--------+---------------------+-------------------------+--------------------------+
+   | rp_clk   | FF     | 248.6               | 248.1                   | -0.5                     |
+   +----------+--------+---------------------+-------------------------+--------------------------+
+
+The figures are those of the build of runs 07 (commit 8249293),
+``clock_reference.tsv`` of ``make handoff``, from the same sessions as
+section 3. Each constraints file states them in its header.
+
+8.2 Budgets
+-----------
+
+The budgets of each mode are given in the following table, min / max in ps.
+An input delay is the time after the edge at which the input settles; an
+output delay is the time the receiver needs before the next edge. Every port
+except the clocks is driven by BUFx2_ASAP7_75t_R and every output loaded with
+5 fF; both clock pins are driven by BUFx8_ASAP7_75t_R.
+
+.. table:: Port budgets by mode
+
+   +-----------------------------------------------+-----+----------+-----------+-----------------+-----------+
+   | Ports                                         | Dir | Clock    | ``func``  | ``func_swoff``  | ``shift`` |
+   +===============================================+=====+==========+===========+=================+===========+
+   | ``disp_valid_i``, ``disp_slot_i``             | in  | core_clk | 0 / 330   | 0 / 330         | 0 / 2000  |
+   +-----------------------------------------------+-----+----------+-----------+-----------------+-----------+
+   | ``disp_stall_o``                              | out | core_clk | 0 / 375   | 0 / 375         | 0 / 2000  |
+   +-----------------------------------------------+-----+----------+-----------+-----------------+-----------+
+   | ``res_valid_i``, ``res_tag_i``                | in  | core_clk | 0 / 450   | 0 / 450         | 0 / 2000  |
+   +-----------------------------------------------+-----+----------+-----------+-----------------+-----------+
+   | ``iss_valid_o``, ``iss_op_o``                 | out | core_clk | 0 / 375   | 0 / 375         | 0 / 2000  |
+   +-----------------------------------------------+-----+----------+-----------+-----------------+-----------+
+   | ``rp_req_i``, ``rp_we_i``, ``rp_addr_i``,     | in  | rp_clk   | 0 / 2000  | 0 / 2000        | 0 / 2000  |
+   | ``rp_wdata_i``                                |     |          |           |                 |           |
+   +-----------------------------------------------+-----+----------+-----------+-----------------+-----------+
+   | ``rp_ack_o``, ``rp_rdata_o``                  | out | rp_clk   | 0 / 2000  | 0 / 2000        | 0 / 2000  |
+   +-----------------------------------------------+-----+----------+-----------+-----------------+-----------+
+   | ``scan_en``, ``test_mode``                    | in  | core_clk | 0 / 300   | 0 / 300         | 0 / 300   |
+   |                                               |     |          | (held 0)  | (held 0)        | (held 1)  |
+   +-----------------------------------------------+-----+----------+-----------+-----------------+-----------+
+   | ``scan_in[30:0]``                             | in  | core_clk | 0 / 375   | 0 / 375         | 0 / 2000  |
+   +-----------------------------------------------+-----+----------+-----------+-----------------+-----------+
+   | ``scan_out[30:0]``                            | out | core_clk | 0 / 375   | 0 / 375         | 0 / 2000  |
+   +-----------------------------------------------+-----+----------+-----------+-----------------+-----------+
+   | ``scan_in[31]``                               | in  | rp_clk   | 0 / 375   | 0 / 375         | 0 / 2000  |
+   +-----------------------------------------------+-----+----------+-----------+-----------------+-----------+
+   | ``scan_out[31]``                              | out | rp_clk   | 0 / 375   | 0 / 375         | 0 / 2000  |
+   +-----------------------------------------------+-----+----------+-----------+-----------------+-----------+
+   | ``rst_n``                                     | in  | core_clk | 0 / 0     | 0 / 0           | 0 / 2000  |
+   +-----------------------------------------------+-----+----------+-----------+-----------------+-----------+
+   | ``rst_n``                                     | in  | rp_clk   | none      | none            | 0 / 2000  |
+   +-----------------------------------------------+-----+----------+-----------+-----------------+-----------+
+
+* ``clk`` runs at 833.3 ps in ``func`` and ``func_swoff`` and at 10 ns in
+  ``shift``; ``rp_clk`` at 5.0 ns and 10 ns. Setup uncertainty is 25 ps and
+  hold uncertainty 8 ps on both clocks, with derates of 0.95 and 1.05 on
+  cells and nets.
+* ``func_swoff`` holds the east tile clock enables at 0 and the clamps on by
+  case analysis on the sequencer's flops.
+* In ``func`` and ``func_swoff`` the reset pin is asynchronous: it is bounded
+  by one core period (833.3 ps) into the first stage of each reset
+  synchroniser, with no hold check there.
+* The register port crossings, ``rp_clk`` to ``core_clk`` and back, are
+  bounded by one core period (833.3 ps) without clock latency and have no
+  hold check, in every mode; in ``shift`` only from register to register.
+* Each exception in the files carries its reason as a comment.
+* The table is printed by ``make handoff-figures`` from the three files.
+
+
+9 What was run on the views
+===========================
+
+The views of the build of runs 07 (commit 8249293) were built and read back
+by one run of ``make handoff THREADS=3`` from an empty ``build/handoff``,
+which took 14 min 8 s. Its figures are in ``handoff.tsv`` and
+``readback/*.tsv`` and are printed by ``make handoff-figures``.
+
+9.1 Run
+-------
+
+* Every view was written and read back, and every read-back check passed:
+  23 views, none failed.
+* Stand-alone SDC in sign-off's timer, worst slack against sign-off's run of
+  the same mode and corner: ``func`` at SS, setup 59.0 ps (sign-off
+  58.5 ps) and hold 28.7 ps (28.2 ps); ``func_swoff`` at TT, setup 172.2 ps
+  (172.1 ps) and hold 19.5 ps (19.2 ps); ``shift`` at FF, setup 450.1 ps
+  (450.1 ps) and hold 4.6 ps (5.2 ps).
+* Power-down run on the hand-off netlists (``make power-off-sim``): PASSED
+  in every phase, 155 s, 4.2 GB. No unknown value reached an always-on flop
+  or an output while VDD_SW was off, across a reset while off, or after
+  power-up.
+* The same run with every clamp tied to pass (``make power-off-defeated``,
+  shortened as in vagos-disp Power-Off Simulation on Netlist, section 6):
+  FAILED in 7 phases, as required, with unknown values at 5,224 always-on
+  flops and 806 output bits in the first phase off; 194 s.
+* Checks of the hand-off scripts on bad inputs (``make handoff-test``): a bump
+  filed under the wrong net, an exception without its reason and a helper
+  variable left in an SDC each fail their script; a missing view fails the
+  table.
+
+9.2 Not run
+-----------
+
+* No chip was floorplanned, routed or checked for DRC and LVS with the LEF
+  abstract; it was read and linked only. Its obstruction covers the whole
+  outline on each layer in use, the pin shapes included, as the layout tool
+  writes an abstract; the top routed to the tile's abstract of the same form,
+  but a chip router that treats such an overlap as blocked was not tried.
+* The timing models were not compared with flat timing of the block, and the
+  SDC was read in the project's two timers only. The layout tool's own timer
+  reads the same files with less setup slack than sign-off's (37.5 against
+  59.0 ps in ``func`` at SS, ``readback/top_func.tsv``); the figures compared
+  with sign-off are those of sign-off's timer.
+* The UPF was read by the layout tool only. No power-aware simulation reads
+  it: the power-down run forces the east tiles unknown from the bench, and
+  does not model the current drawn by the buffers whose inputs float while
+  VDD_SW is off (section 1).
+* The GDS was not run through DRC or LVS again. It is the stream that
+  sign-off's run of the same build checked.
+* The three corners' SPEF of a level come from one extraction (section 6);
+  no corner-specific extraction exists for this kit.
