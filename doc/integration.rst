@@ -399,6 +399,10 @@ The block relies on the following from its neighbours and the chip.
 * The ports see the drivers, loads and delays assumed by the block's
   constraints, which are the budgets of Ports and Registers, section 2.1,
   counted as section 8 gives them.
+* No input is driven faster than through BUFx2_ASAP7_75t_R with its wire,
+  and no input changes earlier than its minimum budget after the edge: with
+  the inputs' driving cell taken away, hold into the dispatch FIFO misses by
+  2.5 ps at FF (section 8.2).
 
 
 8 Port budgets by mode
@@ -504,6 +508,13 @@ except the clocks is driven by BUFx2_ASAP7_75t_R and every output loaded with
   hold check, in every mode; in ``shift`` only from register to register.
 * Each exception in the files carries its reason as a comment.
 * The table is printed by ``make handoff-figures`` from the three files.
+* The minimum budget of 0 ps on ``disp_slot_i`` leaves the least hold margin.
+  In the session that writes the FF model, whose constraints have no driving
+  cell on the inputs, hold from ``disp_slot_i[216]`` into the dispatch FIFO
+  (``u_dispatch.u_fifo.slot_q[984]``) misses by 2.5 ps at FF in the layout
+  tool's timer (``work/liberty_FF.log`` of ``make handoff``, the build of
+  runs 07, commit 8249293). The chip therefore drives the dispatch inputs
+  through no less delay than a BUFx2_ASAP7_75t_R gives (section 7).
 
 
 9 What was run on the views
