@@ -20,6 +20,10 @@ reviewed by reading the RTL against the requirements and the specification
 and by searching for a failing case of the change itself. Section 3 gives
 what was checked and what was found.
 
+DR-21 to DR-29 come from the closure of the layout on its final outline:
+hold margins, utilisation, clamps, chain ends and the chain trace, flat hold,
+the surviving mutants, a reset of one domain alone and the instance count.
+
 
 1 Severity and state
 ====================
@@ -28,6 +32,8 @@ what was checked and what was found.
   unpowered domain can reach live logic.
 * Major means that a limit of the specification or a sign-off check would be
   missed.
+* Minor means that a plan figure or an estimate changes, and no limit or
+  check is affected.
 * A finding is closed when every test or run of its row has passed on the
   final design. The state column says what has passed so far.
 
