@@ -24,25 +24,31 @@ module vagos_rp_front (
 );
 
   logic        req_q;
+  logic        req_d;
   logic        we_q;
   logic [7:0]  addr_q;
   logic [31:0] wdata_q;
   logic        start;
   logic        done_sync;
   logic        ack_q;
+  logic        ack_d;
   logic [31:0] rdata_q;
 
-  // Request level
+  // Request level. A request rises only while the core's done is low: after a reset of this
+  // domain alone the core may still hold done from an access made before it, and a request
+  // raised into that done would be acknowledged without being performed.
+  assign start = rp_req_i & ~req_q & ~done_sync;
+  assign req_d = start | (rp_req_i & req_q);
+
   always_ff @(posedge rp_clk) begin
     if (!rst_ni) begin
       req_q <= 1'b0;
     end else begin
-      req_q <= rp_req_i;
+      req_q <= req_d;
     end
   end
 
   // Request fields, loaded with the rising request and held to the next one
-  assign start = rp_req_i & ~req_q;
 
   always_ff @(posedge rp_clk) begin
     if (!rst_ni) begin
@@ -61,28 +67,32 @@ module vagos_rp_front (
   assign rp_addr_o  = addr_q;
   assign rp_wdata_o = wdata_q;
 
-  // Done level back from core_clk
+  // Done level back from core_clk. Not reset, so that it shows the core's done through a reset
+  // of this domain alone; after a reset of both domains the core's done is 0 before the release.
   vagos_sync u_done_sync (
     .clk_i   (rp_clk),
-    .rst_ni  (rst_ni),
+    .rst_ni  (1'b1),
     .async_i (rp_done_i),
     .sync_o  (done_sync)
   );
 
-  // Acknowledge
+  // Acknowledge: rises on done only for a request of this domain, so a done held from before a
+  // reset of this domain alone is never acknowledged
+  assign ack_d = done_sync & (req_q | ack_q);
+
   always_ff @(posedge rp_clk) begin
     if (!rst_ni) begin
       ack_q <= 1'b0;
     end else begin
-      ack_q <= done_sync;
+      ack_q <= ack_d;
     end
   end
 
-  // Read data: the core holds it while done is high, so it is sampled as done arrives
+  // Read data: the core holds it while done is high, so it is sampled as the acknowledge rises
   always_ff @(posedge rp_clk) begin
     if (!rst_ni) begin
       rdata_q <= '0;
-    end else if (!done_sync) begin
+    end else if (!ack_d) begin
       rdata_q <= '0;
     end else if (!ack_q) begin
       rdata_q <= rp_rdata_i;
