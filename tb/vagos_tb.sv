@@ -12,6 +12,8 @@ module vagos_tb;
   localparam real RP_PERIOD_NS = 5.0;
   localparam real RP_PHASE_NS  = 1.7183;   // no common edge with clk
   localparam real RESET_NS     = 22.0;
+  localparam real CORE_ALONE_NS = 3.0;   // at least 3 clk periods, with rp_clk stopped
+  localparam real PORT_ALONE_NS = 20.0;  // at least 3 rp_clk periods, with clk stopped
   localparam int  RP_TIMEOUT   = 80;
   localparam int  DRAIN_LIMIT  = 3000;
 
@@ -22,6 +24,9 @@ module vagos_tb;
   real          period_ns = 0.8333;
   logic         clk = 1'b0;
   logic         rp_clk = 1'b0;
+  bit           clk_run = 1'b1;      // 0 stops clk, for a reset of the register port alone
+  bit           rp_clk_run = 1'b1;   // 0 stops rp_clk, for a reset of the core domain alone
+  bit           port_alone = 1'b0;   // a reset of the register port alone is in progress
   logic         rst_n = 1'b0;
 
   logic [7:0]   disp_valid_i = '0;
@@ -78,15 +83,16 @@ module vagos_tb;
       period_ns = 0.8333;
     end
     forever begin
-      #(period_ns / 2.0) clk = 1'b1;
+      #(period_ns / 2.0) clk = clk_run;
       #(period_ns - period_ns / 2.0) clk = 1'b0;
     end
   end
 
+  // A stopped clock skips whole periods, so its phase is kept
   initial begin
     #(RP_PHASE_NS);
     forever begin
-      rp_clk = 1'b1;
+      rp_clk = rp_clk_run;
       #(RP_PERIOD_NS / 2.0);
       rp_clk = 1'b0;
       #(RP_PERIOD_NS / 2.0);
@@ -261,7 +267,7 @@ module vagos_tb;
                           addr, RP_TIMEOUT));
     end else if (!disturbed && waited != 4) begin
       env.error($sformatf("register access %h: rp_ack_o after %0d rp_clk edges, expected 4", addr, waited));
-    end else if (rst_n && rp_q3_request && rp_high_edges != 6) begin
+    end else if (rst_n && rp_q3_request && rp_high_edges != 6 && !port_alone) begin
       env.error($sformatf("register access %h held into reset release: rp_ack_o %0d edges after Q3, expected 3",
                           addr, rp_high_edges - 3));
     end
@@ -1459,7 +1465,160 @@ module vagos_tb;
                           rp_acked_in_reset ? "in" : "after"));
     end
     tick(100);
+
+    // Each domain reset alone in traffic, with an access in the first cycle after it
+    core_reset_alone();
+    port_reset_alone();
+    east_reset_alone();
     finish_run();
+  endtask
+
+  // ==========================================================================
+  // One domain alone (Ports and Registers, section 10.1)
+  // ==========================================================================
+
+  // Core domain alone: rp_clk stops with a PWR_CTRL write of 0x0000_0001 taken by the front end,
+  // and rst_n is low for 3 ns. The core performs the held write again at R5, on the reset values,
+  // so the west queues are masked from the D1 cycle after R6. Two ready ops held valid through
+  // the reset transfer at R5; their D1 cycle comes before that mask, so both go to west queues
+  // and the first issues at R13, contention-free. rp_clk restarts 12 clk cycles after rst_n rises.
+  task automatic core_reset_alone();
+    vagos_op op;
+    int      waited;
+
+    traffic_off();
+    waited = 0;
+    while (env.rename_q.size() > 0 && waited < 100) begin
+      tick(1);
+      waited++;
+    end
+    fork
+      reg_write(ADDR_PWR_CTRL, 32'h0000_0001);
+      begin
+        @(posedge rp_req_i);
+        @(posedge rp_clk);
+        #0.5;
+        rp_clk_run = 1'b0;
+        tick(4);
+        reset_pulse(CORE_ALONE_NS);
+        op = env.push_op(0);
+        op.exact = 1'b1;
+        void'(env.push_op(0));
+        tick(12);
+        rp_clk_run = 1'b1;
+      end
+    join
+    if (op.issued_at < 0) begin
+      env.error("ops held through a reset of the core domain alone did not issue by R13");
+    end
+
+    // First access at once: every queue back as after reset
+    reg_write(ADDR_PWR_CTRL, PWR_CTRL_RESET);
+    reg_check(ADDR_PWR_CTRL);
+    expect_pwr_stat_reset();
+    expect_err_stat(32'h0);
+    env.cfg.enable = 1'b1;
+    tick(100);
+  endtask
+
+  // Register port alone: a read of CLASS[6] is acknowledged and clk stops as the requester
+  // lowers rp_req_i, so the core still holds done. rst_n is low for 20 ns between rp_clk edges.
+  // A write raised for Q3 must wait for clk and be performed, not be acknowledged on the old done.
+  task automatic port_reset_alone();
+    logic [31:0] value;
+    int          waited;
+
+    set_class(6, 8'h3C);
+    set_class(7, 8'h5A);
+    rp_busy = 1'b1;
+    @(negedge rp_clk);
+    rp_we_i = 1'b0;
+    rp_addr_i = ADDR_CLASS + 8'(6);
+    rp_wdata_i = '0;
+    rp_req_i = 1'b1;
+    waited = 0;
+    do begin
+      @(negedge rp_clk);
+      waited++;
+    end while (rp_ack_o !== 1'b1 && waited < RP_TIMEOUT);
+    if (rp_ack_o !== 1'b1 || rp_rdata_o !== 32'h3C) begin
+      env.error($sformatf("CLASS[6] read before the port reset: ack %b rdata %h", rp_ack_o, rp_rdata_o));
+    end
+    clk_run = 1'b0;
+    rp_req_i = 1'b0;
+    repeat (4) begin
+      @(negedge rp_clk);
+    end
+    if (rp_ack_o !== 1'b1) begin
+      env.error("rp_ack_o fell while clk was stopped, before the core could see the request fall");
+    end
+    rp_busy = 1'b0;
+
+    // At an rp_clk falling edge, 2.5 ns from every rising edge
+    port_alone = 1'b1;
+    rst_n = 1'b0;
+    #(PORT_ALONE_NS);
+    rst_n = 1'b1;
+    fork
+      reg_write(ADDR_CLASS + 8'(7), 32'h66);
+      begin
+        repeat (12) begin
+          @(posedge rp_clk);
+        end
+        if (rp_ack_o !== 1'b0) begin
+          env.error("rp_ack_o high after a reset of the register port alone, with clk stopped");
+        end
+        #0.3;
+        clk_run = 1'b1;
+      end
+    join
+    port_alone = 1'b0;
+    reg_check(ADDR_CLASS + 8'(7));
+    reg_check(ADDR_CLASS + 8'(6));
+    reg_check(ADDR_PWR_CTRL);
+    tick(60);
+  endtask
+
+  // East tiles' reset at power-up, the east group alone: an op of an east-only class waits at
+  // the FIFO head while west ops issue. The PWR_CTRL write is performed at C3, two clk edges
+  // after C1, the first clk edge after the rp_clk edge that takes the request. RUN follows at
+  // C3 + 10. The op's group is matched again every 4 cycles, so its first D1 cycle after RUN
+  // ends at C3 + 11 to C3 + 14, and it issues at C3 + 18 to C3 + 21.
+  task automatic east_reset_alone();
+    vagos_op op;
+    int      c1;
+    int      waited;
+
+    set_class(9, 8'hCC);
+    traffic_off();
+    waited = 0;
+    while (env.rename_q.size() > 0 && waited < 100) begin
+      tick(1);
+      waited++;
+    end
+    op = env.push_op(9);
+    tick(20);
+    expect_err_stat(32'h0000_0901);
+    c1 = -1;
+    fork
+      power_up_east();
+      begin
+        @(posedge rp_req_i);
+        @(posedge rp_clk);
+        @(posedge clk);
+        #0.05;
+        c1 = cycle;
+      end
+    join
+    tick(10);
+    if (op.issued_at < c1 + 20 || op.issued_at > c1 + 23) begin
+      env.error($sformatf("east-only op issued at cycle %0d after power-up, expected %0d to %0d (C3 + 18 to 21)",
+                          op.issued_at, c1 + 20, c1 + 23));
+    end
+    reg_write(ADDR_ERR_STAT, 32'h1);
+    expect_err_stat(32'h0);
+    env.cfg.enable = 1'b1;
+    tick(100);
   endtask
 
   // ==========================================================================

@@ -105,6 +105,7 @@ package vagos_tb_pkg;
     logic [7:0]  queue_ok;      // every queue possibly unmasked while outstanding
     bit          producer;      // its DST is presented after it issues
     bit          exact;         // issue cycle must equal the earliest
+    int          issued_at;     // cycle of its issue, -1 before
     int          held_tag;      // last tag that rename folded into a ready bit
     int          stalled_at;    // last cycle it was presented and stalled
     int          stalled_tag;   // last tag that came while it was stalled at the input
@@ -118,6 +119,7 @@ package vagos_tb_pkg;
       queue_ok   = '0;
       producer   = 1'b0;
       exact      = 1'b0;
+      issued_at  = -1;
       held_tag   = -1;
       stalled_at = -1;
       stalled_tag = -1;
@@ -775,6 +777,7 @@ package vagos_tb_pkg;
         return;
       end
       op = outstanding[key];
+      op.issued_at = cycle;
       outstanding.delete(key);
       issued_keys[key] = 1'b1;
       issues++;
