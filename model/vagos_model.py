@@ -32,7 +32,9 @@ Abstractions (what the model does not show cycle by cycle):
   in core cycles stand for the rp_clk front end, both synchronisers and the
   four-phase handshake; rp_ack_o and rp_rdata_o are not modelled as pins.
 - rst_n is sampled at core edges only; its two-flop synchroniser is kept.
-  The rp_clk domain's reset is folded into the core domain's.
+  The rp_clk domain's reset is folded into the core domain's. A reset of
+  one domain alone, with the other clock stopped, is modelled at the level
+  of the handshake's flops in vagos_port_link.
 - Scan: only scan_en's effect on the clamps (iso AND NOT scan_en) is kept.
 - Tile clock gates: a tile steps at edge n when its clock enable flop holds
   1 in cycle n (the ICG latches the enable while the clock is low).
