@@ -151,7 +151,8 @@ Registers, section 8.1).
   section 13.2).
 * ``rp_clk`` is 200 MHz, asynchronous to ``clk``, on the south edge.
 * In scan shift both pins carry a 10 ns clock.
-* Both clocks run during reset.
+* Both clocks run during a reset of both domains. A reset of one domain
+  alone stops the other domain's clock (section 4).
 
 The insertion delays of the build of runs 07 (commit 8249293) are given in
 the following table. Each corner was timed in a session of its own, with the
@@ -189,7 +190,10 @@ is the latest late arrival. The figures are ``clock_insertion.tsv`` of
 
 * ``rst_n`` is asynchronous and active low. It is held low for at least
   15 ns (3 ``rp_clk`` periods) with both clocks running, so that both
-  domains see it.
+  domains see it. A reset of one domain alone stops the other domain's clock
+  around the pulse, with the lengths and margins of Ports and Registers,
+  section 10.6. A pulse shorter than 15 ns with both clocks running is not
+  allowed.
 * The first transfer after reset is sampled at the fifth ``clk`` edge that
   sees ``rst_n`` high (edge R5 of Ports and Registers, section 10.2).
 * Every reset returns the east group to OFF with PWR_CTRL.sw_off = 1 and

@@ -725,11 +725,19 @@ West queues have no clamp and no reset of their own.
 * Each clock domain has its own two-flop synchroniser, whose first stage takes
   ``rst_n`` as data. Assertion and release each take two edges of that
   domain's clock.
-* Both domains therefore always reset together. They differ only in when they
-  enter and leave reset.
-* ``rst_n`` must be held low for at least 3 ``rp_clk`` periods (15 ns) with
-  both clocks running. A shorter pulse may be seen by one synchroniser only,
-  and that case is outside this specification.
+* A reset of both domains holds ``rst_n`` low for at least 3 ``rp_clk``
+  periods (15 ns) with both clocks running. Both domains reset; they differ
+  only in when they enter and leave reset (section 10.2).
+* A reset of one domain alone holds ``rst_n`` low while the other domain's
+  clock is stopped: the core domain alone with ``rp_clk`` stopped, or the
+  register port alone with ``clk`` stopped. Section 10.6 gives the
+  conditions and the outcome.
+* With both clocks running, ``rst_n`` is never low for less than 15 ns. Such
+  a pulse could reach the core domain alone while the register port runs,
+  which section 10.6 does not allow.
+* The east tiles also have a reset of their own, held by the east sequencer
+  at every power-up with the rest of the block running (sections 9.2 and
+  10.4). Section 10.6 gives its outcome in traffic.
 * A reset discards every op that has been transferred and not yet issued. An
   op shown on an issue port before the port's flops are reset counts as
   issued.
@@ -877,6 +885,62 @@ that end the cycles of UP_CLK and the one that ends the first cycle of UP_RST
   state.
 * A requester that had seen ``rp_ack_o`` = 1 and lowered ``rp_req_i`` sees
   ``rp_ack_o`` at 0 after reset, which completes its handshake.
+
+
+10.6 Reset of one domain alone
+------------------------------
+
+A reset of one domain alone has the outcome given in the following table.
+Edges A1 to R5 are those of section 10.2 in the domain that is reset.
+
+.. table:: Reset of one domain alone
+
+   +--------------------------+--------------------------------------------------------------------------------+
+   | Case                     | Conditions and outcome                                                         |
+   +==========================+================================================================================+
+   | Core domain alone        | ``rp_clk`` is stopped before ``rst_n`` falls and stays stopped until at least  |
+   |                          | 8 ``clk`` periods (6.7 ns) after ``rst_n`` rises. ``rst_n`` is low for at      |
+   |                          | least 3 ``clk`` periods (2.5 ns) with ``clk`` running.                         |
+   |                          |                                                                                |
+   |                          | The core domain is reset at the edges of section 10.2, with the ports,         |
+   |                          | dispatch and power states of sections 10.3 and 10.4. The first transfer is     |
+   |                          | sampled at R5. The register port front end keeps its state.                    |
+   |                          |                                                                                |
+   |                          | A request that the front end took before ``rp_clk`` stopped is performed at    |
+   |                          | R5 on the reset values, whether or not it was performed before the reset, and  |
+   |                          | a write performed before the reset is lost. After ``rp_clk`` restarts it is    |
+   |                          | acknowledged once. A read already acknowledged keeps its data on               |
+   |                          | ``rp_rdata_o``. An acknowledge whose request had fallen falls after ``rp_clk`` |
+   |                          | restarts, which completes the handshake.                                       |
+   +--------------------------+--------------------------------------------------------------------------------+
+   | Register port alone      | ``clk`` is stopped before ``rst_n`` falls and stays stopped until after        |
+   |                          | ``rst_n`` rises. ``rst_n`` is low for at least 3 ``rp_clk`` periods (15 ns)    |
+   |                          | with ``rp_clk`` running.                                                       |
+   |                          |                                                                                |
+   |                          | The front end is reset at P3 and samples ``rp_req_i`` from Q3. The core domain |
+   |                          | keeps its state: registers, ops, power states. ``rp_ack_o`` is 0 from P3 and   |
+   |                          | rises only for an access performed after the reset.                            |
+   |                          |                                                                                |
+   |                          | A request raised from Q3 on, also while the core still holds the done of an    |
+   |                          | access from before the reset, waits until ``clk`` runs and the core has seen   |
+   |                          | the earlier request fall. It is then performed once and acknowledged. A        |
+   |                          | request held high across the reset is performed after ``clk`` restarts; if the |
+   |                          | core had performed it before the reset, it is performed a second time. A       |
+   |                          | register write performed twice leaves the value of one write; a write of 1 to  |
+   |                          | ``ERR_STAT.no_queue`` performed twice also clears an error set between the     |
+   |                          | two.                                                                           |
+   +--------------------------+--------------------------------------------------------------------------------+
+   | East tiles at power-up   | Every power-up of the east group (section 9.2), with the west queues, the      |
+   |                          | dispatch path and the register port running.                                   |
+   |                          |                                                                                |
+   |                          | Each east tile sees reset at five of its edges in UP_CLK and UP_RST, which     |
+   |                          | resets every east tile flop, whatever value it held while VDD_SW was off. The  |
+   |                          | clamps stay on until UP_ISO, so no such value reaches an output. Ops in the    |
+   |                          | west queues issue throughout. For a PWR_CTRL write performed at core edge C3,  |
+   |                          | RUN begins at C3 + 10. An op waiting for an east queue is matched in the first |
+   |                          | D1 cycle after RUN in which its group is matched (every 4 cycles,              |
+   |                          | Specification, section 3.2), so it issues at C3 + 18 to C3 + 21.               |
+   +--------------------------+--------------------------------------------------------------------------------+
 
 
 11 Modes and test pins

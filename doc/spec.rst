@@ -521,17 +521,25 @@ op's ready bits come from the issue valid flop, so the issue register holds
 7.1 Register port
 -----------------
 
-* The front end on ``rp_clk`` registers ``rp_req_i`` at every edge and loads
-  ``rp_we_i``, ``rp_addr_i`` and ``rp_wdata_i`` at the edge at which the
-  request rises. The fields stay stable until the next request.
+* The front end on ``rp_clk`` holds a request flop. It rises with
+  ``rp_req_i`` only while the synchronised done is low, and falls with
+  ``rp_req_i``. The front end loads ``rp_we_i``, ``rp_addr_i`` and
+  ``rp_wdata_i`` at the edge at which the flop rises. The fields stay stable
+  until the next request. In a handshake with both clocks running the done
+  is low whenever a new request can start, so the gate costs no cycle.
 * The request level crosses to ``core_clk`` by ``vagos_sync``. The core side
   performs the access at the first edge at which the synchronised request is
   high and its done flop is low, holds the read data in a register and sets
   done. Done clears when the synchronised request falls.
-* Done crosses back by ``vagos_sync``. ``rp_ack_o`` is a flop loaded from the
-  synchronised done. ``rp_rdata_o`` is loaded from the held read data at the
-  edge at which the synchronised done is high and the acknowledge is still
-  low, and is 0 while the synchronised done is low.
+* Done crosses back by ``vagos_sync``, whose reset input is tied high: it
+  follows the core's done through a reset of the register port alone. The
+  acknowledge flop rises with the synchronised done while the request flop
+  is high, and falls with the synchronised done. So a done that the core
+  still holds from before a reset of the register port alone is never
+  acknowledged, and a new request waits until it falls (Ports and Registers,
+  section 10.6). ``rp_ack_o`` is that flop. ``rp_rdata_o`` is loaded from the
+  held read data at the edge at which the acknowledge rises, and is 0 while
+  the acknowledge is low.
 * The fields and the read data are qualified crossings. Each is stable for at
   least two ``core_clk`` periods (fields) or one ``rp_clk`` period (read
   data) before it is sampled, because the qualifying level arrives through
@@ -548,7 +556,10 @@ op's ready bits come from the issue valid flop, so the issue register holds
 * ``rst_n`` feeds two ``vagos_reset_sync``, one in each clock domain. With
   ``test_mode`` = 1 each takes ``rst_n`` straight through.
 * Every flop resets synchronously (``if (!rst_ni)``), because the ASAP7 scan
-  flops have no reset pin. The reset synchronisers have no reset.
+  flops have no reset pin. The reset synchronisers have no reset, nor has
+  the front end's done synchroniser (section 7.1). After a reset of both
+  domains the core's done is 0 from A3, before the front end leaves reset,
+  so that synchroniser holds 0 when the front end first samples a request.
 * The core reset goes straight to the register file, the sequencers, the tag
   registers, the tiles' reset flops and the stall flops of
   ``vagos_dispatch``.
