@@ -234,38 +234,6 @@ puts [exec cat [file join $reports 2_floorplan.plan.rpt]]
 report_size [file join $reports 2_floorplan.size.rpt] floorplan
 
 # ============================================================================
-# Clamps: one AND2 a switched output, controlled from the always-on side (Design Specification, section
-# 8). dont_touch keeps each a distinct cell through every later stage: repair had merged one into
-# an AND3 (remap41488) in the utilisation trial. The net from the tile's output to its clamp is
-# dont_touch too: a buffer there sits on VDD with its input floating while VDD_SW is off (27 such
-# outputs in the runs 07 netlist). The control nets stay free, so they may be buffered on VDD
-# ============================================================================
-set clamps 0
-foreach inst [$block getInsts] {
-  if {[string match {u_clamp*.u_and} [$inst getName]]} {
-    $inst setDoNotTouch 1
-    incr clamps
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[$iterm getIoType] ne "INPUT" || $net eq "NULL"} {
-        continue
-      }
-      # The data input is the one that a tile output drives
-      foreach load [$net getITerms] {
-        if {[$load getIoType] eq "OUTPUT" && [[[$load getInst] getMaster] getName] eq "vagos_tile"} {
-          $net setDoNotTouch 1
-        }
-      }
-    }
-  }
-}
-# 105 outputs of each east tile (Design Specification, section 8)
-if {$clamps != 420} {
-  error "floorplan: $clamps clamp cells found, not 420"
-}
-puts "floorplan: $clamps clamp cells kept whole"
-
-# ============================================================================
 # Checkpoint
 # ============================================================================
 save_stage 2_floorplan

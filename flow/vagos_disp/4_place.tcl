@@ -73,6 +73,38 @@ close $channel
 # One buffer on every switching port, which sign-off asks for
 buffer_ports
 
+# Clamps: one AND2 a switched output, controlled from the always-on side (Design Specification, section
+# 8). dont_touch keeps each a distinct cell through every later stage: repair had merged one into
+# an AND3 (remap41488) in the utilisation trial. Set after buffer_ports, which leaves a port
+# unbuffered when its driver is dont_touch (sign-off electrical, port_buffers: 400 east outputs in a
+# trial with the setting at the floorplan). The net from the tile's output to its clamp is dont_touch
+# too: a buffer there sits on VDD with its input floating while VDD_SW is off (27 such outputs in the
+# runs 07 netlist). The control nets stay free, so they may be buffered on VDD
+set clamps 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match {u_clamp*.u_and} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr clamps
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getIoType] ne "INPUT" || $net eq "NULL"} {
+        continue
+      }
+      # The data input is the one that a tile output drives
+      foreach load [$net getITerms] {
+        if {[$load getIoType] eq "OUTPUT" && [[[$load getInst] getMaster] getName] eq "vagos_tile"} {
+          $net setDoNotTouch 1
+        }
+      }
+    }
+  }
+}
+# 105 outputs of each east tile (Design Specification, section 8)
+if {$clamps != 420} {
+  error "place: $clamps clamp cells found, not 420"
+}
+puts "place: $clamps clamp cells kept whole"
+
 estimate_parasitics -placement
 repair_design
 # High effort gained 2 ps of worst setup over normal at 0.65 (4_place.timing.rpt), for 20 s more
