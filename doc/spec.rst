@@ -867,24 +867,27 @@ the following table.
    +--------------------------+--------------------------+----------------------------------------------------------+
    | Item                     | Value                    | Derivation or source                                     |
    +==========================+==========================+==========================================================+
-   | Synthesised cells        | 16,555 cells, 2,509 um²  | Flow synthesis of the tile at 28 entries                 |
+   | Synthesised cells        | 16,404 cells, 2,499.2    | Flow synthesis of the tile at 28 entries                 |
+   |                          | um²                      |                                                          |
    +--------------------------+--------------------------+----------------------------------------------------------+
-   | Core                     | 85.050 x 50.760 um, 188  | Synthesised area x 1.17 / 0.68. The factor 1.17 is the   |
-   |                          | rows of 0.27 um, 4,317   | placed area over the synthesised area (scan cells, port  |
-   |                          | um²                      | buffers, repair, taps), measured at 28 entries.          |
+   | Core                     | 86.994 x 52.380 um, 194  | Synthesised area x 1.24 / 0.68. The factor 1.24 is the   |
+   |                          | rows of 0.27 um, 4,556.7 | routed area of cells and taps over the synthesised area  |
+   |                          | um²                      | (scan cells, port buffers, clock tree, repair, taps),    |
+   |                          |                          | measured at 28 entries with the 5 ps hold margin.        |
    +--------------------------+--------------------------+----------------------------------------------------------+
-   | Outline                  | 87.210 x 52.920 um       | Core plus a margin of four rows on every side, which     |
-   |                          |                          | keeps the pins clear of the rails and straps             |
+   | Outline                  | 89.154 x 54.540 um,      | Core plus a margin of four rows on every side, which     |
+   |                          | 4,862.5 um²              | keeps the pins clear of the rails and straps. Locked     |
+   |                          |                          | goal: at most 4,950 um².                                 |
    +--------------------------+--------------------------+----------------------------------------------------------+
    | Shape                    | 1.66 : 1, long side      | Sets the die at 2:1 around the spine of section 12.3     |
-   |                          | along the spine          | with 10 um channels                                      |
+   |                          | along the spine          | with channels of about 10 um                             |
    +--------------------------+--------------------------+----------------------------------------------------------+
-   | Utilisation at placement | 68.00%, 18,233 cells     | Tile placement size report. The requirements' 68%.       |
-   |                          | (18,894 with taps),      |                                                          |
-   |                          | 2,916.4 um²              |                                                          |
+   | Utilisation at placement | 64.46%, 18,181 cells     | Tile placement size report                               |
+   |                          | (18,863 with taps)       |                                                          |
    +--------------------------+--------------------------+----------------------------------------------------------+
-   | Utilisation routed       | 73.0%                    | After clock tree, routing and repair (tile final size    |
-   |                          |                          | report, the layout of tile run 05)                       |
+   | Utilisation routed       | 67.68%, 18,828 cells     | Tile final size report, runs 11. The requirements' 68%,  |
+   |                          | (19,510 with taps),      | held to 68 +- 1.5% by the floorplan check and to at      |
+   |                          | 3,084.2 um² with taps    | most 68% by the utilisation script.                      |
    +--------------------------+--------------------------+----------------------------------------------------------+
 
 * Pins are on M5. In the tile's own frame the issue pins (``iss_valid_o``,
@@ -913,24 +916,23 @@ The top floorplan report gives the figures in the following table.
    +--------------------------+--------------------------+----------------------------------------------------------+
    | Item                     | Value                    | Note                                                     |
    +==========================+==========================+==========================================================+
-   | Die                      | 395.064 x 197.532 um     | 2:1                                                      |
+   | Die                      | 403.488 x 201.744 um,    | 2:1. Locked goal: at most 81,700 um².                    |
+   |                          | 81,399.5 um²             |                                                          |
    +--------------------------+--------------------------+----------------------------------------------------------+
-   | Tile                     | 87.210 x 52.920 um       | The routed tile's abstract                               |
+   | Tile                     | 89.154 x 54.540 um       | The routed tile's abstract                               |
    +--------------------------+--------------------------+----------------------------------------------------------+
-   | Spine                    | 79.4 um                  | 0.3 um short of the 79.7 um that the wires need (section |
-   |                          |                          | 12.3)                                                    |
+   | Spine                    | 80.2 um                  | 79.5 um needed by the wires (section 12.3)               |
    +--------------------------+--------------------------+----------------------------------------------------------+
-   | Channels                 | 9.99 um                  | Plan 10 um, specification limit 12 um                    |
+   | Channels                 | 10.21 um                 | Widened from the plan's 10 um so that the spine meets    |
+   |                          |                          | its wires; specification limit 12 um                     |
    +--------------------------+--------------------------+----------------------------------------------------------+
    | Strips                   | 8 um west and east, 6 um | North and south hold the clamps and issue output         |
    |                          | north and south          | buffers, west and east the input buffers and pins.       |
    +--------------------------+--------------------------+----------------------------------------------------------+
 
-The floorplan report marks the spine short. Its worst boundary takes 50.2%
-of the spine's M4 and M6 tracks against the 50% of section 12.3. The top's
-global route in the flow shows no overflow in the spine or elsewhere (top
-global route spine report). Zero overflow at sign-off is the check that
-decides it (Design Review, DR-10).
+The figures are those of the top floorplan report of runs 11. The channel
+width adds 0.8 um to the one the spine needs, for the up to 1.2 um of spine
+that the 0.432 um column grid and the row grid take.
 
 12.3 Spine
 ----------
@@ -939,18 +941,18 @@ The spine's height is set by its east-west wires, not by its cells. The
 wires crossing each column boundary are counted in the synthesised netlist of
 the top, with the tiles, pins and placed registers at their planned x and the
 other cells at the x of a one-dimensional placement. The top's spine wire
-report gives the counts in the following table.
+report of runs 11 gives the counts in the following table.
 
 .. table:: Wires across column boundaries
 
    +--------------------------+----------------+------------+
    | Boundary                 | x              | Wires      |
    +==========================+================+============+
-   | Columns 0 and 1          | 100.2 um       | 1,452      |
+   | Columns 0 and 1          | 102.2 um       | 1,450      |
    +--------------------------+----------------+------------+
-   | Columns 1 and 2          | 197.4 um       | 1,132      |
+   | Columns 1 and 2          | 201.3 um       | 1,116      |
    +--------------------------+----------------+------------+
-   | Columns 2 and 3          | 294.6 um       | 1,068      |
+   | Columns 2 and 3          | 300.5 um       | 1,066      |
    +--------------------------+----------------+------------+
 
 * East-west wires use M4 (48 nm pitch, 20.8 tracks/um) and M6 (64 nm pitch,
@@ -958,14 +960,14 @@ report gives the counts in the following table.
   spine's cells.
 * The crossing wires may take at most half of those tracks, which leaves the
   rest for the spine's own logic and the power straps. The worst boundary
-  then needs 1,452 / (36.46 x 0.5) = 79.7 um. The spine's cells alone would
-  need 32.8 um at 68%.
+  then needs 1,450 / (36.46 x 0.5) = 79.5 um. The spine's cells alone would
+  need 32.2 um at 68%.
 * The class table and threshold flops sit beside D1 at the west end, so
   their 552 outputs never cross a column boundary. Only the register port's
   write fields and read data cross the spine.
 * The check is zero global-route overflow in the spine. The top's global
-  route in the flow shows none. The routing check of the top's sign-off run
-  is in progress.
+  route in the flow shows none, and the routing check of the top's sign-off
+  run passes (runs 11).
 
 12.4 Placement of the top's logic
 ---------------------------------
@@ -1254,23 +1256,22 @@ given in the following table.
    +--------------------------------------+----------------------------------+--------------------------------------+
    | Tile, trial synthesis at 28 entries  | 16,179 cells                     | Same settings                        |
    +--------------------------------------+----------------------------------+--------------------------------------+
-   | Tile, flow synthesis at 28 entries   | 16,555 cells                     | 3,504 flops, 28 clock gates          |
+   | Tile, flow synthesis at 28 entries   | 16,404 cells                     | 3,504 flops, 28 clock gates          |
    +--------------------------------------+----------------------------------+--------------------------------------+
-   | Tile, placement at 28 entries        | 18,233 cells, 18,894 with taps   | Tile placement size report. Placed   |
-   |                                      |                                  | over synthesised area 1.17, the      |
-   |                                      |                                  | growth the floorplan uses.           |
+   | Tile, placement at 28 entries        | 18,181 cells, 18,863 with taps   | Tile placement size report, runs 11  |
    +--------------------------------------+----------------------------------+--------------------------------------+
-   | Tile, routed at 28 entries           | 19,814 cells, 20,475 with taps   | Tile final size report, the layout   |
-   |                                      |                                  | of tile run 05                       |
+   | Tile, routed at 28 entries           | 18,828 cells, 19,510 with taps   | Tile final size report, runs 11.     |
+   |                                      |                                  | Routed over synthesised area 1.24,   |
+   |                                      |                                  | the growth the floorplan uses.       |
    +--------------------------------------+----------------------------------+--------------------------------------+
-   | Top, flow synthesis                  | 49,827 cells and the eight tiles | Top synthesis report                 |
+   | Top, flow synthesis                  | 49,805 cells and the eight tiles | Top synthesis report, runs 11        |
    +--------------------------------------+----------------------------------+--------------------------------------+
-   | Top, placement                       | 70,737 cells, 77,900 with taps   | Top placement size report            |
+   | Top, placement                       | 71,213 cells, 78,691 with taps   | Top placement size report, runs 11   |
    +--------------------------------------+----------------------------------+--------------------------------------+
-   | Top, routed                          | 73,774 cells, 80,937 with taps   | Top final size report, flow          |
+   | Top, routed                          | 74,257 cells, 81,735 with taps   | Top final size report, runs 11       |
    +--------------------------------------+----------------------------------+--------------------------------------+
-   | Whole block at 28 entries            | 182,267 synthesised; 229,052     | 8 x tile + top, with taps where      |
-   |                                      | placed; 244,737 routed           | placed                               |
+   | Whole block at 28 entries            | 181,037 synthesised; 216,661     | 8 x tile + top, runs 11. With taps   |
+   |                                      | placed; 224,881 routed           | 229,595 placed and 237,815 routed.   |
    +--------------------------------------+----------------------------------+--------------------------------------+
    | Requirement                          | About 275,000 placed instances   | Requirements                         |
    +--------------------------------------+----------------------------------+--------------------------------------+
@@ -1285,6 +1286,11 @@ given in the following table.
 * ``QUEUE_ENTRIES`` is therefore 28, the value of the range nearest the
   target. The size stays below the target for that cause alone. No logic is
   added to reach it and no function is cut.
+* The requirements give the size as an estimate. With ``QUEUE_ENTRIES`` at
+  the top of its range and nothing padded, the planned size is the measured
+  one: 224,881 placed cells at the final DEFs (runs 11), 18% below the
+  estimate. It is a reported figure, not a missed target (Design Review,
+  DR-29).
 * Three scan chains a tile (section 11) hold the tile at any value of the
   range, so the chains set no bound on it.
 * The parameter is set in the package and the tile default together. The
