@@ -64,12 +64,16 @@ set_input_delay  {*}$core -min 0 [get_ports {scan_en test_mode}]
 # to it. Found at the trial placement: scan_en to iss_valid_o[6], -63 ps (4_place.timing.rpt).
 set_false_path -from [get_ports scan_en] -to [get_ports {iss_valid_o[*] iss_op_o[*]}]
 
-# scan_en into the register port's rp_clk scan flops (SE): launched on core_clk, it falls under the
-# core_clk to rp_clk bound below, which is for the synchronised done and the held read data. scan_en
-# changes only while the clocks stand, and sign-off's modes hold it by case analysis (0 in func and
-# func_swoff, 1 in shift), so no mode times this path. Found at global route: scan_en to
-# u_rp_front.rdata_q[24]/SE, -16.3 ps (6_grt.timing.rpt). Hold stays timed
-set_false_path -setup -from [get_ports scan_en] -to [get_clocks rp_clk]
+# scan_en into the register port's rp_clk scan flops (SE): launched on core_clk, it fell under the
+# core_clk to rp_clk bound below, which is for the synchronised done and the held read data, and
+# missed it at global route by 16.3 ps (scan_en to u_rp_front.rdata_q[24]/SE, 6_grt.timing.rpt).
+# scan_en changes only while the clocks stand, and sign-off's modes hold it by case analysis (0 in
+# func and func_swoff, 1 in shift), so no mode times this path. The flow still times it, at one
+# rp_clk period, the budget of the register port's other inputs: a false path left these 55
+# endpoints untimed, which the endpoint check fails (endpoints.py, vagos_disp). The port is more
+# specific than the clock, so this bound replaces the crossing bound here. Hold falls under the
+# asynchronous clocks' hold exception below, as in every mode
+set_max_delay 5000 -from [get_ports scan_en] -to [get_clocks rp_clk]
 
 # Scan pins at the issue budget
 set_input_delay  {*}$core -max 375 [get_ports {scan_in[0:30]}]
