@@ -38,28 +38,27 @@ the surviving mutants, a reset of one domain alone and the instance count.
   final design. The state column says what has passed so far.
 
 The following has been run, all by one ``make signoff`` on a clean checkout
-of commit 8249293 (runs 07), and the endpoint check on the same build.
+of commit 9f5dff6 (runs 12), and ``signoff run --release`` at both levels on
+the same build.
 
-* Testbench: its twelve runs (workload, random with seed 1, random with seed
-  2, contention, inflight, thresholds, regport, power, reset, stall_reset,
-  clock_enable and power_literal) pass on the RTL and on both netlists, in
-  the bench and gate simulation checks of top run 07. Coverage at the top:
-  lines 99.1% and branches 97.5% (at least 90% each); mutants 96.7% of all
-  drawn (at least 85%) and 90% of control (at least 70%).
-* Reference model: its 116 tests pass, and one stricter test of reset entry
-  is kept as a listed expected failure (DR-14).
-* Tile: tile run 07 gives SIGNOFF PASS. Setup +28.7 ps at SS, hold +8.3 ps
-  at FF, IR drop 0.34% against the tile's 0.5% share, port skew 6.9 ps.
-* Top: top run 07 gives SIGNOFF PASS in func, func_swoff and shift. Setup
-  +58.5 ps at SS, hold +5.2 ps at FF (shift), worst drop 1.46% against the
-  top's 1.9% share, port skew 22.9 ps, no router violation and no DRC
-  marker on the 160 windows drawn.
-* IR drop summed over both levels per rail at 1.25 x peak: VDD 2.07%,
-  VDD_SW 2.15%, VSS 2.24%, against 3%.
+* Testbench: its twelve runs pass on the RTL and on both netlists, in the
+  bench and gate simulation checks of top run 12. Coverage at the top:
+  lines 99.1% and branches 97.5%; mutants 100% of all drawn (30 of 30, one
+  equivalent) and 90% of control (18 of 20; 98 and 108 survive).
+* Tile: tile run 12 gives SIGNOFF PASS. Setup +32.4 ps at SS, hold +6.6 ps
+  at FF, IR drop 0.46% against the tile's 0.5% share, port skew 8.7 ps,
+  utilisation 67.68% at the final DEF.
+* Top: top run 12 gives SIGNOFF PASS in func, func_swoff and shift. Setup
+  +32.3 ps at SS, hold +11.0 ps at FF, worst drop 1.46% against the top's
+  1.9% share, port skew 15.8 ps, no router violation and no DRC marker.
+* Release bars: SIGNOFF PASS at both levels (28 and 31 checks passed).
+* IR drop summed over both levels per rail at 1.25 x peak: VDD 2.16%,
+  VDD_SW 2.12%, VSS 2.40%, against 3%.
 * Flat timing of the top and its eight tiles, nine mode and corner sessions:
-  worst setup +22.5 ps (func, SS), worst hold +0.2 ps (func, FF).
-* Scan flush of all 32 chains and the four-state power-off run, both on the
-  routed netlists: pass.
+  worst setup +28.7 ps (func, SS), worst hold +6.0 ps (func, FF).
+* Scan flush of all 32 chains, the four-state power-off run with every
+  ``scan_out`` checked, its merged-clamp bad input and the endpoint check,
+  all on the routed netlists: pass.
 
 
 2 Findings
@@ -238,6 +237,70 @@ Bench runs are named as in the testbench.
    |       | completes while the FIFO's reset   |          | low (7.2; Ports and Registers,   |                                  | and Ports and Registers, section   |
    |       | is low (DR-14).                    |          | 10.2)                            |                                  | 14, gives the rule as built (this  |
    |       |                                    |          |                                  |                                  | review, 3.5).                      |
+   +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
+   | DR-21 | A hold margin of 10 ps on every    | Major    | Margin 5 ps on register paths,   | Tile sign-off; flat timing at FF | Passes: 342 hold buffers a tile;   |
+   |       | tile path, set for the 4 to 6 ps   |          | which read the same flat as      | in func, func_swoff and shift;   | tile hold +6.6 ps (tile run 12);   |
+   |       | by which flat timing differs from  |          | alone; minimum input budgets     | runs 10 record                   | flat hold +6.0 ps (func, FF) (runs |
+   |       | the tile alone, gives 1,434 hold   |          | from the top's flat arrival at   |                                  | 12).                               |
+   |       | buffers a tile (864 on shift       |          | FF: 55 ps on the write ports,    |                                  |                                    |
+   |       | paths) and 73.0% routed            |          | 130 ps on the tags, -10 ps on    |                                  |                                    |
+   |       | utilisation against 68%.           |          | scan_in (9, 13.2)                |                                  |                                    |
+   +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
+   | DR-22 | The tile core sized for 68% at     | Major    | Core sized from the routed       | Floorplan check; utilisation     | Passes: 67.68% at the final DEF,   |
+   |       | placement grows to 73.0% at the    |          | growth over the synthesised      | script; sign-off die_area_um2    | tile 4,862.5 um2, die 81,401.3     |
+   |       | final DEF through the clock tree,  |          | area, 1.24 (12.1); floorplan     | goals at both levels             | um2, SIGNOFF PASS with the goals   |
+   |       | port buffers and repair, above the |          | check on the routed DEF, 68 +-   |                                  | (runs 12).                         |
+   |       | requirements' 68%.                 |          | 1.5%; die_area_um2 goals of      |                                  |                                    |
+   |       |                                    |          | 4,950 um2 and 81,700 um2         |                                  |                                    |
+   +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
+   | DR-23 | Synthesis merges a clamp into an   | Major    | Each clamp an instantiated kit   | Power-off netlist step, one      | Passes: 420 clamps of their own,   |
+   |       | AND3 and splits clamp controls     |          | AND2, which synthesis keeps;     | clamp cell a switched output and | one always-on control; the merged  |
+   |       | into buffered copies, so a         |          | from placement on, after         | an always-on control;            | copy fails the netlist step (runs  |
+   |       | switched-tile output no longer     |          | buffer_ports, the clamp and its  | power-off-merged fails on one    | 12).                               |
+   |       | passes a clamp of its own.         |          | data net from the tile are       | merged clamp                     |                                    |
+   |       |                                    |          | dont_touch (8.4)                 |                                  |                                    |
+   +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
+   | DR-24 | Top chains 24 to 28 end on FIFO    | Major    | Every chain ends on the flop     | Power-off run, every scan_out    | Passes: every scan_out known in    |
+   |       | slot flops without reset, so       |          | with reset nearest its scan_out  | checked in every phase after the | every phase after the first reset; |
+   |       | scan_out[24..28] are unknown from  |          | pin (11); scan_out defined after | first reset; scan flush          | flush of 32 chains, 0 misses (runs |
+   |       | reset into traffic while the east  |          | reset in func and func_swoff     |                                  | 12).                               |
+   |       | tiles are off; scan_out is a block |          | (Ports and Registers, 10.3)      |                                  |                                    |
+   |       | output.                            |          |                                  |                                  |                                    |
+   +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
+   | DR-25 | The chain trace takes only INV     | Major    | Trace classes cells by their     | Scan flush of all 32 chains; its | Passes: flush of 32 chains by      |
+   |       | cells as inverters and misses tile |          | Liberty function, and an         | two bad inputs (unclassed cell   | Liberty class, 0 misses (runs 12); |
+   |       | chain 2 through a CKINVDCx20 that  |          | unclassed cell fails it; CKINVDC | fails, CKINVDC pair passes)      | both bad inputs seen.              |
+   |       | repair put on it.                  |          | cells barred from data paths in  |                                  |                                    |
+   |       |                                    |          | the flow (13.2)                  |                                  |                                    |
+   +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
+   | DR-26 | Flat hold is +0.2 ps (-0.5 ps on   | Major    | Top ECO stage at FF in func and  | Flat timing, nine mode and       | Passes: flat hold +6.0 ps func FF, |
+   |       | the trial outline) on disp_slot_i  |          | shift: one BUFx2 at each end     | corner sessions; top sign-off    | +7.3 ps func_swoff and shift FF;   |
+   |       | into u_dispatch.u_fifo.slot_q,     |          | under 10 ps on paths from input  | hold                             | top hold +11.0 ps (top run 12).    |
+   |       | where the top's own view shows 6   |          | ports and under 3 ps on register |                                  |                                    |
+   |       | ps: the view counts port budgets   |          | paths (13.2)                     |                                  |                                    |
+   |       | from the top's registers' mean     |          |                                  |                                  |                                    |
+   |       | arrival, 7.1 ps from the flat      |          |                                  |                                  |                                    |
+   |       | reference.                         |          |                                  |                                  |                                    |
+   +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
+   | DR-27 | Three drawn mutants survive at the | Minor    | None for 98 and 108 yet: the     | Sign-off mutant check at the top | Open: mutant 17 caught since the   |
+   |       | top: a lost reset of the request   |          | deposit of random state into the |                                  | register port change; 98 (drain    |
+   |       | synchroniser's first stage, a lost |          | off tiles and a repeated drain   |                                  | counter clear) and 108 (east issue |
+   |       | clear of a west drain counter, a   |          | request are not yet in the bench |                                  | valid reset) survive (top run 12). |
+   |       | lost reset of an east tile's issue |          |                                  |                                  | Reasons in Section 3 of the runs   |
+   |       | valid flop.                        |          |                                  |                                  | 05 record.                         |
+   +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
+   | DR-28 | A reset of the register port alone | Critical | A request rises only while done  | reset run, each domain alone in  | Passes: reset run and model tests; |
+   |       | with clk stopped leaves the done   |          | is low and an acknowledge needs  | traffic with an access in the    | top run 12 bench 12 of 12. RTL     |
+   |       | synchroniser high from an earlier  |          | a request; the done synchroniser | first cycle after it; model      | freeze moves to 441880c.           |
+   |       | access, so the front end           |          | keeps no reset (7.1, 7.2; Ports  | tests of vagos_port_link         |                                    |
+   |       | acknowledges a new access that the |          | and Registers, 10.6)             |                                  |                                    |
+   |       | core never performs.               |          |                                  |                                  |                                    |
+   +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
+   | DR-29 | The requirements estimate about    | Minor    | The measured size is the planned | Instance script; pending list    | Closed: 223,321 placed cells       |
+   |       | 275,000 placed instances; at       |          | one, a reported figure and not a |                                  | (236,255 with taps), runs 12; no   |
+   |       | QUEUE_ENTRIES 28, the top of its   |          | target (16)                      |                                  | pending row.                       |
+   |       | range, with nothing padded, the    |          |                                  |                                  |                                    |
+   |       | block measures 18% fewer.          |          |                                  |                                  |                                    |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
 
 

@@ -183,15 +183,13 @@ FIFO's done bits do not fit in D3 together.
 
 The measured slack so far is the following.
 
-* The routed tile meets setup at SS with +28.7 ps and hold at FF with
-  +8.3 ps (tile run 05, SIGNOFF PASS).
-* The routed top, in its flow's final timing on its own extraction, has a
-  worst setup slack of +25.8 ps at the slow corner and a worst hold slack of
-  +4.2 ps at the fast corner (top final timing report). The setup path runs
-  from the iso flop through an east clamp to ``iss_op_o``, and the hold path
-  from ``scan_in`` to a clock enable flop, which the flow times because its
-  SDC leaves ``scan_en`` free. These are flow figures. The top's sign-off
-  timing is in progress.
+* The routed tile meets setup at SS with +32.4 ps and hold at FF with
+  +6.6 ps (tile run 12, SIGNOFF PASS).
+* The routed top meets setup at SS with +32.3 ps and hold at FF with
+  +11.0 ps (top run 12, SIGNOFF PASS, every mode).
+* Flat, the top with its eight tiles: worst setup +28.7 ps (func, SS) and
+  worst hold +6.0 ps (func, FF), over nine mode and corner sessions
+  (runs 12).
 
 
 3 Dispatch FIFO and matcher
@@ -885,7 +883,7 @@ the following table.
    | Utilisation at placement | 64.46%, 18,181 cells     | Tile placement size report                               |
    |                          | (18,863 with taps)       |                                                          |
    +--------------------------+--------------------------+----------------------------------------------------------+
-   | Utilisation routed       | 67.68%, 18,828 cells     | Tile final size report, runs 11. The requirements' 68%,  |
+   | Utilisation routed       | 67.68%, 18,828 cells     | Tile final size report, runs 12. The requirements' 68%,  |
    |                          | (19,510 with taps),      | held to 68 +- 1.5% by the floorplan check and to at      |
    |                          | 3,084.2 um² with taps    | most 68% by the utilisation script.                      |
    +--------------------------+--------------------------+----------------------------------------------------------+
@@ -917,7 +915,7 @@ The top floorplan report gives the figures in the following table.
    | Item                     | Value                    | Note                                                     |
    +==========================+==========================+==========================================================+
    | Die                      | 403.488 x 201.744 um,    | 2:1. Locked goal: at most 81,700 um².                    |
-   |                          | 81,399.5 um²             |                                                          |
+   |                          | 81,401.3 um²             |                                                          |
    +--------------------------+--------------------------+----------------------------------------------------------+
    | Tile                     | 89.154 x 54.540 um       | The routed tile's abstract                               |
    +--------------------------+--------------------------+----------------------------------------------------------+
@@ -930,7 +928,7 @@ The top floorplan report gives the figures in the following table.
    |                          | north and south          | buffers, west and east the input buffers and pins.       |
    +--------------------------+--------------------------+----------------------------------------------------------+
 
-The figures are those of the top floorplan report of runs 11. The channel
+The figures are those of the top floorplan report of runs 12. The channel
 width adds 0.8 um to the one the spine needs, for the up to 1.2 um of spine
 that the 0.432 um column grid and the row grid take.
 
@@ -941,7 +939,7 @@ The spine's height is set by its east-west wires, not by its cells. The
 wires crossing each column boundary are counted in the synthesised netlist of
 the top, with the tiles, pins and placed registers at their planned x and the
 other cells at the x of a one-dimensional placement. The top's spine wire
-report of runs 11 gives the counts in the following table.
+report of runs 12 gives the counts in the following table.
 
 .. table:: Wires across column boundaries
 
@@ -967,7 +965,7 @@ report of runs 11 gives the counts in the following table.
   write fields and read data cross the spine.
 * The check is zero global-route overflow in the spine. The top's global
   route in the flow shows none, and the routing check of the top's sign-off
-  run passes (runs 11).
+  run passes (runs 12).
 
 12.4 Placement of the top's logic
 ---------------------------------
@@ -1050,8 +1048,8 @@ The clock budgets are given in the following table.
    +---------------------------------------------+----------------+--------------------------------------------+
    | Trunk and H-tree                            | 350 ps         | Plan                                       |
    +---------------------------------------------+----------------+--------------------------------------------+
-   | Tile tree, pin to registers                 | 220 ps         | Plan. 157.0 ps at SS in the routed tile    |
-   |                                             |                | (tile run 05).                             |
+   | Tile tree, pin to registers                 | 220 ps         | Plan. 157.5 ps mean at SS in the routed    |
+   |                                             |                | tile (runs 12).                            |
    +---------------------------------------------+----------------+--------------------------------------------+
    | Spare                                       | 70 ps          | Plan                                       |
    +---------------------------------------------+----------------+--------------------------------------------+
@@ -1081,28 +1079,29 @@ The clock budgets are given in the following table.
 * Clock-tree cells serve no data path. The trees use BUF cells alone, and the
   flow bars the kit's CKINVDC inverters from synthesis and every repair.
 
-The routed top gives the figures in the following table in its flow. They
-are flow figures. The clocks check of the top's sign-off run is in progress.
+The routed top of runs 12 gives the figures in the following table in its
+flow. They are flow figures; the record of runs 12 gives the sign-off
+clocks check and the flat clock budget of the same build.
 
 .. table:: Clock figures of the routed top, flow
 
    +----------------------------------------------+--------------------+--------------------+--------------------------------+
    | Item                                         | SS                 | FF                 | Source                         |
    +==============================================+====================+====================+================================+
-   | Corner pin to the tile clock pins (trunk,    | 268.7 to 277.1 ps  | 170.5 to 176.7 ps  | Top final tile-pin report      |
+   | Corner pin to the tile clock pins (trunk,    | 270.6 to 279.2 ps  | 171.3 to 177.2 ps  | Top final tile-pin report      |
    | H-tree, tile clock gates)                    |                    |                    |                                |
    +----------------------------------------------+--------------------+--------------------+--------------------------------+
-   | Tile tree, pin to registers                  | 157.0 ps           | 91.9 ps            | Tile run 05                    |
+   | Tile tree, pin to registers, mean            | 157.5 ps           | 92.1 ps            | Tile final latency report      |
    +----------------------------------------------+--------------------+--------------------+--------------------------------+
-   | Insertion, flat, latest register             | 477.7 ps           | 296.7 ps           | Top flat clock report          |
+   | Insertion, flat, latest register             | 474.1 ps           | 294.4 ps           | Top flat clock report          |
    +----------------------------------------------+--------------------+--------------------+--------------------------------+
-   | Skew, flat, 36,487 registers of the top and  | 31.3 ps            | 22.5 ps            | Top flat clock report          |
+   | Skew, flat, 36,487 registers of the top and  | 23.7 ps            | 19.5 ps            | Top flat clock report          |
    | the eight tiles                              |                    |                    |                                |
    +----------------------------------------------+--------------------+--------------------+--------------------------------+
-   | Top port registers (D0, FIFO valid, stall,   | within 17.7 ps     | within 12.8 ps     | Top final latency report       |
+   | Top port registers (D0, FIFO valid, stall,   | within 10.8 ps     | within 6.9 ps      | Top final latency report       |
    | E0, free count) against the top's mean       |                    |                    |                                |
    +----------------------------------------------+--------------------+--------------------+--------------------------------+
-   | Register port registers against their mean   | within 6.1 ps      | within 4.9 ps      | Top final latency report       |
+   | Register port registers against their mean   | within 2.5 ps      | within 2.3 ps      | Top final latency report       |
    +----------------------------------------------+--------------------+--------------------+--------------------------------+
 
 
@@ -1146,16 +1145,16 @@ Peak power is the workload run of the testbench, with all queues dispatching
 and issuing at full rate and every result tag toggling. Its activity is used
 from the first placement on.
 
-The routed tile shows 0.34% against its 0.5% (tile run 05). The top is
-routed by its flow, and its drop comes from its sign-off run, which is in
-progress.
+The routed tile shows 0.46% against its 0.5% (tile run 12), and the top
+1.46% against its 1.9% (top run 12). Summed per rail at 1.25 x peak: VDD
+2.16%, VDD_SW 2.12%, VSS 2.40%, against 3% (runs 12).
 
 14.3 Bump lattice
 -----------------
 
-* Bumps sit at 50 um pitch over the whole outline. On the die of 395.064 x
-  197.532 um the lattice has 8 columns (x = 22.5 to 372.5 um) and 4 rows
-  (y = 24.0 to 174.0 um), 32 sites (top grid bump report).
+* Bumps sit at 50 um pitch over the whole outline. On the die of 403.488 x
+  201.744 um the lattice has 8 columns (x = 26.5 to 376.5 um) and 4 rows
+  (y = 26.0 to 176.0 um), 32 sites (top grid bump report, runs 12).
 * Power and ground alternate. Site (i, j), counted from the south-west, is
   a power site when i + j is even.
 * With this parity every east tile has exactly one power site and one
@@ -1258,20 +1257,20 @@ given in the following table.
    +--------------------------------------+----------------------------------+--------------------------------------+
    | Tile, flow synthesis at 28 entries   | 16,404 cells                     | 3,504 flops, 28 clock gates          |
    +--------------------------------------+----------------------------------+--------------------------------------+
-   | Tile, placement at 28 entries        | 18,181 cells, 18,863 with taps   | Tile placement size report, runs 11  |
+   | Tile, placement at 28 entries        | 18,181 cells, 18,863 with taps   | Tile placement size report, runs 12  |
    +--------------------------------------+----------------------------------+--------------------------------------+
-   | Tile, routed at 28 entries           | 18,828 cells, 19,510 with taps   | Tile final size report, runs 11.     |
+   | Tile, routed at 28 entries           | 18,828 cells, 19,510 with taps   | Tile final size report, runs 12.     |
    |                                      |                                  | Routed over synthesised area 1.24,   |
    |                                      |                                  | the growth the floorplan uses.       |
    +--------------------------------------+----------------------------------+--------------------------------------+
-   | Top, flow synthesis                  | 49,805 cells and the eight tiles | Top synthesis report, runs 11        |
+   | Top, flow synthesis                  | 49,805 cells and the eight tiles | Top synthesis report, runs 12        |
    +--------------------------------------+----------------------------------+--------------------------------------+
-   | Top, placement                       | 71,213 cells, 78,691 with taps   | Top placement size report, runs 11   |
+   | Top, placement                       | 70,935 cells, 78,413 with taps   | Top placement size report, runs 12   |
    +--------------------------------------+----------------------------------+--------------------------------------+
-   | Top, routed                          | 74,257 cells, 81,735 with taps   | Top final size report, runs 11       |
+   | Top, routed                          | 72,697 cells, 80,175 with taps   | Top final size report, runs 12       |
    +--------------------------------------+----------------------------------+--------------------------------------+
-   | Whole block at 28 entries            | 181,037 synthesised; 216,661     | 8 x tile + top, runs 11. With taps   |
-   |                                      | placed; 224,881 routed           | 229,595 placed and 237,815 routed.   |
+   | Whole block at 28 entries            | 181,037 synthesised; 216,383     | 8 x tile + top, runs 12. With taps   |
+   |                                      | placed; 223,321 routed           | 229,317 placed and 236,255 routed.   |
    +--------------------------------------+----------------------------------+--------------------------------------+
    | Requirement                          | About 275,000 placed instances   | Requirements                         |
    +--------------------------------------+----------------------------------+--------------------------------------+
@@ -1288,7 +1287,7 @@ given in the following table.
   added to reach it and no function is cut.
 * The requirements give the size as an estimate. With ``QUEUE_ENTRIES`` at
   the top of its range and nothing padded, the planned size is the measured
-  one: 224,881 placed cells at the final DEFs (runs 11), 18% below the
+  one: 223,321 placed cells at the final DEFs (runs 12), 19% below the
   estimate. It is a reported figure, not a missed target (Design Review,
   DR-29).
 * Three scan chains a tile (section 11) hold the tile at any value of the

@@ -16,3 +16,7 @@ vagos_disp_07_signoff,2026-12-21,vagos_disp,8249293,signoff,58.5,0.0,5.2,0,0,989
 vagos_tile_08_signoff,2026-12-21,vagos_tile,d62b935+util trial,signoff,29.3,0.0,6.6,0,0,3131.0,SIGNOFF PASS; core sized for 68% routed (67.98%); trial not adopted; make signoff on a clean checkout of the trial tree
 vagos_disp_08_signoff,2026-12-21,vagos_disp,d62b935+util trial,signoff (partial),38.1,0.0,-0.03,0,,,hold in shift at FF -0.03 ps rst_n to u_regs.u_req_sync.meta_q; stopped in drc; setup and hold are sign-off's where known else the flow's
 vagos_disp_09_signoff,2026-12-21,vagos_disp,d62b935+util trial+eco,signoff,41.9,0.0,4.1,0,0,,SIGNOFF PASS; trial tree with the shift hold ECO; 4711 s at -j 8; own checks fail (flat hold -0.5 ps; chain trace; power-off); not adopted
+vagos_tile_11_signoff,2026-12-22,vagos_tile,405abaf,signoff,32.4,0.0,6.6,0,0,3084.2,SIGNOFF PASS; make signoff on a clean checkout; utilisation 67.68% at the final DEF
+vagos_disp_11_signoff,2026-12-22,vagos_disp,405abaf,signoff,36.8,0.0,8.1,0,0,10259.7,SIGNOFF PASS; own checks all pass but the top endpoint check (55 rp_clk SE endpoints untimed by the flow SDC); fixed in 9f5dff6
+vagos_tile_12_signoff,2026-12-22,vagos_tile,9f5dff6,signoff,32.4,0.0,6.6,0,0,3084.2,SIGNOFF PASS and --release PASS; make signoff on a clean checkout; 342 hold buffers
+vagos_disp_12_signoff,2026-12-22,vagos_disp,9f5dff6,signoff,32.3,0.0,11.0,0,0,10751.0,SIGNOFF PASS and --release PASS in func func_swoff and shift; make signoff on a clean checkout exit 0 in 66 min at -j 8; drop 1.46%

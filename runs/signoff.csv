@@ -6,19 +6,19 @@ vagos_disp,bench_slot_to_entry_cycles,6
 vagos_disp,bench_wakeup_to_select_cycles,1
 vagos_disp,bench_window_end_ns,1348.2
 vagos_disp,bench_window_start_ns,681
-vagos_disp,cell_area_um2,9893.62
-vagos_disp,core_area_um2,77335.1
-vagos_disp,die_area_um2,78037.8
+vagos_disp,cell_area_um2,10751.2
+vagos_disp,core_area_um2,80727.1
+vagos_disp,die_area_um2,81401.3
 vagos_disp,excepted_endpoints,3724
 vagos_disp,exceptions,27
-vagos_disp,hold_slack_ns,0.00515
+vagos_disp,hold_slack_ns,0.011014
 vagos_disp,max_delays_ns,0.8333
 vagos_disp,period_ns,0.8333
-vagos_disp,power_mw,103.317
-vagos_disp,setup_slack_ns,0.058472
-vagos_disp,synth_cells,49819
+vagos_disp,power_mw,105.478
+vagos_disp,setup_slack_ns,0.032253
+vagos_disp,synth_cells,49797
 vagos_disp,timed_endpoints,58922
-vagos_disp,wire_length_um,790128
+vagos_disp,wire_length_um,792321
 vagos_tile,bench_cycles,1816
 vagos_tile,bench_dispatch_per_cycle,8
 vagos_tile,bench_issue_per_cycle,8
@@ -26,15 +26,15 @@ vagos_tile,bench_slot_to_entry_cycles,6
 vagos_tile,bench_wakeup_to_select_cycles,1
 vagos_tile,bench_window_end_ns,1348.2
 vagos_tile,bench_window_start_ns,681
-vagos_tile,cell_area_um2,3131.24
-vagos_tile,core_area_um2,4317.14
-vagos_tile,die_area_um2,4615.15
+vagos_tile,cell_area_um2,3064.31
+vagos_tile,core_area_um2,4556.75
+vagos_tile,die_area_um2,4862.46
 vagos_tile,excepted_endpoints,0
 vagos_tile,exceptions,2
-vagos_tile,hold_slack_ns,0.008313
+vagos_tile,hold_slack_ns,0.006579
 vagos_tile,period_ns,0.8333
-vagos_tile,power_mw,7.04466
-vagos_tile,setup_slack_ns,0.028725
-vagos_tile,synth_cells,16555
+vagos_tile,power_mw,6.74314
+vagos_tile,setup_slack_ns,0.032389
+vagos_tile,synth_cells,16404
 vagos_tile,timed_endpoints,14282
-vagos_tile,wire_length_um,142744
+vagos_tile,wire_length_um,150288

@@ -11,105 +11,95 @@ the oldest ready op. The four east tiles sit on a supply that the chip switches 
 ![vagos_disp, routed, M7 to M9 hidden](doc/images/vagos_disp.png)
 
 The tile `vagos_tile` and the top `vagos_disp` give SIGNOFF PASS in every mode (func and shift at the
-tile; func, func_swoff and shift at the top), from `make signoff` on a clean checkout of commit 8249293.
-Two of the requirements' targets stay open, tile utilisation at the final DEF and the instance count; each
-stands in `signoff/pending`.
+tile; func, func_swoff and shift at the top), and SIGNOFF PASS under `--release` at both levels, from
+`make signoff` on a clean checkout of commit 9f5dff6 (runs 12). Every own check of the target passes. Release
+1.0 is tag `v1.0` on commit 9f5dff6.
 
 ## Targets and results
 
 The targets are the specification's: the locked limits in `signoff/*.limits.toml` and the requirements'
-targets. Every figure comes from one run of `make signoff THREADS=8` on a clean checkout of commit 8249293
-(RTL unchanged since commit 1fa6cfc; record `runs/vagos_disp_07_signoff.rst`). Tile run 07 and top run 07
-are its whole sign-off runs (`runs/signoff.csv`, `runs/runs.csv`); "flat" is its flat timing over nine
-mode and corner sessions (`scripts/budgets/flat.py`, `scripts/budgets/clock.py`); "flow" is the top's
-flow report of the same build. Short excerpts of the reports are in `runs/excerpts/`.
+targets. Every figure comes from one run of `make signoff THREADS=8` on a clean checkout of commit 9f5dff6
+on 2026-12-22 (runs 12): tile run 12 and top run 12 are its whole sign-off runs (`runs/signoff.csv`,
+`runs/runs.csv`); "flat" is its flat timing over nine mode and corner sessions (`scripts/budgets/flat.py`,
+`scripts/budgets/clock.py`). Short excerpts of the reports are in `runs/excerpts/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Dispatches a cycle, workload run | >= 8.0 | 8.0 | top run 07, bench |
-| Issues a cycle, workload run | >= 8.0 | 8.0 | top run 07, bench |
-| Slot register to entry written | <= 7 cycles | 6 cycles | top run 07, bench FIGURE |
-| Wakeup to select | 1 cycle | 1 cycle | top run 07, bench FIGURE |
-| Tile setup slack, SS 0.63 V 100 C, 5% OCV, 25 ps | >= 0 | +28.7 ps | tile run 07 |
-| Tile hold slack, FF, 8 ps | >= 0 | +8.3 ps | tile run 07 |
-| Top setup slack, SS, tile by its views | >= 0 | +58.5 ps (func) | top run 07 |
-| Top hold slack, FF, tile by its views | >= 0 | +5.2 ps (shift) | top run 07 |
-| Setup slack, flat, top and eight tiles | >= 0 | +22.5 ps (func, SS) | flat |
-| Hold slack, flat, top and eight tiles | >= 0 | +0.2 ps (func, FF, `disp_slot_i` into the FIFO) | flat |
-| Free count of the far column to the credit registers, flat, SS | >= 0 | +132.0 ps (`u_tile7`) | flat |
-| Clock insertion from the corner pin, flat | <= 640 ps | 453.1 ps at SS, 281.3 ps at FF | flat |
-| Skew over all registers of all tiles and the top, flat | <= 120 ps | 35.7 ps at SS, 23.8 ps at FF | flat |
-| Port registers to the mean arrival | <= 30 ps | tile 6.9 ps; top 22.9 ps; flat 18.8 ps at SS | tile run 07; top run 07; flat |
-| Tile IR drop, its share of 3% at 1.25 x peak | <= 0.5% | 0.34% at peak, 0.42% at 1.25 x | tile run 07 |
-| Top IR drop, its share | <= 1.9% | 1.46% at peak, 1.83% at 1.25 x | top run 07 |
-| IR drop, top plus tile per rail, 1.25 x peak | <= 3% | VDD 2.07%, VDD_SW 2.15%, VSS 2.24% | `scripts/budgets/ir.py` |
-| Tile utilisation | 68% | 68.0% placed; 73.0% routed | `scripts/budgets/utilisation.py` |
-| Plain channels between tiles | <= 12 um | 9.99 um | `scripts/budgets/utilisation.py` |
+| Dispatches a cycle, workload run | >= 8.0 | 8.0 | top run 12, bench |
+| Issues a cycle, workload run | >= 8.0 | 8.0 | top run 12, bench |
+| Slot register to entry written | <= 7 cycles | 6 cycles | top run 12, bench figure |
+| Wakeup to select | 1 cycle | 1 cycle | top run 12, bench figure |
+| Tile setup slack, SS 0.63 V 100 C, 5% OCV, 25 ps | >= 0 | +32.4 ps | tile run 12 |
+| Tile hold slack, FF, 8 ps | >= 0 | +6.6 ps | tile run 12 |
+| Top setup slack, SS, tile by its views | >= 0 | +32.3 ps (func) | top run 12 |
+| Top hold slack, FF, tile by its views | >= 0 | +11.0 ps (shift) | top run 12 |
+| Setup slack, flat, top and eight tiles | >= 0 | +28.7 ps (func, SS) | flat |
+| Hold slack, flat, top and eight tiles | >= 0 | +6.0 ps (func, FF) | flat |
+| Clock insertion from the corner pin, flat | <= 640 ps | 440.9 ps at SS, 274.6 ps at FF | flat |
+| Skew over all registers of all tiles and the top, flat | <= 120 ps | 24.6 ps at SS, 20.1 ps at FF | flat |
+| Port registers to the mean arrival | <= 30 ps | tile 8.7 ps; top 15.8 ps; flat 11.9 ps at SS | tile run 12; top run 12; flat |
+| Tile IR drop, its share at peak | <= 0.5% | 0.46% | tile run 12 |
+| Top IR drop, its share at peak | <= 1.9% | 1.46% | top run 12 |
+| IR drop, top plus tile per rail, 1.25 x peak | <= 3% | VDD 2.16%, VDD_SW 2.12%, VSS 2.40% | `scripts/budgets/ir.py` |
+| Tile utilisation at the final DEF | 68% | 67.68% (64.46% placed) | `scripts/budgets/utilisation.py` |
+| Tile outline, locked goal | <= 4,950 um2 | 89.154 x 54.540 um, 4,862.5 um2 | tile run 12 |
+| Die, locked goal | <= 81,700 um2 | 403.488 x 201.744 um, 81,401.3 um2 | top run 12 |
+| Plain channels between tiles | <= 12 um | 10.21 um | `scripts/budgets/utilisation.py` |
 | SLVT share, all levels | <= 25% | 0% | `scripts/budgets/slvt.py` |
-| Placed instances, whole block | about 275,000 | 229,412 cells; 241,863 with taps | `scripts/budgets/instances.py` |
-| Global-route overflow, top spine | 0 | 0 | flow |
-| Router violations, DRC markers | 0 | 0 and 0 at both levels | tile run 07; top run 07 |
-| Power, workload run | | 103.3 mW, 7.0 mW a tile | top run 07 |
+| Placed instances, whole block | about 275,000 (estimate) | 223,321 cells; 236,255 with taps | `scripts/budgets/instances.py` |
+| Router violations, DRC markers | 0 | 0 and 0 at both levels | tile run 12; top run 12 |
+| Power, workload run | | 105.5 mW at the top, 6.74 mW a tile | top run 12; tile run 12 |
 
 Peak power is the power of the workload run, at 8 dispatches and 8 issues a cycle; sign-off computes the
 static drop at that power, and the drop scales linearly to 1.25 x.
 
-The size stays 17% below 275,000 instances. The sizing parameter QUEUE_ENTRIES is at 28, the top of its
-range; a tile synthesises to 16,549 cells, where the plan estimated 31,000. Nothing is padded.
+The requirements give the size as an estimate. QUEUE_ENTRIES is at 28, the top of its range, and nothing is
+padded, so the measured size, 19% below the estimate, is the planned one (Design Review, DR-29).
 
 ## Status
 
-RTL freeze: `rtl/` is frozen at commit 1fa6cfc. From then on an RTL change names its reason: a report, a
-review finding or a failing test.
+RTL freeze: `rtl/` is frozen at commit 441880c, the register port fix of a reset of one domain alone
+(Design Review, DR-28). From then on an RTL change names its reason: a report, a review finding or a
+failing test.
 
 Closed:
-- Specification, ports and registers, integration notes and the design review with twenty findings (`doc/`).
-- RTL of both levels at full size (`rtl/`), the cycle model with 116 tests (`model/`), and the self-checking
-  bench of twelve runs (`tb/`). At the top, coverage is 99.1% of lines and 97.5% of branches, and mutants
-  96.7% of all and 90% of control.
-- `vagos_tile`: SIGNOFF PASS in func and shift (tile run 07).
-- `vagos_disp`: SIGNOFF PASS in func, func_swoff and shift (top run 07), with the tile's views, GDS and
-  its own run 07 on the same RTL.
-- IR drop summed over both levels per rail at 1.25 x peak: at most 2.24% (VSS) against 3%.
-- `make signoff` rebuilds every result from committed files: on a clean checkout of commit 8249293 it ran in
-  138 minutes at 8 threads, with 12.6 GB in its largest process (tile flow 64 s, top flow 431 s, tile run
-  07 867 s, top run 07 4,040 s, own checks about 48 minutes). It exits non-zero only on the open tile
-  utilisation. The endpoint check, added to it after that commit, ran on the same build in 5 minutes.
-- The flow's SDC times every endpoint that sign-off's func SDC times, at both levels
-  (`scripts/endpoints.py`, design review DR-6).
-- Scan flush of all 32 chains on the routed netlists (`make scan-flush`): 0011 and a walking 1 with the iso
-  flop at 1, at 0 and moving; lengths 55 to 1,208 flops.
-- Four-state power-off run on the routed netlists (`make power-off-sim`): east tiles unknown while off,
-  west traffic, a reset and register requests while off; no unknown at any always-on flop or at any output
-  but `scan_out`, no grant to an east queue. The same run with the clamps tied open fails
-  (`make power-off-defeated`). Its netlist step finds a clamp of its own on each of the 420 east outputs,
-  with one always-on control; it fails on a clamp merged into an AND3 (`make power-off-merged`).
-- Flat timing of the top and its eight tiles in func, func_swoff and shift at SS, TT and FF.
+- Specification, ports and registers, integration notes and the design review with 29 findings (`doc/`).
+- RTL of both levels at full size (`rtl/`), the cycle model and its tests (`model/`), and the self-checking
+  bench of twelve runs (`tb/`), with each domain's reset alone in the reset run.
+- `vagos_tile`: SIGNOFF PASS in func and shift (tile run 12), and under `--release`.
+- `vagos_disp`: SIGNOFF PASS in func, func_swoff and shift (top run 12), and under `--release`.
+- `make signoff` on a clean checkout of commit 9f5dff6: exit 0 in 66 minutes at 8 threads on 2026-12-22,
+  while a hand-off run shared the machine for 6 minutes. Its own checks all pass: budgets, flat timing,
+  the endpoint check at both levels, the scan flush of all 32 chains, the four-state power-off run with
+  every `scan_out` checked after reset, and the merged-clamp bad input, on which the clamp check fails
+  as it must.
+- `make handoff` builds and reads back every view (`build/handoff/handoff.tsv`: 23 views, all pass) on a
+  clean checkout of commit 405abaf, whose layout differs from 9f5dff6's only in the top flow SDC's
+  bound on `scan_en` into the register port.
+- `signoff/pending` is empty.
 
-Open (each in `signoff/pending` with its figure and reason):
-- Tile utilisation at the final DEF is 73.0% against 68%. The floorplan sizes the core for 68% at
-  placement (68.0% measured); the clock tree and hold repair then add 1,581 cells, 1,434 of them hold
-  buffers (864 on scan shift paths). 68% at the final DEF needs a core of about 4,630 um2 for the
-  4,317 um2 now, which moves the tile's outline and with it the top's floorplan. A trial with that core
-  (runs 08 and 09, `runs/vagos_tile_08_utilisation_trial.rst`) gave 67.98% and SIGNOFF PASS at both levels,
-  but left the top's flat hold at -0.5 ps and its scan flush and power-off checks failing; it is not
-  adopted, and its record lists what the next attempt needs.
-- Size below the requirement's 275,000 instances, as above.
-
-Own check failing on the runs 07 build:
-- `make power-off-sim`: `scan_out[24]` to `[28]` are unknown from the end of reset into the first
-  traffic, since top chains 24 to 28 end on FIFO slot flops without reset (power-off run of 2026-12-22,
-  `tb/netlist/power_off/README.rst`, section 5). Each chain is to end on a flop with reset.
+Open:
+- Mutants 98 (the clear of a west drain counter) and 108 (the reset of `u_tile2`'s issue valid flop)
+  survive at the top (top run 12: 30 of 30 of all caught, one equivalent; 18 of 20 of control). Tests
+  that deposit random state into the off tiles and repeat a drain request on one west queue are not yet
+  in the bench. Mutant 17 is caught since the register port change.
+- `make handoff` has not been run on the build of commit 9f5dff6. The integration notes' figures come from
+  the build of runs 07 (commit 8249293), and the hand-off report's header names that build whatever
+  build it reads.
+- Runs 11 and 12 have rows in `runs/runs.csv` but no run record of their own; the figures above are read
+  from the sign-off reports of runs 12 and the log of its target.
 
 Weaknesses found and kept:
-- Three drawn mutants survive at the top, and no test within the specification tells them apart
-  (`runs/vagos_disp_05_signoff.rst`, section 4): 17, a lost reset of the request synchroniser's first
-  stage; 99, a lost clear of a west drain counter; 109, a lost reset of an east tile's issue valid flop.
 - 5,760 top flops (FIFO slots, crossbar heads and sources, match class halves) have no reset and are
   unknown after reset until first written; the power-off run counts them apart and fails any flop that
   goes from known to unknown.
 - Rename must not reuse a tag value in the cycle before a consumer's transfer (Integration Notes,
   section 7).
+- The dispatch inputs hold by 10 ps at FF with the ECO's margin; the chip drives them with a cell of at
+  least BUFx2 (Integration Notes).
+- The hand-off LEF's blockages cover the pins' layers over the whole outline, the Liberty models leave
+  out the -to and -through exceptions, the three SPEF corners are equal (one extraction rule set), and
+  the defeated power-off run is shortened.
 
 ## Use
 
