@@ -14,7 +14,7 @@ Runs 10: closure trials on the final outline
 Close the design on the outline of the locked ``die_area_um2`` goals, each class of miss fixed at its cause:
 tile hold buffers, tile utilisation, clamps, chain ends, the chain trace, flat hold. The trials ran on a
 working build (runs 07's build, then each stage redone as its inputs changed), at 6 or 8 threads. Their
-figures decided the changes; the figures of the README come from runs 11, a clean checkout.
+figures decided the changes; the figures of the README come from runs 12, a clean checkout.
 
 2. Flat hold against the tile alone
 ===================================
