@@ -10,7 +10,10 @@ include flow/common/kit.mk
 
 HANDOFF       := build/handoff
 HANDOFF_WORK  := $(HANDOFF)/work
-HANDOFF_BUILD ?= the build of runs 07 (commit 8249293)
+# The views name the commit of the checkout that built them, with a flag when its tree differs from it
+HANDOFF_COMMIT := $(shell git rev-parse --short=7 HEAD 2>/dev/null || echo unversioned)
+HANDOFF_DIRTY  := $(shell git rev-parse -q --verify HEAD >/dev/null 2>&1 && { git diff --quiet HEAD -- || echo ", with uncommitted changes"; })
+HANDOFF_BUILD  ?= the build of commit $(HANDOFF_COMMIT)$(HANDOFF_DIRTY)
 HANDOFF_MODES := func func_swoff shift
 HANDOFF_CORNERS := SS TT FF
 lower = $(shell echo $(1) | tr A-Z a-z)
