@@ -59,6 +59,10 @@ set_propagated_clock [all_clocks]
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+# The least hold ends without the inputs' driving cell: the chip's drive obligation rests on them
+# (vagos-disp Integration Notes, sections 7 and 8.2)
+report_checks -path_delay min -format end -group_path_count 3
+report_checks -path_delay min -path_group core_clk
 
 # ============================================================================
 # Liberty
