@@ -50,8 +50,8 @@ The block has three supply nets, given in the following table.
   net the UPF names as ``-isolation_signal``, active low at the clamps; the
   net's name is taken from the netlist by the script that writes the UPF,
   since synthesis renamed the RTL's ``clamp_iso``.
-* In the netlist of the build of runs 07 (commit 8249293), 27 of the 420
-  east outputs pass one to five buffers on VDD, added by timing repair, before
+* In the netlist of the build of runs 13 (commit 421d4d8), 27 of the 420
+  east outputs pass one to eight buffers on VDD, added by timing repair, before
   their clamp (``vagos_disp.upf`` lists them). The inputs of these buffers
   float while VDD_SW is off. The power-down run shows no unknown past the
   clamps (section 9), but it does not model the current such a floating input
@@ -154,7 +154,7 @@ Registers, section 8.1).
 * Both clocks run during a reset of both domains. A reset of one domain
   alone stops the other domain's clock (section 4).
 
-The insertion delays of the build of runs 07 (commit 8249293) are given in
+The insertion delays of the build of runs 13 (commit 421d4d8) are given in
 the following table. Each corner was timed in a session of its own, with the
 hand-off netlists of both levels linked flat and their SPEF, in mode
 ``func``. An arrival is taken midway between its early and late values
@@ -167,21 +167,21 @@ is the latest late arrival. The figures are ``clock_insertion.tsv`` of
    +----------+--------+-----------+-----------+----------------+-----------+-------------+
    | Clock    | Corner | Registers | Mean (ps) | Range (ps)     | Skew (ps) | Latest (ps) |
    +==========+========+===========+===========+================+===========+=============+
-   | core_clk | SS     | 36487     | 438.4     | 420.3 to 455.5 | 35.1      | 488.8       |
+   | core_clk | SS     | 36487     | 433.2     | 420.7 to 445.2 | 24.5      | 477.2       |
    +----------+--------+-----------+-----------+----------------+-----------+-------------+
-   | core_clk | TT     | 36487     | 332.6     | 318.0 to 345.6 | 27.5      | 370.4       |
+   | core_clk | TT     | 36487     | 327.8     | 317.4 to 339.0 | 21.6      | 363.0       |
    +----------+--------+-----------+-----------+----------------+-----------+-------------+
-   | core_clk | FF     | 36487     | 273.0     | 260.2 to 283.9 | 23.8      | 303.9       |
+   | core_clk | FF     | 36487     | 268.6     | 259.1 to 279.0 | 19.9      | 298.5       |
    +----------+--------+-----------+-----------+----------------+-----------+-------------+
-   | rp_clk   | SS     | 59        | 421.3     | 419.4 to 422.9 | 3.5       | 448.9       |
+   | rp_clk   | SS     | 59        | 420.4     | 418.9 to 422.3 | 3.4       | 448.1       |
    +----------+--------+-----------+-----------+----------------+-----------+-------------+
-   | rp_clk   | TT     | 59        | 312.8     | 311.6 to 314.3 | 2.7       | 333.2       |
+   | rp_clk   | TT     | 59        | 312.6     | 311.1 to 314.4 | 3.3       | 333.4       |
    +----------+--------+-----------+-----------+----------------+-----------+-------------+
-   | rp_clk   | FF     | 59        | 248.6     | 247.0 to 250.1 | 3.1       | 264.9       |
+   | rp_clk   | FF     | 59        | 249.0     | 247.3 to 250.9 | 3.6       | 265.8       |
    +----------+--------+-----------+-----------+----------------+-----------+-------------+
 
-* The latest ``core_clk`` arrival, 488.8 ps at SS, is within the 640 ps
-  limit, and the skew over all 36,487 registers, 35.1 ps at SS, within the
+* The latest ``core_clk`` arrival, 477.2 ps at SS, is within the 640 ps
+  limit, and the skew over all 36,487 registers, 24.5 ps at SS, within the
   120 ps limit (Specification, section 13.2).
 
 
@@ -217,12 +217,12 @@ is the latest late arrival. The figures are ``clock_insertion.tsv`` of
 The block's supply pins are its bump pads on M9. The bump map and its picture
 are written by ``make handoff`` from the bump file of the top's grid stage,
 which sign-off's IR analysis reads as well. The figures of this section are
-those of the build of runs 07 (commit 8249293): ``vagos_disp_bumps.csv`` and
+those of the build of runs 13 (commit 421d4d8): ``vagos_disp_bumps.csv`` and
 ``tiles.tsv`` of ``make handoff``, printed by ``make handoff-figures``.
 
-* The bumps sit at 50 um pitch over the whole outline of 395.064 x
-  197.532 um: 8 columns (x = 22.5 to 372.5 um) and 4 rows (y = 24.0 to
-  174.0 um), 32 sites.
+* The bumps sit at 50 um pitch over the whole outline of 403.488 x
+  201.744 um: 8 columns (x = 26.5 to 376.5 um) and 4 rows (y = 26.0 to
+  176.0 um), 32 sites.
 * Each pad is 16 um square on M9, centred on its site. The LEF abstract gives
   each of the supply pins VDD, VDD_SW and VSS as its pads, one port a pad.
 * Power and ground alternate. Site (i, j), counted from the south-west, is a
@@ -238,13 +238,13 @@ those of the build of runs 07 (commit 8249293): ``vagos_disp_bumps.csv`` and
    +--------+------+---------------------------------------------------------------+
    | Net    | Pads | Bumps (centre x, y in um)                                     |
    +========+======+===============================================================+
-   | VDD    | 12   | B00 (22.5, 24.0), B02 (22.5, 124.0), B05 (72.5, 74.0),        |
-   |        |      | B07 (72.5, 174.0), B08 (122.5, 24.0), B10 (122.5, 124.0),     |
-   |        |      | B13 (172.5, 74.0), B15 (172.5, 174.0), B18 (222.5, 124.0),    |
-   |        |      | B21 (272.5, 74.0), B26 (322.5, 124.0), B29 (372.5, 74.0)      |
+   | VDD    | 12   | B00 (26.5, 26.0), B02 (26.5, 126.0), B05 (76.5, 76.0),        |
+   |        |      | B07 (76.5, 176.0), B08 (126.5, 26.0), B10 (126.5, 126.0),     |
+   |        |      | B13 (176.5, 76.0), B15 (176.5, 176.0), B18 (226.5, 126.0),    |
+   |        |      | B21 (276.5, 76.0), B26 (326.5, 126.0), B29 (376.5, 76.0)      |
    +--------+------+---------------------------------------------------------------+
-   | VDD_SW | 4    | B16 (222.5, 24.0) over q2, B23 (272.5, 174.0) over q6,        |
-   |        |      | B24 (322.5, 24.0) over q3, B31 (372.5, 174.0) over q7         |
+   | VDD_SW | 4    | B16 (226.5, 26.0) over q2, B23 (276.5, 176.0) over q6,        |
+   |        |      | B24 (326.5, 26.0) over q3, B31 (376.5, 176.0) over q7         |
    +--------+------+---------------------------------------------------------------+
    | VSS    | 16   | Every other site: B01, B03, B04, B06, B09, B11, B12, B14,     |
    |        |      | B17, B19, B20, B22, B25, B27, B28, B30                        |
@@ -255,7 +255,7 @@ those of the build of runs 07 (commit 8249293): ``vagos_disp_bumps.csv`` and
 
    Bump map of vagos_disp: pads by net over the tiles, west tiles on VDD (grey)
    and east tiles on VDD_SW (orange). Drawn by ``scripts/handoff/bump_picture.py``
-   from ``vagos_disp_bumps.csv`` of the build of runs 07 (commit 8249293);
+   from ``vagos_disp_bumps.csv`` of the build of runs 13 (commit 421d4d8);
    ``make handoff-doc-picture`` draws it again into ``doc/images``.
 
 
@@ -340,8 +340,8 @@ following table.
 Each view is read back once as the chip reads it, in the sessions of the
 following table. A view that is missing, a read that fails or a check that
 fails ends ``make handoff`` with an error; ``handoff.tsv`` gives each view's
-result. The counts in the table are those of the build of runs 07 (commit
-8249293), from ``readback/*.tsv``.
+result. The counts in the table are those of the build of runs 13 (commit
+421d4d8), from ``readback/*.tsv``.
 
 .. table:: Read-back sessions
 
@@ -349,7 +349,7 @@ result. The counts in the table are those of the build of runs 07 (commit
    | Session                       | Reads and checks                                              | Views                       |
    +===============================+===============================================================+=============================+
    | Layout tool, one mode and     | Kit and tile LEF, Liberty of the corner, the top netlist      | ``vagos_disp.v``, SPEF of   |
-   | corner a session: ``func`` at | linked (70,908 instances, 8 tiles), the top's SPEF, the       | the top, the three SDC,     |
+   | corner a session: ``func`` at | linked (72,705 instances, 8 tiles), the top's SPEF, the       | the top, the three SDC,     |
    | SS, ``func_swoff`` at TT,     | mode's SDC, the UPF: domains, PD_SW's elements, the isolation | UPF                         |
    | ``shift`` at FF               | strategy and its control net in the netlist                   |                             |
    +-------------------------------+---------------------------------------------------------------+-----------------------------+
@@ -405,8 +405,8 @@ The block relies on the following from its neighbours and the chip.
   counted as section 8 gives them.
 * No input is driven faster than through BUFx2_ASAP7_75t_R with its wire,
   and no input changes earlier than its minimum budget after the edge: with
-  the inputs' driving cell taken away, hold into the dispatch FIFO misses by
-  2.5 ps at FF (section 8.2).
+  the inputs' driving cell taken away, hold into the dispatch FIFO keeps
+  only 1.2 ps at FF (section 8.2).
 
 
 8 Port budgets by mode
@@ -425,8 +425,8 @@ mode with the reference register written in, so that they source nothing.
   clock pin.
 * The constraints name one reference register a clock, the top register
   nearest that mean at every corner:
-  ``u_dispatch.u_fifo.match_class_high_o[51]$_DFF_P_/CLK`` for ``core_clk``
-  and ``u_rp_front.rdata_q[7]$_SDFFE_PP0P_/CLK`` for ``rp_clk``.
+  ``u_dispatch.u_xbar.head_q[725]$_DFF_P_/CLK`` for ``core_clk`` and
+  ``u_rp_front.wdata_q[9]$_DFFE_PP_/CLK`` for ``rp_clk``.
 * A chip that times the block flat with the hand-off netlists and SPEF uses
   that register's arrival at each corner, as sign-off does. A chip that
   budgets its neighbours from the clock pin adds the latency of the following
@@ -438,20 +438,20 @@ mode with the reference register written in, so that they source nothing.
    | Clock    | Corner | Top registers' mean | Reference register      | Reference against mean   |
    |          |        | (ps)                | (ps)                    | (ps)                     |
    +==========+========+=====================+=========================+==========================+
-   | core_clk | SS     | 444.2               | 444.2                   | +0.1                     |
+   | core_clk | SS     | 436.5               | 436.5                   | -0.0                     |
    +----------+--------+---------------------+-------------------------+--------------------------+
-   | core_clk | TT     | 339.1               | 339.2                   | +0.1                     |
+   | core_clk | TT     | 331.3               | 331.3                   | +0.0                     |
    +----------+--------+---------------------+-------------------------+--------------------------+
-   | core_clk | FF     | 279.9               | 279.9                   | -0.1                     |
+   | core_clk | FF     | 271.9               | 271.9                   | -0.0                     |
    +----------+--------+---------------------+-------------------------+--------------------------+
-   | rp_clk   | SS     | 421.3               | 421.8                   | +0.5                     |
+   | rp_clk   | SS     | 420.4               | 420.5                   | +0.0                     |
    +----------+--------+---------------------+-------------------------+--------------------------+
-   | rp_clk   | TT     | 312.8               | 312.7                   | -0.1                     |
+   | rp_clk   | TT     | 312.6               | 312.5                   | -0.1                     |
    +----------+--------+---------------------+-------------------------+--------------------------+
-   | rp_clk   | FF     | 248.6               | 248.1                   | -0.5                     |
+   | rp_clk   | FF     | 249.0               | 248.9                   | -0.1                     |
    +----------+--------+---------------------+-------------------------+--------------------------+
 
-The figures are those of the build of runs 07 (commit 8249293),
+The figures are those of the build of runs 13 (commit 421d4d8),
 ``clock_reference.tsv`` of ``make handoff``, from the same sessions as
 section 3. Each constraints file states them in its header.
 
@@ -514,20 +514,24 @@ except the clocks is driven by BUFx2_ASAP7_75t_R and every output loaded with
 * The table is printed by ``make handoff-figures`` from the three files.
 * The minimum budget of 0 ps on ``disp_slot_i`` leaves the least hold margin.
   In the session that writes the FF model, whose constraints have no driving
-  cell on the inputs, hold from ``disp_slot_i[216]`` into the dispatch FIFO
-  (``u_dispatch.u_fifo.slot_q[984]``) misses by 2.5 ps at FF in the layout
-  tool's timer (``work/liberty_FF.log`` of ``make handoff``, the build of
-  runs 07, commit 8249293). The chip therefore drives the dispatch inputs
-  through no less delay than a BUFx2_ASAP7_75t_R gives (section 7).
+  cell on the inputs, hold from ``disp_slot_i[307]`` into the dispatch FIFO
+  (``u_dispatch.u_fifo.slot_q[1843]``) keeps 1.2 ps at FF in the layout
+  tool's timer, and the next two ends 1.7 and 1.8 ps (``work/liberty_FF.log``
+  of ``make handoff``, the build of runs 13, commit 421d4d8). The chip
+  therefore drives the dispatch inputs through no less delay than a
+  BUFx2_ASAP7_75t_R gives (section 7).
 
 
 9 What was run on the views
 ===========================
 
-The views of the build of runs 07 (commit 8249293) were built and read back
-by one run of ``make handoff THREADS=3`` from an empty ``build/handoff``,
-which took 14 min 8 s. Its figures are in ``handoff.tsv`` and
-``readback/*.tsv`` and are printed by ``make handoff-figures``.
+The views of the build of runs 13 were built and read back by one run of
+``make handoff THREADS=8`` from an empty ``build/handoff``, on a clean
+checkout of commit 421d4d8, which took 6 min. The layout databases are those
+of ``make signoff`` on a clean checkout of commit 83b5230 (runs 13); the
+commits between change the hand-off scripts only. Its figures are in
+``handoff.tsv`` and ``readback/*.tsv`` and are printed by
+``make handoff-figures``.
 
 9.1 Run
 -------
@@ -535,18 +539,18 @@ which took 14 min 8 s. Its figures are in ``handoff.tsv`` and
 * Every view was written and read back, and every read-back check passed:
   23 views, none failed.
 * Stand-alone SDC in sign-off's timer, worst slack against sign-off's run of
-  the same mode and corner: ``func`` at SS, setup 59.0 ps (sign-off
-  58.5 ps) and hold 28.7 ps (28.2 ps); ``func_swoff`` at TT, setup 172.2 ps
-  (172.1 ps) and hold 19.5 ps (19.2 ps); ``shift`` at FF, setup 450.1 ps
-  (450.1 ps) and hold 4.6 ps (5.2 ps).
+  the same mode and corner: ``func`` at SS, setup 31.9 ps (sign-off
+  32.3 ps) and hold 39.2 ps (39.7 ps); ``func_swoff`` at TT, setup 165.1 ps
+  (165.2 ps) and hold 25.1 ps (25.1 ps); ``shift`` at FF, setup 464.5 ps
+  (464.5 ps) and hold 10.9 ps (11.0 ps).
 * Power-down run on the hand-off netlists (``make power-off-sim``): PASSED
-  in every phase, 155 s, 4.2 GB. No unknown value reached an always-on flop
+  in every phase, 105 s, 3.8 GB. No unknown value reached an always-on flop
   or an output while VDD_SW was off, across a reset while off, or after
   power-up.
 * The same run with every clamp tied to pass (``make power-off-defeated``,
   shortened as in vagos-disp Power-Off Simulation on Netlist, section 6):
-  FAILED in 7 phases, as required, with unknown values at 5,224 always-on
-  flops and 806 output bits in the first phase off; 194 s.
+  FAILED in 7 phases, as required, with unknown values at 5,227 always-on
+  flops and 815 output bits in the first phase off; 78 s.
 * Checks of the hand-off scripts on bad inputs (``make handoff-test``): a bump
   filed under the wrong net, an exception without its reason and a helper
   variable left in an SDC each fail their script; a missing view fails the
@@ -562,9 +566,9 @@ which took 14 min 8 s. Its figures are in ``handoff.tsv`` and
   but a chip router that treats such an overlap as blocked was not tried.
 * The timing models were not compared with flat timing of the block, and the
   SDC was read in the project's two timers only. The layout tool's own timer
-  reads the same files with less setup slack than sign-off's (37.5 against
-  59.0 ps in ``func`` at SS, ``readback/top_func.tsv``); the figures compared
-  with sign-off are those of sign-off's timer.
+  reads the same files with 31.9 ps of setup slack in ``func`` at SS
+  (``readback/top_func.tsv``), against sign-off's 32.3 ps; the figures
+  compared with sign-off are those of sign-off's timer.
 * The UPF was read by the layout tool only. No power-aware simulation reads
   it: the power-down run forces the east tiles unknown from the bench, and
   does not model the current drawn by the buffers whose inputs float while
