@@ -20,3 +20,5 @@ vagos_tile_11_signoff,2026-12-22,vagos_tile,405abaf,signoff,32.4,0.0,6.6,0,0,308
 vagos_disp_11_signoff,2026-12-22,vagos_disp,405abaf,signoff,36.8,0.0,8.1,0,0,10259.7,SIGNOFF PASS; own checks all pass but the top endpoint check (55 rp_clk SE endpoints untimed by the flow SDC); fixed in 9f5dff6
 vagos_tile_12_signoff,2026-12-22,vagos_tile,9f5dff6,signoff,32.4,0.0,6.6,0,0,3084.2,SIGNOFF PASS and --release PASS; make signoff on a clean checkout; 342 hold buffers
 vagos_disp_12_signoff,2026-12-22,vagos_disp,9f5dff6,signoff,32.3,0.0,11.0,0,0,10751.0,SIGNOFF PASS and --release PASS in func func_swoff and shift; make signoff on a clean checkout exit 0 in 66 min at -j 8; drop 1.46%
+vagos_tile_13_signoff,2026-12-22,vagos_tile,83b5230,signoff,32.4,0.0,6.6,0,0,3084.2,SIGNOFF PASS; make signoff on a clean checkout; repeats runs 12 value for value
+vagos_disp_13_signoff,2026-12-22,vagos_disp,83b5230,signoff,32.3,0.0,11.0,0,0,10751.0,SIGNOFF PASS in func func_swoff and shift; make signoff on a clean checkout exit 0 in 80 min at -j 8; repeats runs 12; make handoff at 421d4d8 on its build: 23 views pass
