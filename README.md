@@ -13,7 +13,9 @@ the oldest ready op. The four east tiles sit on a supply that the chip switches 
 The tile `vagos_tile` and the top `vagos_disp` give SIGNOFF PASS in every mode (func and shift at the
 tile; func, func_swoff and shift at the top), and SIGNOFF PASS under `--release` at both levels, from
 `make signoff` on a clean checkout of commit 9f5dff6 (runs 12). Every own check of the target passes. Release
-1.0 is tag `v1.0` on commit 9f5dff6.
+1.0 is tag `v1.0` on commit 9f5dff6. Runs 13, the same target on a clean checkout of commit 83b5230 (the
+design and flow of 9f5dff6), gave every figure below again, value for value, and `make handoff` on its build
+built and read back every hand-off view.
 
 ## Targets and results
 
@@ -73,9 +75,12 @@ Closed:
   the endpoint check at both levels, the scan flush of all 32 chains, the four-state power-off run with
   every `scan_out` checked after reset, and the merged-clamp bad input, on which the clamp check fails
   as it must.
-- `make handoff` builds and reads back every view (`build/handoff/handoff.tsv`: 23 views, all pass) on a
-  clean checkout of commit 405abaf, whose layout differs from 9f5dff6's only in the top flow SDC's
-  bound on `scan_en` into the register port.
+- `make handoff` builds and reads back every view (`build/handoff/handoff.tsv`: 23 views, all pass, 6
+  minutes at 8 threads) on a clean checkout of commit 421d4d8 over the build of runs 13; the power-down
+  run passes on the shipped netlists and fails with the clamps defeated, as it must. The integration
+  notes' figures come from that run (`make handoff-figures`), and the hand-off files name the commit of
+  the checkout that built them.
+- Run records of runs 11, 12 and 13 in `runs/`.
 - `signoff/pending` is empty.
 
 Open:
@@ -83,11 +88,6 @@ Open:
   survive at the top (top run 12: 30 of 30 of all caught, one equivalent; 18 of 20 of control). Tests
   that deposit random state into the off tiles and repeat a drain request on one west queue are not yet
   in the bench. Mutant 17 is caught since the register port change.
-- `make handoff` has not been run on the build of commit 9f5dff6. The integration notes' figures come from
-  the build of runs 07 (commit 8249293), and the hand-off report's header names that build whatever
-  build it reads.
-- Runs 11 and 12 have rows in `runs/runs.csv` but no run record of their own; the figures above are read
-  from the sign-off reports of runs 12 and the log of its target.
 
 Weaknesses found and kept:
 - 5,760 top flops (FIFO slots, crossbar heads and sources, match class halves) have no reset and are
@@ -128,7 +128,7 @@ with pytest.
   (GDS, LEF with the bump pads, bump map and its picture, Liberty at SS, TT and FF, netlists and SPEF of
   both levels, UPF, one stand-alone SDC a mode), runs the power-down simulation on the netlists it ships,
   reads every view back and writes `build/handoff/handoff.tsv`; a missing or unreadable view fails it
-  (about 15 minutes). `make handoff-figures` prints the figures that the integration notes quote.
+  (about 6 minutes at 8 threads). `make handoff-figures` prints the figures that the integration notes quote.
 - `make doc-pictures` redraws `doc/images/`; `python3 scripts/excerpts.py` rewrites `runs/excerpts/`
   from the latest build and whole sign-off runs.
 
