@@ -171,6 +171,26 @@ module vagos_tb;
   end
 
   // ==========================================================================
+  // East issue monitor
+  // ==========================================================================
+
+  // While east_quiet is set no east queue may show an issue: set from a reset's A3 until an op
+  // is placed in an east queue after the next power-up (Ports and Registers, sections 10.3 and
+  // 10.4). The scoreboard also rejects an issue it cannot match; this check needs no op.
+  bit east_quiet = 1'b0;
+  int east_quiet_cycles = 0;
+
+  always @(negedge clk) begin
+    if (env != null && east_quiet) begin
+      east_quiet_cycles++;
+      if ((iss_valid_o & EAST_QUEUES) !== 8'h00) begin
+        env.error($sformatf("east issue valid %b before any op was placed in an east queue after reset",
+                            iss_valid_o & EAST_QUEUES));
+      end
+    end
+  end
+
+  // ==========================================================================
   // Helpers
   // ==========================================================================
 
@@ -199,6 +219,35 @@ module vagos_tb;
 
   task automatic reset_pulse(real low_ns);
     quiet_point();
+    rst_n = 1'b0;
+    reset_count++;
+    env.rst_low = 1'b1;
+    env.reset_fall = cycle;
+    #(low_ns);
+    quiet_point();
+    rst_n = 1'b1;
+    env.rst_low = 1'b0;
+    env.reset_rise = cycle;
+  endtask
+
+  // rst_n falls within the current clk cycle, clear of every rp_clk rising edge, so that A1 is
+  // the next clk edge and A3 the third (Ports and Registers, section 10.2). The caller stands
+  // just after a clk rising edge, as tick() leaves it; four points 0.2 ns apart span 0.6 ns of
+  // the 0.83 ns cycle, and at most two of them lie within 0.2 ns of an rp_clk edge.
+  task automatic reset_pulse_now(real low_ns);
+    real now;
+    real phase;
+    int  point;
+    point = 0;
+    forever begin
+      now = $realtime;
+      phase = now - RP_PHASE_NS - RP_PERIOD_NS * $floor((now - RP_PHASE_NS) / RP_PERIOD_NS);
+      if ((phase > 0.2 && phase < RP_PERIOD_NS - 0.2) || point == 3) begin
+        break;
+      end
+      #0.2;
+      point++;
+    end
     rst_n = 1'b0;
     reset_count++;
     env.rst_low = 1'b1;
@@ -1268,6 +1317,77 @@ module vagos_tb;
     end
   endtask
 
+  // Reset in RUN with every east queue issuing: rst_n falls 4 + delay cycles after rename stops,
+  // while each east queue still issues every cycle from its full queue. The group is powered up
+  // again at once and then given one ready op a queue.
+  task automatic east_issue_reset(int delay);
+    vagos_op ops [$];
+    int      issued [QUEUES];
+    int      waited;
+
+    power_up_east();
+    traffic_classes('{22});
+    env.cfg.unready_pct[0] = 0;
+    env.cfg.unready_pct[1] = 0;
+    env.cfg.enable = 1'b1;
+    tick(80);
+
+    // Ready ops fill the east queues; each issues every cycle up to the reset
+    traffic_off();
+    issued = env.issues_per_queue;
+    tick(4 + delay);
+    for (int q = 0; q < QUEUES; q++) begin
+      if (EAST_QUEUES[q] && env.issues_per_queue[q] - issued[q] < 3 + delay) begin
+        env.error($sformatf("east reset: q%0d issued %0d ops in the %0d cycles before the reset", q,
+                            env.issues_per_queue[q] - issued[q], 4 + delay));
+      end
+    end
+    fork
+      reset_pulse_now(RESET_NS);
+      begin
+        tick(4);
+        east_quiet = 1'b1;
+      end
+    join
+    env.cfg.unready_pct[0] = 30;
+    env.cfg.unready_pct[1] = 30;
+    wait_until_idle(300);
+    expect_pwr_stat_reset();
+    set_class(24, 8'h04);
+    set_class(25, 8'h08);
+    set_class(26, 8'h40);
+    set_class(27, 8'h80);
+    power_up_east();
+    tick(60);
+
+    // First ops placed in the east queues since the reset
+    for (int q = 0; q < 4; q++) begin
+      ops.push_back(env.push_op(24 + q));
+      ops[q].exact = 1'b1;
+    end
+    waited = 0;
+    while (ops[0].transfer < 0 && waited < 20) begin
+      tick(1);
+      waited++;
+    end
+    east_quiet = 1'b0;
+    env.note($sformatf("east issue ports checked idle for %0d cycles from A3 (reset at %0d) to the first op",
+                       east_quiet_cycles, env.reset_fall));
+    east_quiet_cycles = 0;
+    wait_until_idle(60);
+    foreach (ops[q]) begin
+      if (ops[q].issued_at < 0) begin
+        env.error($sformatf("east reset: the first op for class %0d after the power-up did not issue", 24 + q));
+      end
+    end
+    set_class(20, 8'hFF);
+    set_class(21, 8'h33);
+    set_class(22, 8'hCC);
+    set_class(23, 8'h0F);
+    traffic_classes('{20, 21, 23});
+    env.cfg.enable = 1'b1;
+  endtask
+
   task automatic test_power();
     logic [31:0] value;
     vagos_op     op;
@@ -1388,6 +1508,15 @@ module vagos_tb;
       set_class(21, 8'h33);
       set_class(22, 8'hCC);
       set_class(23, 8'h0F);
+    end
+
+    // Reset in RUN with every east queue issuing each cycle, so that the east tiles stop at A3
+    // with a grant registered; swept over three cycles. VDD_SW stays on and the group is powered
+    // up again at once. No east issue valid may show until an op placed in an east queue after
+    // the power-up issues (Ports and Registers, sections 10.3 and 10.4); then one ready op for
+    // each east queue issues contention-free.
+    for (int i = 0; i < 3; i++) begin
+      east_issue_reset(i);
     end
 
     // Reset while OFF
@@ -1690,6 +1819,208 @@ module vagos_tb;
     end
   endtask
 
+  // C1 of the register access now starting: the first clk edge after the rp_clk edge that takes
+  // the request. The core performs the access at C3, two clk edges later.
+  task automatic wait_c1(output int c1);
+    @(posedge rp_req_i);
+    @(posedge rp_clk);
+    @(posedge clk);
+    #0.05;
+    c1 = cycle;
+  endtask
+
+  // A drain request repeated on q0: qen cleared with three waiting ops in q0, set again during
+  // WDRAIN, cleared again. Each clear masks q0, so the q0-or-q1 traffic goes to q1 alone; the set
+  // during WDRAIN unmasks q0 at once; the clock runs until the last waiting op has issued and
+  // then stops (Ports and Registers, sections 9.4 and 9.5).
+  task automatic west_drain_repeat();
+    int issued [QUEUES];
+
+    traffic_off();
+    wait_until_idle(100);
+    for (int i = 0; i < 3; i++) begin
+      void'(env.push_op(40, TAG_MANUAL + 236 + i));
+    end
+    traffic_classes('{26});
+    env.cfg.valid_pct = 50;
+    env.cfg.unready_pct[0] = 0;
+    env.cfg.unready_pct[1] = 0;
+    env.cfg.enable = 1'b1;
+    tick(40);
+
+    for (int round = 0; round < 2; round++) begin
+      reg_write(ADDR_PWR_CTRL, env.pwr_ctrl_reg & ~32'h100);
+      tick(20);
+      issued = env.issues_per_queue;
+      tick(60);
+      if (env.issues_per_queue[0] != issued[0]) begin
+        env.error($sformatf("drain %0d of q0: q0 issued while masked, holding only waiting ops", round + 1));
+      end
+      if (env.issues_per_queue[1] == issued[1]) begin
+        env.error($sformatf("drain %0d of q0: q1 idle while q0 was masked", round + 1));
+      end
+      wait_queue_clock(0, 1'b1, 1);
+      if (round == 0) begin
+        // Set again while WDRAIN still waits for the three ops: RUN, q0 takes traffic at once
+        reg_write(ADDR_PWR_CTRL, env.pwr_ctrl_reg | 32'h100);
+        issued = env.issues_per_queue;
+        tick(60);
+        if (env.issues_per_queue[0] == issued[0]) begin
+          env.error("q0 took no traffic after qen was set again during WDRAIN");
+        end
+      end
+    end
+
+    // Second drain: the clock runs until the last waiting op issues, then stops
+    traffic_off();
+    for (int i = 0; i < 3; i++) begin
+      env.inject_tag(TAG_MANUAL + 236 + i);
+      tick(30);
+      if (i < 2) begin
+        wait_queue_clock(0, 1'b1, 1);
+      end
+    end
+    wait_queue_clock(0, 1'b0, 4);
+    reg_write(ADDR_PWR_CTRL, env.pwr_ctrl_reg | 32'h100);
+    wait_queue_clock(0, 1'b1, 2);
+    env.cfg.valid_pct = 100;
+    env.cfg.unready_pct[0] = 30;
+    env.cfg.unready_pct[1] = 30;
+    wait_until_idle(100);
+  endtask
+
+  // qen0 cleared against one ready op of the q0-only class 40, pushed offset cycles after C1.
+  // The op is placed in q0 before the mask and issues before the clock stops, or is matched
+  // after it and waits outside with ERR_STAT.no_queue set until qen0 is set again. Returns 1
+  // when it was placed before the mask.
+  task automatic west_race(int offset, output bit placed);
+    vagos_op op;
+    int      c1;
+
+    fork
+      reg_write(ADDR_PWR_CTRL, env.pwr_ctrl_reg & ~32'h100);
+      begin
+        wait_c1(c1);
+        tick(offset);
+        op = env.push_op(40);
+      end
+    join
+    tick(30);
+    wait_queue_clock(0, 1'b0, 2);
+    placed = op.issued_at >= 0;
+    if (!placed) begin
+      expect_err_stat(32'h0000_2801);
+    end
+    reg_write(ADDR_PWR_CTRL, env.pwr_ctrl_reg | 32'h100);
+    wait_until_idle(60);
+    if (op.issued_at < 0) begin
+      env.error($sformatf("west race at C1 + %0d: the op never issued after qen0 was set again", offset));
+    end
+    if (!placed) begin
+      reg_write(ADDR_ERR_STAT, 32'h1);
+      expect_err_stat(32'h0);
+    end
+  endtask
+
+  // The race swept from C1 + 0 to C1 + 11, so that the op's D1 cycle passes the mask's edge. An
+  // op matched in the last D1 cycle before the mask reaches q0 after the registered drained flag
+  // was taken; only the 8-cycle minimum of WDRAIN keeps the clock for it (Specification, section
+  // 8.1; Ports and Registers, sections 9.2 and 9.4). race_last is that offset.
+  int race_last = -1;
+
+  task automatic west_mask_race();
+    bit placed;
+    int after;
+
+    traffic_off();
+    wait_until_idle(100);
+    after = 0;
+    for (int offset = 0; offset < 12; offset++) begin
+      west_race(offset, placed);
+      if (placed) begin
+        race_last = offset;
+      end else begin
+        after++;
+      end
+    end
+    if (race_last < 0 || after == 0) begin
+      env.error($sformatf("west race: the sweep did not pass the mask (last placed %0d, %0d waited)",
+                          race_last, after));
+    end
+    env.note($sformatf("west race: placed in q0 up to C1 + %0d, %0d of 12 waited for qen0", race_last, after));
+  endtask
+
+  // Reset with q0 part-way through WDRAIN and q1 in WSTART. With the east group off and q1
+  // stopped, one PWR_CTRL write clears qen0 and sets qen1, and rst_n falls k = 0 to 9 cycles
+  // after C1. A3 then meets q0 from the edge that enters WDRAIN, through each of its 8 cycles, to
+  // the first cycle of WSTOP, and q1 in each of the 3 cycles of WSTART. Every reset returns both
+  // to RUN (Ports and Registers, section 10.4). Up to k = 4 the request is still high at Q3 and
+  // the write is performed again on the reset values (section 10.5), so q0 drains again from RUN
+  // and must stop with q1 running; from k = 5 the acknowledge comes first and the write is lost
+  // with the reset. q1 then takes a ready op contention-free, q0 restarts and does the same, and
+  // the next qen0 clear meets the op of the last D1 cycle before the mask, which must still be
+  // placed in q0 and issue before its clock stops.
+  task automatic west_reset_sweep();
+    vagos_op op0;
+    vagos_op op1;
+    int      c1;
+    bit      placed;
+    int      acked;
+    int      again;
+
+    traffic_off();
+    wait_until_idle(100);
+    power_down_east();
+    acked = 0;
+    again = 0;
+    for (int k = 0; k < 10; k++) begin
+      reg_write(ADDR_PWR_CTRL, env.pwr_ctrl_reg & ~32'h200);
+      wait_queue_clock(1, 1'b0, 8);
+      fork
+        reg_write(ADDR_PWR_CTRL, (env.pwr_ctrl_reg & ~32'h100) | 32'h200);
+        begin
+          wait_c1(c1);
+          tick(k);
+          reset_pulse_now(RESET_NS);
+        end
+      join
+      reg_check(ADDR_PWR_CTRL);
+      if (env.pwr_ctrl_reg[8]) begin
+        acked++;
+      end else begin
+        again++;
+      end
+      wait_queue_clock(0, env.pwr_ctrl_reg[8], 2);
+      expect_pwr_stat({8'h00, 7'b0011001, env.pwr_ctrl_reg[8], 16'h0003},
+                      $sformatf("after the reset at C1 + %0d", k));
+
+      // q1 runs unmasked, q0 restarts; each takes a ready op contention-free
+      set_class(40, 8'h01);
+      set_class(41, 8'h02);
+      op1 = env.push_op(41);
+      op1.exact = 1'b1;
+      reg_write(ADDR_PWR_CTRL, env.pwr_ctrl_reg | 32'h100);
+      wait_queue_clock(0, 1'b1, 2);
+      op0 = env.push_op(40);
+      op0.exact = 1'b1;
+      wait_until_idle(60);
+      if (op0.issued_at < 0 || op1.issued_at < 0) begin
+        env.error($sformatf("reset at C1 + %0d: q0 or q1 did not take its op after the reset", k));
+      end
+      west_race(race_last, placed);
+      if (!placed) begin
+        env.error($sformatf("reset at C1 + %0d: the op of C1 + %0d waited, as it did not before the reset",
+                            k, race_last));
+      end
+    end
+    if (acked == 0 || again == 0) begin
+      env.error($sformatf("west reset sweep: %0d writes acknowledged before the reset, %0d performed again",
+                          acked, again));
+    end
+    env.note($sformatf("west reset sweep: %0d writes performed again after the reset, %0d acknowledged before it",
+                       again, acked));
+  endtask
+
   task automatic test_clock_enable();
     int issued [QUEUES];
     int transfers;
@@ -1785,6 +2116,10 @@ module vagos_tb;
       reg_write(ADDR_PWR_CTRL, env.pwr_ctrl_reg | (32'h100 << q));
       wait_queue_clock(q, 1'b1, 2);
     end
+
+    west_drain_repeat();
+    west_mask_race();
+    west_reset_sweep();
     finish_run();
   endtask
 
