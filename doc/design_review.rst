@@ -282,12 +282,19 @@ Bench runs are named as in the testbench.
    |       | arrival, 7.1 ps from the flat      |          |                                  |                                  |                                    |
    |       | reference.                         |          |                                  |                                  |                                    |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
-   | DR-27 | Three drawn mutants survive at the | Minor    | None for 98 and 108 yet: the     | Sign-off mutant check at the top | Open: mutant 17 caught since the   |
-   |       | top: a lost reset of the request   |          | deposit of random state into the |                                  | register port change; 98 (drain    |
-   |       | synchroniser's first stage, a lost |          | off tiles and a repeated drain   |                                  | counter clear) and 108 (east issue |
-   |       | clear of a west drain counter, a   |          | request are not yet in the bench |                                  | valid reset) survive (top run 12). |
-   |       | lost reset of an east tile's issue |          |                                  |                                  | Reasons in Section 3 of the runs   |
-   |       | valid flop.                        |          |                                  |                                  | 05 record.                         |
+   | DR-27 | Three drawn mutants survive at the | Minor    | Better tests; design and draw    | power and clock_enable runs;     | Open, listed: 17 caught since the  |
+   |       | top: a lost reset of the request   |          | unchanged. Power run: a reset in | sign-off mutant check at the top | register port change; 98 and 108   |
+   |       | synchroniser's first stage, a lost |          | RUN while every east queue       |                                  | survive the new runs (mutant check |
+   |       | clear of a west drain counter, a   |          | issues, then power-up, each east |                                  | on the bench commit, 18 of 20).    |
+   |       | lost reset of an east tile's issue |          | issue port held at 0 until an op |                                  | Neither changes a port: the count  |
+   |       | valid flop.                        |          | enters an east queue. Clock      |                                  | is read only in WDRAIN and WSTART, |
+   |       |                                    |          | enable run: west drains          |                                  | each entered with it cleared; an   |
+   |       |                                    |          | repeated, cancelled in WDRAIN,   |                                  | east tile's reset spans at least   |
+   |       |                                    |          | raced against a placed op, and   |                                  | four clock edges of UP_CLK, so the |
+   |       |                                    |          | reset part-way in WDRAIN and     |                                  | issue valid flop loads 0 from the  |
+   |       |                                    |          | WSTART. No state deposit: a      |                                  | cleared grants before the clamps   |
+   |       |                                    |          | write into the DUT's hierarchy   |                                  | open (Specification, 8.1).         |
+   |       |                                    |          | breaks the netlist benches.      |                                  |                                    |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
    | DR-28 | A reset of the register port alone | Critical | A request rises only while done  | reset run, each domain alone in  | Passes: reset run and model tests; |
    |       | with clk stopped leaves the done   |          | is low and an acknowledge needs  | traffic with an access in the    | top run 12 bench 12 of 12. RTL     |

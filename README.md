@@ -85,9 +85,11 @@ Closed:
 
 Open:
 - Mutants 98 (the clear of a west drain counter) and 108 (the reset of `u_tile2`'s issue valid flop)
-  survive at the top (top run 12: 30 of 30 of all caught, one equivalent; 18 of 20 of control). Tests
-  that deposit random state into the off tiles and repeat a drain request on one west queue are not yet
-  in the bench. Mutant 17 is caught since the register port change.
+  survive at the top (top run 13: 18 of 20 of control; 30 of 30 of all). The bench now resets in RUN
+  with the east queues issuing and watches their issue ports through power-up, and repeats, cancels,
+  races and resets west drains part-way; the mutant check on that bench (commit deb42e9) still finds
+  both survivors. Neither changes a port (Design Review, DR-27). The bench deposits no random state into
+  the off tiles: a write into the design's hierarchy breaks the netlist benches.
 
 Weaknesses found and kept:
 - 5,760 top flops (FIFO slots, crossbar heads and sources, match class halves) have no reset and are
