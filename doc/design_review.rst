@@ -23,6 +23,7 @@ what was checked and what was found.
 DR-21 to DR-29 come from the closure of the layout on its final outline:
 hold margins, utilisation, clamps, chain ends and the chain trace, flat hold,
 the surviving mutants, a reset of one domain alone and the instance count.
+Section 3.6 gives why the two surviving mutants of DR-27 show at no port.
 
 
 1 Severity and state
@@ -282,19 +283,14 @@ Bench runs are named as in the testbench.
    |       | arrival, 7.1 ps from the flat      |          |                                  |                                  |                                    |
    |       | reference.                         |          |                                  |                                  |                                    |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
-   | DR-27 | Three drawn mutants survive at the | Minor    | Better tests; design and draw    | power and clock_enable runs;     | Open, listed: 17 caught since the  |
-   |       | top: a lost reset of the request   |          | unchanged. Power run: a reset in | sign-off mutant check at the top | register port change; 98 and 108   |
-   |       | synchroniser's first stage, a lost |          | RUN while every east queue       |                                  | survive the new runs (mutant check |
-   |       | clear of a west drain counter, a   |          | issues, then power-up, each east |                                  | on the bench commit, 18 of 20).    |
-   |       | lost reset of an east tile's issue |          | issue port held at 0 until an op |                                  | Neither changes a port: the count  |
-   |       | valid flop.                        |          | enters an east queue. Clock      |                                  | is read only in WDRAIN and WSTART, |
-   |       |                                    |          | enable run: west drains          |                                  | each entered with it cleared; an   |
-   |       |                                    |          | repeated, cancelled in WDRAIN,   |                                  | east tile's reset spans at least   |
-   |       |                                    |          | raced against a placed op, and   |                                  | four clock edges of UP_CLK, so the |
-   |       |                                    |          | reset part-way in WDRAIN and     |                                  | issue valid flop loads 0 from the  |
-   |       |                                    |          | WSTART. No state deposit: a      |                                  | cleared grants before the clamps   |
-   |       |                                    |          | write into the DUT's hierarchy   |                                  | open (Specification, 8.1).         |
-   |       |                                    |          | breaks the netlist benches.      |                                  |                                    |
+   | DR-27 | Three drawn mutants survive at the | Minor    | None: design and draw unchanged. | Sign-off mutant check at the     | Open: mutant check on commit       |
+   |       | top: a lost reset of the request   |          | No input sequence at the ports   | top; power run (reset in RUN     | deb42e9 passes, all 100% (30 of    |
+   |       | synchroniser's first stage, a lost |          | with ``scan_en`` at 0 tells 98   | with every east queue issuing);  | 30), control 90% (18 of 20), in    |
+   |       | clear of a west drain counter, a   |          | or 108 apart (this review, 3.6). | clock_enable run (repeated       | 539 s; 98 and 108 survive, listed  |
+   |       | lost reset of an east tile's issue |          | The bench does not reach inside  | drain, mask race, reset in       | with the tests tried (3.6).        |
+   |       | valid flop.                        |          | dut, so the off tiles get no     | WDRAIN and WSTART)               | Coverage as before: lines 99.114%, |
+   |       |                                    |          | deposited state; the power run   |                                  | branches 97.487%. Mutant 17 caught |
+   |       |                                    |          | stops them with grants set.      |                                  | since the register port change.    |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
    | DR-28 | A reset of the register port alone | Critical | A request rises only while done  | reset run, each domain alone in  | Passes: reset run and model tests; |
    |       | with clk stopped leaves the done   |          | is low and an acknowledge needs  | traffic with an access in the    | top run 12 bench 12 of 12. RTL     |
@@ -415,3 +411,65 @@ Bench runs are named as in the testbench.
   model's reset tests (transfers through assertion and release, no transfer
   into the FIFO in reset). The stricter test of DR-14 stays as a listed
   expected failure.
+
+3.6 DR-27 Surviving mutants 98 and 108
+--------------------------------------
+
+* Checked, mutant 98: the reset of ``west_count_q`` in ``vagos_pwr_seq`` is
+  lost (the assignment in the reset branch stuck at 0). The count is read
+  only in WDRAIN and WSTART. Every entry into either is a state change, at
+  which the count loads 0 in both designs. The same reset branch loads RUN
+  into the state, and RUN is left only by a state change. So in every
+  reachable cycle in WDRAIN or WSTART the count equals the design's, from a
+  start of zeros and after every reset, and no output differs.
+* Checked, mutant 108: the reset of ``iss_valid_q`` in ``u_tile2`` is lost,
+  so the flop loads the OR of the grant flops at every tile edge. It differs
+  from the design only after a tile edge in reset that finds a grant flop
+  set, and only until the next tile edge, since that reset edge clears the
+  grant flops. In a core reset the tile's clock enable falls at A3 with its
+  reset flop, and the gate passes no edge after that, so the tile sees no
+  edge in reset (Ports and Registers, 10.2 and 10.4). At power-up it sees
+  reset at five edges, in UP_CLK and the first cycle of UP_RST, and the
+  clamps stay on until UP_ISO, four edges after the second (Ports and
+  Registers, 9.2). An abort to OFF leaves the 1 behind closed clamps until
+  the first edge of the next power-up clears it. ``iss_valid_o[2]``, the
+  ready bits of ``iss_op_o[2]`` and the drained flag read the flop only
+  through its clamp, so no output differs.
+* Checked: ``scan_en`` = 1 opens the clamps (8.4) and the tile clock gates.
+  Raised for three cycles in OFF after a reset in RUN, in a build outside
+  the bench, it shows the off tiles' issue valid flops at ``iss_valid_o`` in
+  its first cycle in the design and the mutant alike, and ``iss_valid_o[2]``
+  at 1 in its second cycle in the mutant alone. No specified value covers
+  that cycle: ``scan_en`` = 1 also selects the scan input of every scan
+  flop, which the RTL leaves out, and it is 0 in functional use (Ports and
+  Registers, 11). The bench keeps it at 0.
+* Checked: the bench deposits no state into the off tiles. The sign-off's
+  bench rules bar references inside ``dut``, and the same bench runs on the
+  netlists, where the top's flops are cells. The power run reaches that
+  state from the ports: each east tile stops at A3 with a grant flop and its
+  issue valid flop at 1, seen in a build with a probe of the tile's flops
+  that the bench does not keep.
+* Found: no input sequence at the ports with ``scan_en`` = 0 tells either
+  mutant from the design; both stay listed. Two PWR_CTRL writes are
+  performed at least 10 ``rp_clk`` periods (60 ``core_clk`` cycles) apart
+  (Ports and Registers, 8.1 and 8.2), more than the 8 cycles of the drain
+  count, so a qen bit set again never meets WDRAIN with its count part-way;
+  only a reset does, which the clock_enable run applies.
+* Covered by: the power run, with a reset in RUN while every east queue
+  issues each cycle, at three phases, the east issue ports checked at 0 for
+  465 to 469 cycles from A3 to the first op after the power-up, and one
+  ready op per east queue issued contention-free after it. The clock_enable
+  run, with the drain of q0 cleared, set again in WDRAIN and cleared again;
+  a q0-only op raced against the mask from C1 + 0 to C1 + 11 (placed up to
+  C1 + 1); and a reset with q0 in each of the 8 cycles of WDRAIN and q1 in
+  each of the 3 of WSTART, the held write performed again after 5 resets and
+  lost with 5, each followed by contention-free ops in q0 and q1 and the
+  race at C1 + 1. Hand-made copies of both mutants (98 as the count holding
+  through reset, 108 in ``u_tile2`` alone) pass all twelve runs. A WDRAIN
+  without its 8-cycle minimum fails the race, and the east check fails when
+  armed before A3. The mutant check on commit deb42e9 (lock, design, bench,
+  coverage and mutants, -j 4, 539 s): all 100% (30 of 30), control 90% (18
+  of 20), 98 and 108 survive; lines 99.114% (671 of 677) and branches
+  97.487% (194 of 199), the same uncovered points as before; bench 12 of 12.
+  The tile's check on the same commit and bench (208 s): mutants all 100%
+  (30 of 30), control 100% (20 of 20), lines and branches 100%.

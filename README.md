@@ -88,7 +88,7 @@ Open:
   survive at the top (top run 13: 18 of 20 of control; 30 of 30 of all). The bench now resets in RUN
   with the east queues issuing and watches their issue ports through power-up, and repeats, cancels,
   races and resets west drains part-way; the mutant check on that bench (commit deb42e9) still finds
-  both survivors. Neither changes a port (Design Review, DR-27). The bench deposits no random state into
+  both survivors. Neither changes a port (Design Review, DR-27 and section 3.6). The bench deposits no random state into
   the off tiles: a write into the design's hierarchy breaks the netlist benches.
 
 Weaknesses found and kept:
