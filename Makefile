@@ -9,6 +9,7 @@ include flow/vagos_tile.mk
 include tb/netlist/scan_flush/scan_flush.mk
 include tb/netlist/power_off/power_off.mk
 include flow/handoff.mk
+include flow/eco1.mk
 
 .PHONY: all test ci model bench bench-tile signoff clean doc-pictures
 
