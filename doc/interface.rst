@@ -470,7 +470,9 @@ change at the next edge sees ``rp_ack_o`` launched at E + 4, lowers
 
 The registers are listed in the following table. Addresses are word
 addresses on ``rp_addr_i``, data is 32 bits, and bits not listed read 0 and
-ignore writes. Unlisted addresses (0x4B to 0xFF) read 0 and ignore writes.
+ignore writes. Unlisted addresses (0x4C to 0xFF) read 0 and ignore writes.
+Release 1.1 adds STALL_CNT at 0x4B; in release 1.0 the unlisted addresses
+are 0x4B to 0xFF.
 
 .. table:: Register map
 
@@ -491,6 +493,9 @@ ignore writes. Unlisted addresses (0x4B to 0xFF) read 0 and ignore writes.
    +--------------+-----------+----------------------------------------+-------------+-------------------------+
    | 0x4A         | ERR_STAT  | [0] no_queue, [13:8] class             | 0x0000_0000 | read, write 1 to clear  |
    |              |           |                                        |             | bit 0                   |
+   +--------------+-----------+----------------------------------------+-------------+-------------------------+
+   | 0x4B         | STALL_CNT | [31:0] stall cycles counted (release   | 0x0000_0000 | read, a write of any    |
+   |              |           | 1.1)                                   |             | value clears            |
    +--------------+-----------+----------------------------------------+-------------+-------------------------+
 
 8.4 CLASS and THRESH
@@ -558,6 +563,31 @@ following table.
 * When a pulse and a write 1 to clear act at the same edge, the set wins.
   ``no_queue`` stays 1 and ``class`` takes the class of the new pulse
   (section 13).
+
+8.7 STALL_CNT
+-------------
+
+STALL_CNT is added by release 1.1. It counts the ``core_clk`` cycles in which
+the block stalls rename.
+
+* A cycle counts when ``disp_stall_o`` = 1 in it (all eight bits are equal,
+  section 5.2), whether or not rename offers a slot.
+* Cycles count alike in ``func`` and ``func_swoff``. No count is defined in
+  ``shift``.
+* The count holds at 0xFFFF_FFFF and never wraps.
+* A write of any value clears it. The write data is not read, so the write
+  data bits that no register uses stay unread.
+* The core reset clears it (edges A3 to R2, section 10.2). The stall of the
+  reset sequence, in the cycles that end at edges A4 to R4, is never counted.
+  With no transfer after a reset, the first read after it returns 0. This
+  holds for a reset of the core domain alone too (section 10.6).
+* The stall of the cycle that ends at core edge k is counted at edge k + 1.
+* A read performed at core edge C3 (section 8.2) returns the count in the
+  cycle before C3. It holds the stall cycles that end at or before edge
+  C3 − 2, counted since the last reset or clear.
+* A clear performed at core edge C3 leaves the count at 0 after C3. The stall
+  cycle that ends at C3 − 1, whose count falls on C3, is lost. The cycle that
+  ends at C3 is counted at C3 + 1 (section 13).
 
 
 9 Power states
@@ -1113,6 +1143,16 @@ gives what a testbench may rely on.
    +-----------------------------------+-----------------------------------------------------------------------+
    | A second register request before  | Not allowed by the protocol. The block serves requests one at a time. |
    | ``rp_ack_o`` falls                |                                                                       |
+   +-----------------------------------+-----------------------------------------------------------------------+
+   | A STALL_CNT clear performed at    | The clear wins. The count is 0 after C3, and that stall cycle is      |
+   | core edge C3 and a stall cycle    | lost (section 8.7).                                                   |
+   | counted at C3                     |                                                                       |
+   +-----------------------------------+-----------------------------------------------------------------------+
+   | A STALL_CNT read while the block  | The read returns the count in the cycle before the core edge C3 that  |
+   | stalls                            | performs it: the stall cycles that end at or before C3 − 2. Since C3  |
+   |                                   | lies between two ``rp_clk`` edges (section 8.2), a testbench bounds   |
+   |                                   | the value by the stall cycles before the request and before the       |
+   |                                   | acknowledge.                                                          |
    +-----------------------------------+-----------------------------------------------------------------------+
 
 14 The tile at its own ports

@@ -1294,3 +1294,87 @@ given in the following table.
   range, so the chains set no bound on it.
 * The parameter is set in the package and the tile default together. The
   hardened tile is instantiated with no parameter override.
+
+
+17 Release 1.1: stall counter by ECO
+====================================
+
+Release 1.1 adds one register, STALL_CNT (Ports and Registers, section 8.7),
+as a functional ECO on the routed top database of release 1.0. The 1.0 RTL,
+scripts and sign-off configurations stay as they are, so ``make signoff``
+still rebuilds and signs off 1.0. The tile and its views are those of 1.0.
+
+17.1 Logic
+----------
+
+* The counter is the module ``vagos_stall_cnt`` with parameters ``WIDTH``
+  (32) and ``SEGMENT_W`` (8). It sits inside the register file as
+  ``u_regs.u_stall_cnt``.
+* ``armed_q`` loads the pipeline's reset flop, so it is 1 from after R4. It
+  holds the stall of the reset sequence out of the count (Design Review,
+  DR-32).
+* ``stall_q`` is a retiming flop beside the counter. It loads ``disp_stall_o[0]``
+  AND ``armed_q``, and the count increments when it is 1. The stall flop at
+  the west edge reaches it flop to flop, over about 100 um, so the wire has a
+  whole cycle and the increment starts from a local flop (DR-31). A stall
+  cycle is therefore counted one edge after it ends.
+* The count is four 8-bit segments. Each segment has a flag that is 1 while
+  the segment holds all ones. The carry into a segment is the count enable
+  ANDed with the flags below it, and the hold at 0xFFFF_FFFF is the AND of
+  the four flags. No path runs through all 32 bits. A plain 32-bit
+  incrementer synthesised with the 1.0 settings missed setup by 299 ps after
+  placement, and two 16-bit halves by 6 ps of margin only.
+* A write of any value to 0x4B clears all segments and flags. The read data
+  takes the count at 0x4B through one OR gate at each ``rdata_q`` data
+  input, since every 1.0 field decodes to another address.
+* The ECO adds 38 flops: 32 count bits, 4 segment flags, ``armed_q`` and
+  ``stall_q``.
+
+17.2 ECO stages
+---------------
+
+The ECO runs in two stages on the 1.0 final top database, which make
+rebuilds from the 1.0 scripts and never copies.
+
+1. Patch. The patched RTL is synthesised with the 1.0 command and settings.
+   The fan-in cones of the new registers are copied from that netlist into
+   the database, their inputs joined to the 1.0 registers and ports of the
+   same names. The read gates are added at each ``rdata_q`` data input. The
+   new cells are placed in free sites around the register file's read-data
+   flops, with every 1.0 cell locked, and fill is taken out only in those
+   windows. The new flops join the four small ``core_clk`` leaves next to
+   the register file, at most 12 on each, and the leaves' buffers stay. They
+   are stitched into chain 30 next to ``u_regs.rdata_q[4]``. New nets and
+   nets whose pins changed lose their wires and are routed again,
+   incrementally.
+2. Repair. Every 1.0 cell and every untouched net is held dont_touch. Touched
+   nets are the nets whose pins changed and every data net of the sinks of a
+   leaf that gained a load (DR-33). Repair adds buffers on touched nets and
+   resizes new cells only, with setup aimed 5 ps past zero and hold at
+   10 ps on the touched registers' ends.
+
+1.0's final stage then writes DEF, netlist, stream, SPEF and SDC of the ECO
+database, and the tile's stream is merged as for 1.0.
+
+17.3 Bounds
+-----------
+
+The plan bounds the change as given in the following table. The ECO's
+sign-off configuration holds them as goals, and its frozen check keeps the
+pins, their order, the outline and the placement of every 1.0 cell.
+
+.. table:: ECO bounds
+
+   +----------------+-------+--------------------------------------------------------------------------+
+   | Figure         | Bound | Derivation                                                               |
+   +================+=======+==========================================================================+
+   | cells_added    | 400   | 38 flops, about 170 gates of the counter's cones, 69 read gates and up   |
+   |                |       | to 120 buffers of repair                                                 |
+   +----------------+-------+--------------------------------------------------------------------------+
+   | cells_removed  | 0     | Logic is added only; no 1.0 cell is replaced                             |
+   +----------------+-------+--------------------------------------------------------------------------+
+   | cells_moved    | 0     | 1.0 cells are locked while the new ones are legalised                    |
+   +----------------+-------+--------------------------------------------------------------------------+
+   | nets_rerouted  | 800   | About 330 new nets and nets with new pins, the repair's nets, and        |
+   |                |       | neighbours that the router moves to clear its violations                 |
+   +----------------+-------+--------------------------------------------------------------------------+

@@ -131,16 +131,17 @@ index 990cc1d..9515d59 100644
    // Done level and held read data; a write returns zero
 diff --git a/rtl/vagos_stall_cnt.sv b/rtl/vagos_stall_cnt.sv
 new file mode 100644
-index 0000000..83945dd
+index 0000000..e6e1033
 --- /dev/null
 +++ b/rtl/vagos_stall_cnt.sv
-@@ -0,0 +1,50 @@
+@@ -0,0 +1,69 @@
 +// ============================================================================
 +// vagos_stall_cnt.sv
 +// Dispatch stall counter beside the register file
 +// ============================================================================
 +module vagos_stall_cnt #(
-+  parameter int WIDTH = 32
++  parameter int WIDTH     = 32,
++  parameter int SEGMENT_W = 8     // WIDTH is a multiple of it
 +) (
 +  input  logic             clk,
 +  input  logic             rst_ni,
@@ -154,9 +155,14 @@ index 0000000..83945dd
 +  output logic [WIDTH-1:0] count_o
 +);
 +
-+  logic             armed_q;
-+  logic             stall_q;
-+  logic [WIDTH-1:0] count_q;
++  localparam int SEGMENTS = WIDTH / SEGMENT_W;
++  localparam logic [SEGMENT_W-1:0] NEXT_TO_LAST = {{(SEGMENT_W-1){1'b1}}, 1'b0};
++
++  logic                               armed_q;
++  logic                               stall_q;
++  logic [SEGMENTS-1:0][SEGMENT_W-1:0] segment_q;
++  logic [SEGMENTS-1:0]                full_q;
++  logic [SEGMENTS-1:0]                carry;
 +
 +  // The stall of the reset sequence is held out: the pipeline's reset flop is 1 from after R3,
 +  // so this flop is 1 from after R4. It needs no reset of its own: it is 0 after every edge
@@ -171,17 +177,30 @@ index 0000000..83945dd
 +    stall_q <= stall_i & armed_q;
 +  end
 +
-+  // A clear wins over a count at the same edge; the count holds at all ones
-+  always_ff @(posedge clk) begin
-+    if (!rst_ni) begin
-+      count_q <= '0;
-+    end else if (clear_i) begin
-+      count_q <= '0;
-+    end else if (stall_q && count_q != '1) begin
-+      count_q <= count_q + WIDTH'(1);
++  // Segments with a flag each that holds "all ones": the carry into a segment and the hold at the
++  // top value read flags, not a compare of the whole count, so no path runs through 32 bits
++  always_comb begin
++    carry[0] = stall_q & ~(&full_q);
++    for (int segment = 1; segment < SEGMENTS; segment++) begin
++      carry[segment] = carry[segment-1] & full_q[segment-1];
 +    end
 +  end
 +
-+  assign count_o = count_q;
++  // A clear wins over a count at the same edge; the count holds at all ones
++  always_ff @(posedge clk) begin
++    if (!rst_ni || clear_i) begin
++      segment_q <= '0;
++      full_q    <= '0;
++    end else begin
++      for (int segment = 0; segment < SEGMENTS; segment++) begin
++        if (carry[segment]) begin
++          segment_q[segment] <= segment_q[segment] + SEGMENT_W'(1);
++          full_q[segment]    <= segment_q[segment] == NEXT_TO_LAST;
++        end
++      end
++    end
++  end
++
++  assign count_o = segment_q;
 +
 +endmodule

@@ -39,3 +39,75 @@ eco1-synth: eco1-src
 	  -files "$(ECO1_RTL)" -sdc $(DISP_SDC) -sdc_dir $(SIGNOFF_SDC_DIR) \
 	  -libs "$(LIBS_SS) $(TILE_LIB_SS)" -lefs "$(KIT_LEFS) $(TILE_LEF)" -dont_use "$(SYNTH_DONT_USE)" \
 	  -out $(ECO1_BUILD)/1_synth.v -reports $(ECO1_REPORTS)
+
+# ============================================================================
+# ECO stages on the 1.0 final top database
+# ============================================================================
+ECO1_START := $(DISP_BUILD)/final.odb
+ECO1_FLOW  := flow/eco1
+
+.PHONY: eco1-cones eco1-patch
+
+# Fan-in cones of the new registers in the patched synthesis
+eco1-cones: eco1-synth
+	@$(DISP_STAGE) --stage $(ECO1_BUILD)/1_cones \
+	  --in $(ECO1_BUILD)/1_synth.v $(ECO1_FLOW)/cones.py \
+	  --out $(ECO1_BUILD)/1_cones.tcl \
+	  -- $(PYTHON) $(ECO1_FLOW)/cones.py $(ECO1_BUILD)/1_synth.v u_regs.u_stall_cnt. $(ECO1_BUILD)/1_cones.tcl $(LIBS_SS)
+
+# New cells placed, clocked, stitched and routed on the 1.0 database
+eco1-patch: eco1-cones
+	@$(DISP_STAGE) --stage $(ECO1_BUILD)/1_patch \
+	  --in $(ECO1_START) $(ECO1_BUILD)/1_cones.tcl $(DISP_BUILD)/4_place.scan $(ECO1_FLOW)/1_patch.tcl $(DISP_COMMON) $(TILE_LIB_FF) \
+	  --out $(ECO1_BUILD)/1_patch.odb $(ECO1_BUILD)/final.scan $(ECO1_BUILD)/1_patch.touched \
+	  -- $(DISP_ENV_CORNERS) BUILD=$(ECO1_BUILD) START=$(ECO1_START) CONES=$(ECO1_BUILD)/1_cones.tcl \
+	  SCAN_IN=$(DISP_BUILD)/4_place.scan $(LAYOUT) $(ECO1_FLOW)/1_patch.tcl
+
+.PHONY: eco1-repair
+# Timing repair on new and touched nets, then routing of the repairs
+eco1-repair: eco1-patch
+	@$(DISP_STAGE) --stage $(ECO1_BUILD)/2_repair \
+	  --in $(ECO1_BUILD)/1_patch.odb $(ECO1_BUILD)/1_patch.touched $(ECO1_FLOW)/2_repair.tcl $(DISP_COMMON) $(TILE_LIB_FF) \
+	  --out $(ECO1_BUILD)/2_repair.odb \
+	  -- $(DISP_ENV_CORNERS) BUILD=$(ECO1_BUILD) TOUCHED=$(ECO1_BUILD)/1_patch.touched \
+	  $(LAYOUT) $(ECO1_FLOW)/2_repair.tcl
+
+# ============================================================================
+# Hand-off files of the ECO database, as 1.0's final stage writes them
+# ============================================================================
+ECO1_FINAL := $(addprefix $(ECO1_BUILD)/final.,odb def v spef sdc) $(ECO1_BUILD)/7_top.gds
+
+.PHONY: eco1 eco1-final eco1-flat eco1-picture
+
+eco1: eco1-final eco1-flat eco1-picture
+
+# 1.0's 7_final.tcl on the repaired database: DEF, netlist, stream, SPEF, SDC and clock reports
+eco1-final: eco1-repair
+	@test -f $(TILE_GDS) || { echo "eco1: no routed tile stream $(TILE_GDS); make vagos_tile"; exit 1; }
+	@$(DISP_STAGE) --stage $(ECO1_BUILD)/7_final \
+	  --in $(ECO1_BUILD)/2_repair.odb $(DISP_FLOW)/7_final.tcl flow/common/clock_report.tcl $(DISP_COMMON) $(TILE_LIB_FF) \
+	  --out $(ECO1_FINAL) \
+	  -- $(DISP_ENV_FINAL) BUILD=$(ECO1_BUILD) ROUTED=2_repair $(LAYOUT) $(DISP_FLOW)/7_final.tcl
+	@$(DISP_STAGE) --stage $(ECO1_BUILD)/7_gds \
+	  --in $(ECO1_BUILD)/7_top.gds $(TILE_GDS) $(DISP_FLOW)/merge_gds.py \
+	  --out $(ECO1_BUILD)/final.gds \
+	  -- $(PYTHON) $(DISP_FLOW)/merge_gds.py $(ECO1_BUILD)/7_top.gds $(TILE_GDS) $(ECO1_BUILD)/final.gds
+
+# Flat clock of the ECO top and its eight routed tiles
+eco1-flat: eco1-final
+	@$(DISP_STAGE) --stage $(ECO1_BUILD)/7_flat \
+	  --in $(ECO1_BUILD)/final.v $(ECO1_BUILD)/final.spef $(TILE_NETLIST) $(TILE_SPEF) $(DISP_FLOW)/7_flat.tcl $(DISP_SDC) \
+	  --out $(ECO1_REPORTS)/7_flat.clock.rpt \
+	  -- env SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) LIBS_SLOW="$(LIBS_SS)" LIBS_FAST="$(LIBS_FF)" \
+	  TOP_NETLIST=$(ECO1_BUILD)/final.v TOP_SPEF=$(ECO1_BUILD)/final.spef \
+	  TILE_NETLIST=$(TILE_NETLIST) TILE_SPEF=$(TILE_SPEF) SDC=$(DISP_SDC) REPORT=$(ECO1_REPORTS)/7_flat.clock.rpt \
+	  $(LAYOUT) $(DISP_FLOW)/7_flat.tcl
+
+# The routed ECO top, M8 and M9 left out as for 1.0
+eco1-picture: eco1-final
+	@$(DISP_STAGE) --stage $(ECO1_BUILD)/final_picture \
+	  --in $(ECO1_BUILD)/final.def flow/common/picture.tcl $(TILE_LEF) \
+	  --out $(ECO1_BUILD)/final.png \
+	  -- env KIT_LEFS="$(KIT_LEFS) $(TILE_LEF)" DEF=$(ECO1_BUILD)/final.def IMAGE=$(ECO1_BUILD)/final.png IMAGE_WIDTH=1600 HIDE_LAYERS="M8 M9" \
+	  $(DRAW) flow/common/picture.tcl
+

@@ -14,6 +14,31 @@ synth = "build/eco1/1_synth.v"
 def = "build/eco1/final.def"
 gds = "build/eco1/final.gds"
 
+# ============================================================================
+# The ECO against the 1.0 final database
+# ============================================================================
+[frozen]
+start = "build/vagos_disp/final.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+reason = "release 1.1 adds STALL_CNT as an ECO on the routed 1.0 top: new cells only in free sites, no 1.0 cell moved or removed"
+
+# Bounds of the ECO plan (vagos-disp Design Specification, section on release 1.1)
+[[goal]]
+figure = "cells_added"
+max = 400.0
+
+[[goal]]
+figure = "cells_removed"
+max = 0.0
+
+[[goal]]
+figure = "cells_moved"
+max = 0.0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 800.0
+
 [[macro]]
 name = "vagos_tile"
 lef = "build/vagos_tile/abstract/vagos_tile.lef"
