@@ -11,7 +11,7 @@ include tb/netlist/power_off/power_off.mk
 include flow/handoff.mk
 include flow/eco1.mk
 
-.PHONY: all test ci model bench bench-tile signoff clean doc-pictures
+.PHONY: all test ci model bench bench-tile signoff signoff-eco1 clean doc-pictures
 
 all: vagos_tile vagos_disp
 
@@ -41,8 +41,15 @@ signoff: vagos_tile vagos_disp
 	signoff run signoff/vagos_disp.toml -j $(THREADS) --record
 	$(MAKE) -k budgets endpoints scan-flush power-off-sim power-off-merged
 
+# Release 1.1 on this build's 1.0 top database: the patched copy, the ECO stages and their hand-off
+# files (flow/eco1.mk), the ECO's sign-off with --record, then its release bars and the own checks
+signoff-eco1: eco1
+	signoff run signoff/vagos_disp_eco1.toml -j $(THREADS) --record
+	signoff run signoff/vagos_disp_eco1.toml -j $(THREADS) --release --out build/signoff/vagos_disp_eco1_release
+	$(MAKE) -k eco1-checks
+
 clean:
-	rm -rf build/vagos_tile build/vagos_disp build/signoff
+	rm -rf build/vagos_tile build/vagos_disp build/signoff build/eco1
 
 # ============================================================================
 # Pictures for the documents, generated from the latest layouts

@@ -173,7 +173,8 @@ foreach inst $counter_flops {name cell pins} $eco_registers {
 # ============================================================================
 # In 1.0 every field decodes to an address other than 0x4B, so the old D is 0 whenever the new term is 1,
 # and the OR leaves every other access as it was. Flops have QN only: an address bit that is 0 in 0x4B
-# has QN = 1. read = request synchronised, not yet done, not a write, address 0x4B
+# has QN = 1. read = core reset off, request synchronised, not yet done, not a write, address 0x4B.
+# The reset term is needed since the old D is 0 in reset while the request flops may still be set
 set address_qn {}
 for {set bit 0} {$bit < 8} {incr bit} {
   lappend address_qn [pin_net [find_inst "u_rp_front.addr_q\[$bit\]\$_DFFE_PP_"] QN]
@@ -201,7 +202,18 @@ set zeros [gate AND4x1_ASAP7_75t_R eco1_read_zeros \
 set ones_n [gate OR4x1_ASAP7_75t_R eco1_read_ones_n \
   [list A [lindex $address_qn 6] B [lindex $address_qn 3] C [lindex $address_qn 1] D [lindex $address_qn 0]]]
 set held [gate AND3x1_ASAP7_75t_R eco1_read_held [list A $done_qn B $write_qn C $zeros]]
-set fresh [gate NOR2x1_ASAP7_75t_R eco1_read_fresh [list A $request_qn B $ones_n]]
+# Core reset as the reset synchroniser gives it: rst_n itself in test_mode, else its second stage
+set rst_n_net [[$block findBTerm rst_n] getNet]
+set test_mode_net [[$block findBTerm test_mode] getNet]
+set stage_qn [pin_net [find_inst "u_core_rst_sync.stage2_q\$_DFF_P_"] QN]
+foreach net [list $rst_n_net $test_mode_net $stage_qn] {
+  change $net
+}
+set rst_n_low [gate INVx1_ASAP7_75t_R eco1_read_rst_low [list A $rst_n_net]]
+set test_mode_low [gate INVx1_ASAP7_75t_R eco1_read_test_low [list A $test_mode_net]]
+set in_reset [gate AO22x1_ASAP7_75t_R eco1_read_in_reset \
+  [list A1 $test_mode_net A2 $rst_n_low B1 $test_mode_low B2 $stage_qn]]
+set fresh [gate NOR3x1_ASAP7_75t_R eco1_read_fresh [list A $request_qn B $ones_n C $in_reset]]
 set read_n [gate NAND2x1_ASAP7_75t_R eco1_read_n [list A $held B $fresh]]
 
 set bit 0
@@ -212,7 +224,8 @@ foreach flop $read_flops {
   set old_d [pin_net $flop D]
   change $old_d
   set select [gate NOR2x1_ASAP7_75t_R eco1_read_select_$bit [list A $read_n B $count_qn]]
-  set d [gate OR2x2_ASAP7_75t_R eco1_read_data_$bit [list A $old_d B $select]]
+  # LVT: the gate ends 1.0's read path, which had 28 ps of setup slack in the flow (7_final.timing.rpt)
+  set d [gate OR2x2_ASAP7_75t_L eco1_read_data_$bit [list A $old_d B $select]]
   [$flop findITerm D] disconnect
   [$flop findITerm D] connect $d
   incr bit

@@ -11,9 +11,10 @@ set reports [file join $build reports]
 set spef [file join $build 2_repair.spef]
 set drc_report [file join $reports 2_repair.drc.rpt]
 
-# Margins as in 1.0's route stage and ECO: setup aims past zero, since a reroute moves slack by a few ps,
-# and hold keeps 10 ps for the flat view, where hold inside a level read 4 to 6 ps worse
-set setup_margin 5
+# Setup aims 10 ps past zero, since a reroute moves slack by a few ps and the patch's read gate sits on
+# 1.0's read path (2_repair.before.timing.rpt); hold keeps 10 ps for the flat view, where hold inside a
+# level read 4 to 6 ps worse
+set setup_margin 10
 set hold_margin 10
 
 proc misses {} {
@@ -70,19 +71,23 @@ proc is_new {inst} {
   return [expr {[string match eco1_* $name] || [string match {u_regs.u_stall_cnt.*} $name]}]
 }
 
+# The clock tree's and the clamps' own dont_touch flags from 1.0 are kept and restored at the end
 set held 0
 set start_insts [dict create]
+set inst_flags [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
     continue
   }
   dict set start_insts $inst 1
   if {![is_new $inst]} {
+    dict set inst_flags $inst [$inst isDoNotTouch]
     $inst setDoNotTouch 1
     incr held
   }
 }
 set open_nets 0
+set net_flags [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -90,6 +95,7 @@ foreach net [$block getNets] {
   if {[dict exists $touched [$net getName]]} {
     incr open_nets
   } else {
+    dict set net_flags $net [$net isDoNotTouch]
     $net setDoNotTouch 1
   }
 }
@@ -156,12 +162,12 @@ detailed_route -check_only -output_drc $drc_report
 set violations [drc_count $drc_report]
 set faults [check_wiring]
 
-# The hold flags come off, so that later stages see the database as 1.0's flow leaves it
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
+# The hold flags come off, so that later stages see the flags as 1.0's flow left them
+dict for {inst flag} $inst_flags {
+  $inst setDoNotTouch $flag
 }
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
+dict for {net flag} $net_flags {
+  $net setDoNotTouch $flag
 }
 
 set added 0

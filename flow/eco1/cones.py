@@ -89,7 +89,7 @@ def main():
     stack = [instances[name][1]["D"] for name in registers]
     while stack:
         net = stack.pop()
-        if net in inputs or any(net in pins.values() and name in cone for name, pins in ()):
+        if net in inputs:
             continue
         if re.match(r"^\d+'", net):
             sys.exit(f"cones.py: constant {net} in a cone")
