@@ -12,16 +12,20 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 TCL = ROOT / "flow" / "common" / "endpoints.tcl"
-NETLISTS = {
-    "vagos_tile": ["build/vagos_tile/final.v"],
-    "vagos_disp": ["build/vagos_tile/final.v", "build/vagos_disp/final.v"],
-}
+TILE_NETLIST = "build/vagos_tile/final.v"
+TOP_NETLIST = "build/vagos_disp/final.v"
+LEVELS = ("vagos_disp", "vagos_tile")
 
 
-def endpoints(level, sdcs, out, threads):
+def netlists(level, tile, top):
+    """Netlists of one level, tile first; the top is linked flat with its tiles."""
+    return [tile] if level == "vagos_tile" else [tile, top]
+
+
+def endpoints(level, sdcs, out, threads, files):
     """{endpoint: timed} of one sta session; any failure of the session is an error."""
     env = dict(os.environ, LEVEL=level, SDC=" ".join(sdcs), OUT=str(out),
-               NETLISTS=" ".join(str(ROOT / n) for n in NETLISTS[level]), THREADS=str(threads))
+               NETLISTS=" ".join(str(ROOT / n) for n in files), THREADS=str(threads))
     log = out.with_suffix(".log")
     with open(log, "w") as channel:
         result = subprocess.run(["sta", "-no_splash", "-exit", str(TCL)], cwd=ROOT, env=env,
@@ -41,7 +45,10 @@ def endpoints(level, sdcs, out, threads):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", required=True, choices=sorted(NETLISTS))
+    parser.add_argument("--level", required=True, choices=LEVELS)
+    # Release 1.1 checks its ECO's top with the 1.0 tile (make eco1-checks)
+    parser.add_argument("--tile-netlist", default=TILE_NETLIST, help="tile netlist, read at both levels")
+    parser.add_argument("--top-netlist", default=TOP_NETLIST, help="top netlist, read at level vagos_disp")
     parser.add_argument("--extra-flow-sdc", nargs="*", default=[],
                         help="SDC read after the flow's, for the bad-input run")
     parser.add_argument("--out", default=None)
@@ -50,18 +57,20 @@ def main():
 
     out = pathlib.Path(args.out or ROOT / "build" / "endpoints" / args.level)
     out.mkdir(parents=True, exist_ok=True)
-    for path in NETLISTS[args.level]:
+    files = netlists(args.level, args.tile_netlist, args.top_netlist)
+    for path in files:
         if not (ROOT / path).is_file():
             raise RuntimeError(f"missing netlist {path}")
     func_sdc = [f"constraints/{args.level}.func.sdc"]
     flow_sdc = [f"constraints/{args.level}.flow.sdc"] + args.extra_flow_sdc
 
-    func = endpoints(args.level, func_sdc, out / "func.tsv", args.threads)
-    flow = endpoints(args.level, flow_sdc, out / "flow.tsv", args.threads)
+    func = endpoints(args.level, func_sdc, out / "func.tsv", args.threads, files)
+    flow = endpoints(args.level, flow_sdc, out / "flow.tsv", args.threads, files)
 
     lost = sorted(name for name, timed in func.items() if timed and not flow.get(name, False))
     untimed = sorted(name for name, timed in flow.items() if not timed)
     print(f"endpoints: {args.level}, register data pins and outputs, slow corner, netlists only")
+    print(f"netlists: {' '.join(files)}")
     print(f"{'session':6s} {'endpoints':>10s} {'timed':>10s}  constraints")
     for name, rows, sdcs in (("func", func, func_sdc), ("flow", flow, flow_sdc)):
         print(f"{name:6s} {len(rows):10d} {sum(rows.values()):10d}  {' '.join(sdcs)}")
