@@ -73,34 +73,64 @@ FLAT_MODES   := func func_swoff shift
 FLAT_CORNERS := SS TT FF
 FLAT_RUNS    := $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(m)/$(c)))
 
+# Inputs of the checks; make eco1-checks names the ECO's top and its sign-off on make's command line
+FLAT_TOP_NETLIST   := build/vagos_disp/final.v
+FLAT_TOP_SPEF      := build/vagos_disp/final.spef
+FLAT_TILE_NETLIST  := build/vagos_tile/final.v
+FLAT_TILE_SPEF     := build/vagos_tile/final.spef
+BUDGET_TOP_DEF     := build/vagos_disp/final.def
+BUDGET_TOP_SIGNOFF := build/signoff/vagos_disp
+
+# An option only where its value differs from the script's default, so that 1.0's command lines stay as they were
+option = $(if $(filter-out $(2),$(3)), $(1) $(3))
+
+# The same rule for the flat sessions, whose defaults are flat_timing.tcl's own
+FLAT_DEFAULTS := build/budgets/flat build/vagos_disp/final.v build/vagos_disp/final.spef build/vagos_tile/final.v \
+  build/vagos_tile/final.spef
+FLAT_PATHS = $(if $(filter-out $(FLAT_DEFAULTS),$(FLAT_DIR) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TILE_NETLIST) \
+  $(FLAT_TILE_SPEF)), FLAT_OUT=$(@D) TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+  TILE_NETLIST=$(FLAT_TILE_NETLIST) TILE_SPEF=$(FLAT_TILE_SPEF))
+
+BUDGET_ARGS_instances   = $(call option,--top-def,build/vagos_disp/final.def,$(BUDGET_TOP_DEF))
+BUDGET_ARGS_slvt        = $(call option,--top-def,build/vagos_disp/final.def,$(BUDGET_TOP_DEF))
+BUDGET_ARGS_utilisation = $(call option,--top-def,build/vagos_disp/final.def,$(BUDGET_TOP_DEF))
+BUDGET_ARGS_ir          = $(call option,--top,build/signoff/vagos_disp,$(BUDGET_TOP_SIGNOFF))
+BUDGET_ARGS_clock       = $(call option,--flat,build/budgets/flat/func,$(FLAT_DIR)/func)
+BUDGET_ARGS_flat        = $(call option,--flat,build/budgets/flat,$(FLAT_DIR))
+
 .PHONY: budgets budgets-test flat-timing
 
 budgets: budget-instances budget-slvt budget-utilisation budget-ir budget-clock budget-flat
 
 budget-%:
-	$(PYTHON) scripts/budgets/$*.py
+	$(PYTHON) scripts/budgets/$*.py$(BUDGET_ARGS_$*)
 
 budget-clock budget-flat: flat-timing
 
 flat-timing: $(foreach r,$(FLAT_RUNS),$(FLAT_DIR)/$(r)/summary.tsv)
 
 # One mode and corner a session, as the sign-off reads them
-$(FLAT_DIR)/%/summary.tsv: flow/common/flat_timing.tcl $(wildcard constraints/vagos_disp.*.sdc) build/vagos_disp/final.v \
-    build/vagos_disp/final.spef build/vagos_tile/final.v build/vagos_tile/final.spef
+$(FLAT_DIR)/%/summary.tsv: flow/common/flat_timing.tcl $(wildcard constraints/vagos_disp.*.sdc) $(FLAT_TOP_NETLIST) \
+    $(FLAT_TOP_SPEF) $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF)
 	@mkdir -p $(@D)
-	FLAT_MODE=$(firstword $(subst /, ,$*)) FLAT_CORNER=$(lastword $(subst /, ,$*)) THREADS=$(THREADS) \
+	FLAT_MODE=$(firstword $(subst /, ,$*)) FLAT_CORNER=$(lastword $(subst /, ,$*)) THREADS=$(THREADS)$(FLAT_PATHS) \
 	  sta -no_splash -exit flow/common/flat_timing.tcl > $(@D).log 2>&1
 
 # Flow's SDC against sign-off's func SDC on the final netlists (design review DR-6)
+# Output folder, top netlist and the bad input's level; make eco1-checks names its own
+ENDPOINTS_DIR       := build/endpoints
+ENDPOINTS_TOP       := build/vagos_disp/final.v
+ENDPOINTS_BAD_LEVEL := vagos_tile
+
 .PHONY: endpoints endpoints-bad
 endpoints:
-	$(PYTHON) scripts/endpoints.py --level vagos_tile --threads $(THREADS)
-	$(PYTHON) scripts/endpoints.py --level vagos_disp --threads $(THREADS)
+	$(PYTHON) scripts/endpoints.py --level vagos_tile --threads $(THREADS)$(call option,--out,build/endpoints/vagos_tile,$(ENDPOINTS_DIR)/vagos_tile)
+	$(PYTHON) scripts/endpoints.py --level vagos_disp --threads $(THREADS)$(call option,--top-netlist,build/vagos_disp/final.v,$(ENDPOINTS_TOP))$(call option,--out,build/endpoints/vagos_disp,$(ENDPOINTS_DIR)/vagos_disp)
 
 # Bad input: scan_en tied to 1 after the flow's SDC; passes only when the check reports a miss (exit 1)
 endpoints-bad:
-	$(PYTHON) scripts/endpoints.py --level vagos_tile --threads $(THREADS) \
-	  --extra-flow-sdc scripts/tests/scan_en_tied.sdc --out build/endpoints/bad; test $$? -eq 1
+	$(PYTHON) scripts/endpoints.py --level $(ENDPOINTS_BAD_LEVEL) --threads $(THREADS)$(call option,--top-netlist,build/vagos_disp/final.v,$(ENDPOINTS_TOP)) \
+	  --extra-flow-sdc scripts/tests/scan_en_tied.sdc --out $(ENDPOINTS_DIR)/bad; test $$? -eq 1
 
 budgets-test:
 	$(PYTHON) -m pytest scripts/budgets/tests -q -p no:cacheprovider
