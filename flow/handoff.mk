@@ -28,6 +28,9 @@ HO_TILE_LEF  := $(HO_TILE_ABS)/vagos_tile.lef
 HO_BUMPS     := build/vagos_disp/vagos_disp.bumps.toml
 HO_GRID_RPT  := build/vagos_disp/reports/3_pdn.bumps.rpt
 HO_SPEF_DIR  := build/signoff
+# One sign-off folder a level: release 1.1 pairs its top's run with the 1.0 tile's (make eco1-handoff)
+HO_TOP_SPEF_DIR  := $(HO_SPEF_DIR)/vagos_disp/parasitics
+HO_TILE_SPEF_DIR := $(HO_SPEF_DIR)/vagos_tile/parasitics
 
 # Views
 HO_VIEWS := $(HANDOFF)/vagos_disp.gds $(HANDOFF)/vagos_disp.lef $(HANDOFF)/vagos_disp_bumps.csv \
@@ -83,11 +86,11 @@ $(HANDOFF)/vagos_tile.v: $(HO_TILE_V)
 	cp $< $@
 
 # Sign-off's extraction of each level, one file a corner
-$(HANDOFF)/vagos_disp_%.spef: $(HO_SPEF_DIR)/vagos_disp/parasitics/%.spef
+$(HANDOFF)/vagos_disp_%.spef: $(HO_TOP_SPEF_DIR)/%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/vagos_tile_%.spef: $(HO_SPEF_DIR)/vagos_tile/parasitics/%.spef
+$(HANDOFF)/vagos_tile_%.spef: $(HO_TILE_SPEF_DIR)/%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
