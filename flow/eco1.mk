@@ -111,3 +111,32 @@ eco1-picture: eco1-final
 	  -- env KIT_LEFS="$(KIT_LEFS) $(TILE_LEF)" DEF=$(ECO1_BUILD)/final.def IMAGE=$(ECO1_BUILD)/final.png IMAGE_WIDTH=1600 HIDE_LAYERS="M8 M9" \
 	  $(DRAW) flow/common/picture.tcl
 
+# Own checks of make signoff on the ECO's top, with the 1.0 tile
+# ============================================================================
+# The checks that make signoff runs after its two sign-off runs, on the ECO's final netlist, SPEF,
+# DEF and scan chain list, the ECO's sign-off run where a check reads sign-off results (the IR drop
+# budget), and the 1.0 tile; every output under build/eco1, so that 1.0's stay as they are. None of
+# these checks reads a file of reports/.
+ECO1_SIGNOFF := build/signoff/vagos_disp_eco1
+
+ECO1_CHECK_VARS := FLAT_DIR=$(ECO1_BUILD)/budgets/flat FLAT_TOP_NETLIST=$(ECO1_BUILD)/final.v \
+  FLAT_TOP_SPEF=$(ECO1_BUILD)/final.spef BUDGET_TOP_DEF=$(ECO1_BUILD)/final.def BUDGET_TOP_SIGNOFF=$(ECO1_SIGNOFF) \
+  ENDPOINTS_DIR=$(ECO1_BUILD)/endpoints ENDPOINTS_TOP=$(ECO1_BUILD)/final.v \
+  SCAN_FLUSH_BUILD=$(ECO1_BUILD)/scan_flush SCAN_FLUSH_TOP=$(ECO1_BUILD)/final.v \
+  SCAN_FLUSH_TOP_SCAN=$(ECO1_BUILD)/final.scan \
+  POWER_OFF_BUILD=$(ECO1_BUILD)/power_off POWER_OFF_TOP=$(ECO1_BUILD)/final.v
+
+.PHONY: eco1-checks
+
+# Two sub-makes, each going on past a miss (-k): the power-off runs take THREADS=1 on their own
+# command line, since a THREADS given to make overrides their one-thread setting (power_off.mk). The
+# target fails unless both end with exit 0; checks.log keeps the budget tables.
+eco1-checks:
+	@mkdir -p $(ECO1_BUILD)
+	@{ $(MAKE) --no-print-directory -k budgets endpoints scan-flush $(ECO1_CHECK_VARS); \
+	   echo "eco1-checks: budgets endpoints scan-flush, exit $$?"; \
+	   $(MAKE) --no-print-directory -k power-off-sim power-off-merged THREADS=1 $(ECO1_CHECK_VARS); \
+	   echo "eco1-checks: power-off-sim power-off-merged, exit $$?"; } 2>&1 | tee $(ECO1_BUILD)/checks.log
+	@test $$(grep -c "^eco1-checks: .*, exit 0$$" $(ECO1_BUILD)/checks.log) -eq 2 \
+	  || { echo "eco1-checks: FAIL, see $(ECO1_BUILD)/checks.log"; exit 1; }
+	@echo "eco1-checks: PASS"
