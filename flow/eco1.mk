@@ -126,7 +126,7 @@ ECO1_CHECK_VARS := FLAT_DIR=$(ECO1_BUILD)/budgets/flat FLAT_TOP_NETLIST=$(ECO1_B
   SCAN_FLUSH_TOP_SCAN=$(ECO1_BUILD)/final.scan \
   POWER_OFF_BUILD=$(ECO1_BUILD)/power_off POWER_OFF_TOP=$(ECO1_BUILD)/final.v
 
-.PHONY: eco1-checks
+.PHONY: eco1-checks eco1-checks-bad
 
 # Two sub-makes, each going on past a miss (-k): the power-off runs take THREADS=1 on their own
 # command line, since a THREADS given to make overrides their one-thread setting (power_off.mk). The
@@ -140,3 +140,19 @@ eco1-checks:
 	@test $$(grep -c "^eco1-checks: .*, exit 0$$" $(ECO1_BUILD)/checks.log) -eq 2 \
 	  || { echo "eco1-checks: FAIL, see $(ECO1_BUILD)/checks.log"; exit 1; }
 	@echo "eco1-checks: PASS"
+
+# Bad inputs on the ECO's files, each passing only when its check reports the miss: the scan flush
+# of a copy whose clamps ignore scan_en, the top's endpoint check with scan_en tied to 1, the power-off
+# run with the clamps tied to pass (shortened as make handoff runs it), and the budget scripts' own
+# cases. The merged-clamp input runs in eco1-checks, as in make signoff.
+eco1-checks-bad:
+	@mkdir -p $(ECO1_BUILD)/scan_flush
+	@$(MAKE) --no-print-directory scan-flush-fault $(ECO1_CHECK_VARS) > $(ECO1_BUILD)/scan_flush/fault.log 2>&1; \
+	status=$$?; grep "^MISS \|^scan flush: " $(ECO1_BUILD)/scan_flush/fault.log; \
+	test $$status -ne 0 && grep -q "^scan flush: FAIL" $(ECO1_BUILD)/scan_flush/fault.log \
+	  && grep -q "^MISS chain" $(ECO1_BUILD)/scan_flush/fault.log \
+	  && echo "scan-flush-fault: the flush failed on the faulty copy, as it must" \
+	  || { echo "scan-flush-fault: the fault was NOT reported, see $(ECO1_BUILD)/scan_flush/fault.log"; exit 1; }
+	$(MAKE) --no-print-directory endpoints-bad ENDPOINTS_BAD_LEVEL=vagos_disp $(ECO1_CHECK_VARS)
+	$(MAKE) --no-print-directory power-off-defeated THREADS=1 POWER_OFF_ARGS="$(HO_DEFEATED_ARGS)" $(ECO1_CHECK_VARS)
+	$(MAKE) --no-print-directory budgets-test
