@@ -126,7 +126,7 @@ ECO1_CHECK_VARS := FLAT_DIR=$(ECO1_BUILD)/budgets/flat FLAT_TOP_NETLIST=$(ECO1_B
   SCAN_FLUSH_TOP_SCAN=$(ECO1_BUILD)/final.scan \
   POWER_OFF_BUILD=$(ECO1_BUILD)/power_off POWER_OFF_TOP=$(ECO1_BUILD)/final.v
 
-.PHONY: eco1-checks eco1-checks-bad
+.PHONY: eco1-checks eco1-checks-bad eco1-handoff
 
 # Two sub-makes, each going on past a miss (-k): the power-off runs take THREADS=1 on their own
 # command line, since a THREADS given to make overrides their one-thread setting (power_off.mk). The
@@ -156,3 +156,22 @@ eco1-checks-bad:
 	$(MAKE) --no-print-directory endpoints-bad ENDPOINTS_BAD_LEVEL=vagos_disp $(ECO1_CHECK_VARS)
 	$(MAKE) --no-print-directory power-off-defeated THREADS=1 POWER_OFF_ARGS="$(HO_DEFEATED_ARGS)" $(ECO1_CHECK_VARS)
 	$(MAKE) --no-print-directory budgets-test
+
+# ============================================================================
+# Hand-off views of release 1.1: the ECO's top, the 1.0 tile
+# ============================================================================
+# make handoff's views and read-backs into build/eco1/handoff, from the ECO's final files and its
+# sign-off run's parasitics and slacks, labelled release 1.1. The tile's netlist, abstract and
+# parasitics are 1.0's. The bump map reads the grid stage's bump sites and grid report of 1.0: the
+# ECO works on the routed database and writes no grid files, and its sign-off configuration checks
+# the same bump list.
+ECO1_HANDOFF       := $(ECO1_BUILD)/handoff
+ECO1_BUMPS         := build/vagos_disp/vagos_disp.bumps.toml
+ECO1_GRID_RPT      := build/vagos_disp/reports/3_pdn.bumps.rpt
+ECO1_HANDOFF_BUILD  = release 1.1, $(HANDOFF_BUILD)
+
+eco1-handoff:
+	$(MAKE) --no-print-directory handoff HANDOFF=$(ECO1_HANDOFF) HO_TOP_GDS=$(ECO1_BUILD)/final.gds \
+	  HO_TOP_ODB=$(ECO1_BUILD)/final.odb HO_TOP_V=$(ECO1_BUILD)/final.v HO_BUMPS=$(ECO1_BUMPS) HO_GRID_RPT=$(ECO1_GRID_RPT) \
+	  HO_TOP_SPEF_DIR=$(ECO1_SIGNOFF)/parasitics HO_SIGNOFF=$(ECO1_SIGNOFF)/report.json \
+	  HANDOFF_BUILD="$(ECO1_HANDOFF_BUILD)"
