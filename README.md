@@ -131,6 +131,12 @@ with pytest.
   both levels, UPF, one stand-alone SDC a mode), runs the power-down simulation on the netlists it ships,
   reads every view back and writes `build/handoff/handoff.tsv`; a missing or unreadable view fails it
   (about 6 minutes at 8 threads). `make handoff-figures` prints the figures that the integration notes quote.
+- `make eco1-checks` runs the checks that `make signoff` runs after its sign-off runs (budgets, flat timing,
+  endpoint check, scan flush, power-off run, merged-clamp input) on release 1.1: the ECO's top in `build/eco1/`
+  (final netlist, SPEF, DEF and `final.scan`), its sign-off run in `build/signoff/vagos_disp_eco1/` and the 1.0
+  tile, with every output under `build/eco1/` and the tables in `build/eco1/checks.log`. `make eco1-checks-bad`
+  runs their bad inputs on the same files, and `make eco1-handoff` writes and reads back the hand-off views of
+  release 1.1 into `build/eco1/handoff/`.
 - `make doc-pictures` redraws `doc/images/`; `python3 scripts/excerpts.py` rewrites `runs/excerpts/`
   from the latest build and whole sign-off runs.
 
