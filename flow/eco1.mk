@@ -163,8 +163,8 @@ eco1-checks-bad:
 # make handoff's views and read-backs into build/eco1/handoff, from the ECO's final files and its
 # sign-off run's parasitics and slacks, labelled release 1.1. The tile's netlist, abstract and
 # parasitics are 1.0's. The bump map reads the grid stage's bump sites and grid report of 1.0: the
-# ECO works on the routed database and writes no grid files, and its sign-off configuration checks
-# the same bump list.
+# ECO on the routed database writes no bump sites file, and its sign-off configuration checks the
+# 1.0 bump list.
 ECO1_HANDOFF       := $(ECO1_BUILD)/handoff
 ECO1_BUMPS         := build/vagos_disp/vagos_disp.bumps.toml
 ECO1_GRID_RPT      := build/vagos_disp/reports/3_pdn.bumps.rpt
