@@ -42,11 +42,12 @@ signoff: vagos_tile vagos_disp
 	$(MAKE) -k budgets endpoints scan-flush power-off-sim power-off-merged
 
 # Release 1.1 on this build's 1.0 top database: the patched copy, the ECO stages and their hand-off
-# files (flow/eco1.mk), the ECO's sign-off with --record, then its release bars and the own checks
+# files (flow/eco1.mk), the ECO's sign-off with --record, then its release bars, the own checks and
+# their bad inputs
 signoff-eco1: eco1
 	signoff run signoff/vagos_disp_eco1.toml -j $(THREADS) --record
 	signoff run signoff/vagos_disp_eco1.toml -j $(THREADS) --release --out build/signoff/vagos_disp_eco1_release
-	$(MAKE) -k eco1-checks
+	$(MAKE) -k eco1-checks eco1-checks-bad
 
 clean:
 	rm -rf build/vagos_tile build/vagos_disp build/signoff build/eco1

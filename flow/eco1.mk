@@ -111,6 +111,7 @@ eco1-picture: eco1-final
 	  -- env KIT_LEFS="$(KIT_LEFS) $(TILE_LEF)" DEF=$(ECO1_BUILD)/final.def IMAGE=$(ECO1_BUILD)/final.png IMAGE_WIDTH=1600 HIDE_LAYERS="M8 M9" \
 	  $(DRAW) flow/common/picture.tcl
 
+# ============================================================================
 # Own checks of make signoff on the ECO's top, with the 1.0 tile
 # ============================================================================
 # The checks that make signoff runs after its two sign-off runs, on the ECO's final netlist, SPEF,
