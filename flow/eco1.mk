@@ -176,3 +176,14 @@ eco1-handoff:
 	  HO_TOP_ODB=$(ECO1_BUILD)/final.odb HO_TOP_V=$(ECO1_BUILD)/final.v HO_BUMPS=$(ECO1_BUMPS) HO_GRID_RPT=$(ECO1_GRID_RPT) \
 	  HO_TOP_SPEF_DIR=$(ECO1_SIGNOFF)/parasitics HO_SIGNOFF=$(ECO1_SIGNOFF)/report.json \
 	  HANDOFF_BUILD="$(ECO1_HANDOFF_BUILD)"
+
+# ============================================================================
+# Picture of release 1.1 for the documents
+# ============================================================================
+.PHONY: eco1-doc-picture
+
+# The README's small picture: the ECO's routed top, M7 to M9 hidden as in 1.0's picture
+eco1-doc-picture: eco1-final
+	@mkdir -p doc/images
+	env KIT_LEFS="$(KIT_LEFS) $(TILE_LEF)" DEF=$(ECO1_BUILD)/final.def HIDE_LAYERS="M7 M8 M9" \
+	  IMAGE=doc/images/vagos_disp_1_1.png IMAGE_WIDTH=800 $(DRAW) flow/common/picture.tcl

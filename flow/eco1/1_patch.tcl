@@ -76,6 +76,17 @@ proc add_inst {master_name name} {
   return $inst
 }
 
+# One gate with a new output net
+proc gate {cell name inputs} {
+  set inst [add_inst $cell $name]
+  foreach {pin net} $inputs {
+    [$inst findITerm $pin] connect $net
+  }
+  set net [new_net ${name}_y]
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
 proc new_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   if {$net eq "NULL"} {
@@ -117,9 +128,45 @@ set new_registers [dict create]
 foreach {name cell pins} $eco_registers {
   dict set new_registers $name 1
 }
+# The core reset, from the 1.0 net that the pipeline's reset flop takes, back through buffers and
+# inverters to the synchroniser's mux: rst_n is 1 when out of reset, rst its inverse (one new inverter)
+set reset_net [pin_net [find_inst "u_dispatch.pipe_rst_n_q\$_DFF_P_"] D]
+set reset_high 1
+while {1} {
+  set driver ""
+  foreach iterm [$reset_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+    break
+  }
+  if {[string match INV* [[$driver getMaster] getName]]} {
+    set reset_high [expr {!$reset_high}]
+  }
+  set reset_net [pin_net $driver A]
+}
+set reset_of [dict create]
+proc reset_polarity {want} {
+  global reset_of reset_net reset_high
+  if {![dict exists $reset_of $want]} {
+    if {($want eq "rst_n") == $reset_high} {
+      dict set reset_of $want $reset_net
+    } else {
+      dict set reset_of $want [gate INVx2_ASAP7_75t_R eco1_core_$want [list A $reset_net]]
+    }
+    change $reset_net
+  }
+  return [dict get $reset_of $want]
+}
+puts "eco1: core reset from [$reset_net getName], [expr {$reset_high ? "1" : "0"}] out of reset"
+
 foreach {net source} $eco_inputs {
   lassign $source kind name pin
-  if {$kind eq "port"} {
+  if {$kind eq "reset"} {
+    dict set net_of $net [reset_polarity $name]
+  } elseif {$kind eq "port"} {
     set bterm [$block findBTerm $net]
     if {$bterm eq "NULL"} {
       error "eco1: no port $net"
@@ -186,15 +233,6 @@ foreach net [list {*}$address_qn $request_qn $done_qn $write_qn] {
   change $net
 }
 
-proc gate {cell name inputs} {
-  set inst [add_inst $cell $name]
-  foreach {pin net} $inputs {
-    [$inst findITerm $pin] connect $net
-  }
-  set net [new_net ${name}_y]
-  [$inst findITerm Y] connect $net
-  return $net
-}
 
 # 0x4B = 0100_1011: bits 7 5 4 2 are 0, bits 6 3 1 0 are 1
 set zeros [gate AND4x1_ASAP7_75t_R eco1_read_zeros \
@@ -202,17 +240,7 @@ set zeros [gate AND4x1_ASAP7_75t_R eco1_read_zeros \
 set ones_n [gate OR4x1_ASAP7_75t_R eco1_read_ones_n \
   [list A [lindex $address_qn 6] B [lindex $address_qn 3] C [lindex $address_qn 1] D [lindex $address_qn 0]]]
 set held [gate AND3x1_ASAP7_75t_R eco1_read_held [list A $done_qn B $write_qn C $zeros]]
-# Core reset as the reset synchroniser gives it: rst_n itself in test_mode, else its second stage
-set rst_n_net [[$block findBTerm rst_n] getNet]
-set test_mode_net [[$block findBTerm test_mode] getNet]
-set stage_qn [pin_net [find_inst "u_core_rst_sync.stage2_q\$_DFF_P_"] QN]
-foreach net [list $rst_n_net $test_mode_net $stage_qn] {
-  change $net
-}
-set rst_n_low [gate INVx1_ASAP7_75t_R eco1_read_rst_low [list A $rst_n_net]]
-set test_mode_low [gate INVx1_ASAP7_75t_R eco1_read_test_low [list A $test_mode_net]]
-set in_reset [gate AO22x1_ASAP7_75t_R eco1_read_in_reset \
-  [list A1 $test_mode_net A2 $rst_n_low B1 $test_mode_low B2 $stage_qn]]
+set in_reset [reset_polarity rst]
 set fresh [gate NOR3x1_ASAP7_75t_R eco1_read_fresh [list A $request_qn B $ones_n C $in_reset]]
 set read_n [gate NAND2x1_ASAP7_75t_R eco1_read_n [list A $held B $fresh]]
 

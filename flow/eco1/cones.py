@@ -16,6 +16,7 @@ import sys
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(\s*$")
 PIN = re.compile(r"^\s*\.(\w+)\((.*)\)\s*,?\s*$")
 END = re.compile(r"^\s*\);\s*$")
+RESET_FLOP = "u_dispatch.pipe_rst_n_q"
 
 
 def pin_directions(paths):
@@ -84,12 +85,43 @@ def main():
     if not registers:
         sys.exit(f"cones.py: no register matches {pattern}")
 
+    # The core reset: the data net of the pipeline's reset flop is the synchronised reset, and every net
+    # joined to it through buffers and inverters carries it too. The cones stop there, so that the ECO
+    # takes the 1.0 reset net and not a second copy of the synchroniser's test_mode mux, whose
+    # redundant term lets rst_n past the case analysis of the crossings check
+    loads = {}
+    for name, (cell, pins) in instances.items():
+        for pin, net in pins.items():
+            if pin not in outputs[cell]:
+                loads.setdefault(net, []).append((name, pin))
+    reset_flops = [name for name, (cell, _) in instances.items() if name.startswith(RESET_FLOP)]
+    if len(reset_flops) != 1:
+        sys.exit(f"cones.py: {len(reset_flops)} registers named {RESET_FLOP}")
+    net = instances[reset_flops[0]][1]["D"]
+    polarity = True
+    while net in drivers and instances[drivers[net][0]][0].startswith(("BUF", "INV")):
+        cell, pins = instances[drivers[net][0]]
+        polarity = polarity != cell.startswith("INV")
+        net = pins["A"]
+    reset = {net: polarity}
+    stack = [net]
+    while stack:
+        net = stack.pop()
+        for name, pin in loads.get(net, []):
+            cell, pins = instances[name]
+            if cell.startswith(("BUF", "INV")) and pins["Y"] not in reset:
+                reset[pins["Y"]] = reset[net] != cell.startswith("INV")
+                stack.append(pins["Y"])
+
     cone = {}
     inputs = {}
     stack = [instances[name][1]["D"] for name in registers]
     while stack:
         net = stack.pop()
         if net in inputs:
+            continue
+        if net in reset:
+            inputs[net] = ("reset", "rst_n" if reset[net] else "rst")
             continue
         if re.match(r"^\d+'", net):
             sys.exit(f"cones.py: constant {net} in a cone")
