@@ -125,7 +125,9 @@ while {[missing $found $hold_margin] && $round < 3} {
   remove_fillers
   global_route -start_incremental
 
-  repair_design
+  # Slew with a 20% margin: the flow's extraction read every new net under the limit, and sign-off
+  # found five pins of the new read and count nets up to 5.7 ps over its 320 ps at SS (electrical check)
+  repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
 
