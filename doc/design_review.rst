@@ -25,6 +25,11 @@ hold margins, utilisation, clamps, chain ends and the chain trace, flat hold,
 the surviving mutants, a reset of one domain alone and the instance count.
 Section 3.6 gives why the two surviving mutants of DR-27 show at no port.
 
+DR-30 to DR-33 come from the review of the release 1.1 plan, which adds
+STALL_CNT as an ECO on the routed 1.0 top. The reviewer read the
+requirements, the whole plan and the released 1.0 files, and worked through
+ordinary operation, limits, mode changes and budgets.
+
 
 1 Severity and state
 ====================
@@ -304,6 +309,43 @@ Bench runs are named as in the testbench.
    |       | QUEUE_ENTRIES 28, the top of its   |          | target (16)                      |                                  | pending row.                       |
    |       | range, with nothing padded, the    |          |                                  |                                  |                                    |
    |       | block measures 18% fewer.          |          |                                  |                                  |                                    |
+   +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
+   | DR-30 | A loadable 32-bit STALL_CNT needs  | Major    | A write of any value clears      | ECO equivalence against the      | Passes: ECO equivalence against    |
+   |       | write-data flops that 1.0 lacks:   |          | STALL_CNT; the front end, chain  | patched RTL; unit bench of       | the patched RTL (ECO run 14); unit |
+   |       | 1.0 registers only rp_wdata_i bits |          | 31 and the 20 unread pins stay   | vagos_stall_cnt; the top bench's | bench passes at 2 seeds and fails  |
+   |       | 0 to 9, 12 and 13, so a preload of |          | as in 1.0. The counter is its    | clear and read checks            | on a counter without its hold; top |
+   |       | 0xFFFF_FFF0 reaches the counter as |          | own module with width            |                                  | bench 12 of 12 runs with the clear |
+   |       | 0x0000_33F0, or 20 new rp_clk      |          | parameters, and its unit bench   |                                  | and read checks.                   |
+   |       | flops land on a longer chain 31.   |          | covers the hold at the top value |                                  |                                    |
+   |       |                                    |          | (17.1; Ports and Registers,      |                                  |                                    |
+   |       |                                    |          | 8.7).                            |                                  |                                    |
+   +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
+   | DR-31 | A retiming flop beside the west    | Minor    | The stall crosses flop to flop   | ECO sign-off setup at SS in      | Passes: ECO setup +31.9 ps at SS,  |
+   |       | stall flop does not shorten the    |          | to a retiming flop beside the    | every mode; flat timing          | flat setup +28.7 ps (ECO run 14).  |
+   |       | long stage: the same wire and the  |          | counter, which loads the stall   |                                  | A plain 32-bit count missed setup  |
+   |       | same enable logic follow it into   |          | AND the armed flop; the count is |                                  | by 299 ps at placement (17.1).     |
+   |       | 32 counter flops, and the slack    |          | four 8-bit segments with all-    |                                  |                                    |
+   |       | moves by one clock-to-output.      |          | ones flags, so no path runs      |                                  |                                    |
+   |       |                                    |          | through 32 bits (17.1).          |                                  |                                    |
+   +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
+   | DR-32 | Nothing in 1.0 keeps the reset     | Minor    | One flop loaded from the         | reset run: STALL_CNT reads 0 at  | Passes: reset run reads 0 at the   |
+   |       | sequence's stall out of the count: |          | pipeline's reset flop is 1 from  | the first access after each      | first access after every reset, a  |
+   |       | the counter resets with the        |          | after R4, and the retiming flop  | reset, a core reset alone        | core reset alone included (ECO run |
+   |       | register file and counts from R3,  |          | loads the stall ANDed with it    | included                         | 14); the check fails with the      |
+   |       | while the stall falls only after   |          | (17.1; Ports and Registers,      |                                  | arming removed (reads 2).          |
+   |       | R4, so a read performed at R5      |          | 8.7).                            |                                  |                                    |
+   |       | after a core reset alone returns 1 |          |                                  |                                  |                                    |
+   |       | or 2, not 0.                       |          |                                  |                                  |                                    |
+   +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
+   | DR-33 | Extending a clock leaf shifts the  | Minor    | The new flops spread over the    | ECO sign-off hold at FF in every | Passes: ECO hold +11.4 ps at FF,   |
+   |       | sinks already on it:               |          | four small core_clk leaves next  | mode; flat hold; the clocks      | flat hold +7.1 ps, clocks check    |
+   |       | u_regs.rdata_q[4] sits on a BUFx8  |          | to the register file, at most 12 | check's port-register window     | (ECO run 14); touched ends' hold   |
+   |       | leaf with 4 sinks (2.6 fF) on the  |          | on each; every data net of a     |                                  | +21.8 ps in the flow.              |
+   |       | top's worst hold path (+11.0 ps,   |          | sink of a leaf that gains a load |                                  |                                    |
+   |       | shift, FF); 32 more sinks take it  |          | counts as touched and is timed   |                                  |                                    |
+   |       | to about 25 fF and about 8 ps      |          | and repaired (17.2).             |                                  |                                    |
+   |       | later at FF, which a repair of new |          |                                  |                                  |                                    |
+   |       | nets alone would skip.             |          |                                  |                                  |                                    |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
 
 

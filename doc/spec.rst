@@ -845,6 +845,9 @@ from the scan reports of the placement of the tile and of the top.
    |                | port front end)              |                |               |                               |
    +----------------+------------------------------+----------------+---------------+-------------------------------+
 
+Release 1.1 adds the 38 flops of STALL_CNT to chain 30, which then holds
+1,246 flops (section 17.2).
+
 At 28 entries the tile holds 3,504 flops (section 6.7). Two chains would
 hold 1,752 each, over the limit, so the tile has three, of 1,168 each. Three
 chains allow up to 4,800 flops, more than the tile holds at any value of
@@ -896,6 +899,13 @@ the following table.
 * The supply pins are the tile's M6 straps, on which the top lands its M7
   straps.
 * Tap cells stand 25 um apart, under the kit's 30 um.
+
+The routed tile of runs 12 is shown in the following figure (``make
+doc-pictures``).
+
+.. figure:: images/vagos_tile.png
+
+   vagos_tile, routed, M1 and M2 hidden
 
 12.2 Top outline
 ----------------
@@ -1323,10 +1333,15 @@ still rebuilds and signs off 1.0. The tile and its views are those of 1.0.
   ANDed with the flags below it, and the hold at 0xFFFF_FFFF is the AND of
   the four flags. No path runs through all 32 bits. A plain 32-bit
   incrementer synthesised with the 1.0 settings missed setup by 299 ps after
-  placement, and two 16-bit halves by 6 ps of margin only.
+  placement, and two 16-bit halves met it by 6 ps in the flow.
 * A write of any value to 0x4B clears all segments and flags. The read data
   takes the count at 0x4B through one OR gate at each ``rdata_q`` data
-  input, since every 1.0 field decodes to another address.
+  input, since every 1.0 field decodes to another address. The OR's second
+  input is the count bit ANDed with a read of 0x4B outside the core reset.
+  The reset term comes from the 1.0 reset net, which the pipeline's reset
+  flop takes; a copy of the synchroniser's ``test_mode`` mux from the
+  patched synthesis carried a redundant term that let ``rst_n`` past the
+  case analysis of the crossings check.
 * The ECO adds 38 flops: 32 count bits, 4 segment flags, ``armed_q`` and
   ``stall_q``.
 
@@ -1350,8 +1365,10 @@ rebuilds from the 1.0 scripts and never copies.
 2. Repair. Every 1.0 cell and every untouched net is held dont_touch. Touched
    nets are the nets whose pins changed and every data net of the sinks of a
    leaf that gained a load (DR-33). Repair adds buffers on touched nets and
-   resizes new cells only, with setup aimed 5 ps past zero and hold at
-   10 ps on the touched registers' ends.
+   resizes new cells only, with setup aimed 10 ps past zero, hold at 10 ps
+   on the touched registers' ends, and slew and capacitance with a margin
+   of 20%, since sign-off read five pins of new nets up to 5.7 ps over its
+   320 ps slew limit where the flow read them under it.
 
 1.0's final stage then writes DEF, netlist, stream, SPEF and SDC of the ECO
 database, and the tile's stream is merged as for 1.0.
@@ -1361,7 +1378,8 @@ database, and the tile's stream is merged as for 1.0.
 
 The plan bounds the change as given in the following table. The ECO's
 sign-off configuration holds them as goals, and its frozen check keeps the
-pins, their order, the outline and the placement of every 1.0 cell.
+pins, their order, the outline and the placement of every 1.0 cell. No 1.0
+cell is replaced, so the frozen table names no exception.
 
 .. table:: ECO bounds
 
@@ -1378,3 +1396,30 @@ pins, their order, the outline and the placement of every 1.0 cell.
    | nets_rerouted  | 800   | About 330 new nets and nets with new pins, the repair's nets, and        |
    |                |       | neighbours that the router moves to clear its violations                 |
    +----------------+-------+--------------------------------------------------------------------------+
+
+17.4 Results
+------------
+
+The ECO's figures of ECO run 14 are given in the following table (``make
+signoff-eco1`` on the build of runs 14).
+
+.. table:: ECO results
+
+   +--------------------------------+---------------------+-----------------------------------------------+
+   | Figure                         | Value               | Source                                        |
+   +================================+=====================+===============================================+
+   | Cells added, removed, moved    | 287, 0, 0           | Frozen check (bounds 400, 0, 0)               |
+   +--------------------------------+---------------------+-----------------------------------------------+
+   | Nets rerouted                  | 430                 | Frozen check (bound 800)                      |
+   +--------------------------------+---------------------+-----------------------------------------------+
+   | Cells placed by the patch      | 263                 | 1_patch log, at most 8.4 um from their start  |
+   +--------------------------------+---------------------+-----------------------------------------------+
+   | Cells added by repair          | 24                  | 2_repair log: 13 slew and 11 hold buffers     |
+   +--------------------------------+---------------------+-----------------------------------------------+
+   | Top setup, SS                  | +31.9 ps (func)     | Sign-off slack check                          |
+   +--------------------------------+---------------------+-----------------------------------------------+
+   | Top hold, FF                   | +11.4 ps (shift)    | Sign-off slack check                          |
+   +--------------------------------+---------------------+-----------------------------------------------+
+   | Chain 30                       | 1,246 flops         | ``build/eco1/final.scan``                     |
+   +--------------------------------+---------------------+-----------------------------------------------+
+

@@ -19,6 +19,26 @@ vagos_disp,setup_slack_ns,0.032253
 vagos_disp,synth_cells,49797
 vagos_disp,timed_endpoints,58922
 vagos_disp,wire_length_um,792321
+vagos_disp_eco1,bench_cycles,1930
+vagos_disp_eco1,bench_dispatch_per_cycle,8
+vagos_disp_eco1,bench_issue_per_cycle,8
+vagos_disp_eco1,bench_slot_to_entry_cycles,6
+vagos_disp_eco1,bench_wakeup_to_select_cycles,1
+vagos_disp_eco1,bench_window_end_ns,1392.4
+vagos_disp_eco1,bench_window_start_ns,725.2
+vagos_disp_eco1,cell_area_um2,10787.1
+vagos_disp_eco1,core_area_um2,80727.1
+vagos_disp_eco1,die_area_um2,81401.3
+vagos_disp_eco1,excepted_endpoints,4008
+vagos_disp_eco1,exceptions,27
+vagos_disp_eco1,hold_slack_ns,0.011433
+vagos_disp_eco1,max_delays_ns,0.8333
+vagos_disp_eco1,period_ns,0.8333
+vagos_disp_eco1,power_mw,105.616
+vagos_disp_eco1,setup_slack_ns,0.031944
+vagos_disp_eco1,synth_cells,49892
+vagos_disp_eco1,timed_endpoints,59150
+vagos_disp_eco1,wire_length_um,796956
 vagos_tile,bench_cycles,1816
 vagos_tile,bench_dispatch_per_cycle,8
 vagos_tile,bench_issue_per_cycle,8

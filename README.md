@@ -6,51 +6,53 @@ sixteen write ports of eight scheduler queues, a crossbar carries them to the qu
 hardened tile of 28 entries placed eight times, wakes its entries from eight result tags a cycle and issues
 the oldest ready op. The four east tiles sit on a supply that the chip switches off at the package.
 
-![vagos_tile, routed](doc/images/vagos_tile.png)
+![vagos_disp release 1.1, routed, M7 to M9 hidden](doc/images/vagos_disp_1_1.png)
 
-![vagos_disp, routed, M7 to M9 hidden](doc/images/vagos_disp.png)
-
-The tile `vagos_tile` and the top `vagos_disp` give SIGNOFF PASS in every mode (func and shift at the
-tile; func, func_swoff and shift at the top), and SIGNOFF PASS under `--release` at both levels, from
-`make signoff` on a clean checkout of commit 9f5dff6 (runs 12). Every own check of the target passes. Release
-1.0 is tag `v1.0` on commit 9f5dff6. Runs 13, the same target on a clean checkout of commit 83b5230 (the
-design and flow of 9f5dff6), gave every figure below again, value for value, and `make handoff` on its build
-built and read back every hand-off view.
+Release 1.1 (commit bcd8949) adds one register, STALL_CNT, as an ECO on the routed top database of
+release 1.0 (commit 9f5dff6), which make rebuilds from the 1.0 scripts. Both are signed off from one clean
+checkout (runs 14): `make signoff` at commit b88a19d gives SIGNOFF PASS for 1.0 at both levels in every
+mode with every own check passing, and the commands of `make signoff-eco1` on the same build, with the
+checkout at bcd8949, give SIGNOFF PASS for the ECO's top in every mode (31 checks passed), and under `--release` (32). `RELEASES.md` records
+each release, its commit, its run and what changed.
 
 ## Targets and results
 
-The targets are the specification's: the locked limits in `signoff/*.limits.toml` and the requirements'
-targets. Every figure comes from one run of `make signoff THREADS=8` on a clean checkout of commit 9f5dff6
-on 2026-12-22 (runs 12): tile run 12 and top run 12 are its whole sign-off runs (`runs/signoff.csv`,
-`runs/runs.csv`); "flat" is its flat timing over nine mode and corner sessions (`scripts/budgets/flat.py`,
-`scripts/budgets/clock.py`). Short excerpts of the reports are in `runs/excerpts/`.
+The targets are the specification's: the locked limits in `signoff/*.limits.toml`, which the ECO's
+configuration includes unchanged, and the requirements' targets. Every figure comes from runs 14, on one
+clean checkout: `make signoff THREADS=8` at commit b88a19d (release 1.0; tile run 14 and top run 14), then,
+on the same build with the checkout at commit bcd8949, the commands of `make signoff-eco1` (ECO run 14, the
+release 1.1 top; the commits between change the ECO's repair script only). The 1.0 figures equal runs 12's
+value for value (`runs/signoff.csv` unchanged after `--record`). "Flat" is each release's flat timing over
+nine mode and corner sessions (`scripts/budgets/flat.py`, `scripts/budgets/clock.py`). Short excerpts of
+the reports are in `runs/excerpts/`.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Dispatches a cycle, workload run | >= 8.0 | 8.0 | top run 12, bench |
-| Issues a cycle, workload run | >= 8.0 | 8.0 | top run 12, bench |
-| Slot register to entry written | <= 7 cycles | 6 cycles | top run 12, bench figure |
-| Wakeup to select | 1 cycle | 1 cycle | top run 12, bench figure |
-| Tile setup slack, SS 0.63 V 100 C, 5% OCV, 25 ps | >= 0 | +32.4 ps | tile run 12 |
-| Tile hold slack, FF, 8 ps | >= 0 | +6.6 ps | tile run 12 |
-| Top setup slack, SS, tile by its views | >= 0 | +32.3 ps (func) | top run 12 |
-| Top hold slack, FF, tile by its views | >= 0 | +11.0 ps (shift) | top run 12 |
-| Setup slack, flat, top and eight tiles | >= 0 | +28.7 ps (func, SS) | flat |
-| Hold slack, flat, top and eight tiles | >= 0 | +6.0 ps (func, FF) | flat |
-| Clock insertion from the corner pin, flat | <= 640 ps | 440.9 ps at SS, 274.6 ps at FF | flat |
-| Skew over all registers of all tiles and the top, flat | <= 120 ps | 24.6 ps at SS, 20.1 ps at FF | flat |
-| Port registers to the mean arrival | <= 30 ps | tile 8.7 ps; top 15.8 ps; flat 11.9 ps at SS | tile run 12; top run 12; flat |
-| Tile IR drop, its share at peak | <= 0.5% | 0.46% | tile run 12 |
-| Top IR drop, its share at peak | <= 1.9% | 1.46% | top run 12 |
-| IR drop, top plus tile per rail, 1.25 x peak | <= 3% | VDD 2.16%, VDD_SW 2.12%, VSS 2.40% | `scripts/budgets/ir.py` |
-| Tile utilisation at the final DEF | 68% | 67.68% (64.46% placed) | `scripts/budgets/utilisation.py` |
-| Tile outline, locked goal | <= 4,950 um2 | 89.154 x 54.540 um, 4,862.5 um2 | tile run 12 |
-| Die, locked goal | <= 81,700 um2 | 403.488 x 201.744 um, 81,401.3 um2 | top run 12 |
-| Plain channels between tiles | <= 12 um | 10.21 um | `scripts/budgets/utilisation.py` |
-| SLVT share, all levels | <= 25% | 0% | `scripts/budgets/slvt.py` |
-| Placed instances, whole block | about 275,000 (estimate) | 223,321 cells; 236,255 with taps | `scripts/budgets/instances.py` |
-| Router violations, DRC markers | 0 | 0 and 0 at both levels | tile run 12; top run 12 |
-| Power, workload run | | 105.5 mW at the top, 6.74 mW a tile | top run 12; tile run 12 |
+| Target | Limit | Release 1.0 | Release 1.1 | Source |
+|---|---|---|---|---|
+| Dispatches a cycle, workload run | >= 8.0 | 8.0 | 8.0 | bench |
+| Issues a cycle, workload run | >= 8.0 | 8.0 | 8.0 | bench |
+| Slot register to entry written | <= 7 cycles | 6 cycles | 6 cycles | bench figure |
+| Wakeup to select | 1 cycle | 1 cycle | 1 cycle | bench figure |
+| Tile setup slack, SS 0.63 V 100 C, 5% OCV, 25 ps | >= 0 | +32.4 ps | tile of 1.0 | tile run 14 |
+| Tile hold slack, FF, 8 ps | >= 0 | +6.6 ps | tile of 1.0 | tile run 14 |
+| Top setup slack, SS, tile by its views | >= 0 | +32.3 ps (func) | +31.9 ps (func) | top run 14; ECO run 14 |
+| Top hold slack, FF, tile by its views | >= 0 | +11.0 ps (shift) | +11.4 ps (shift) | top run 14; ECO run 14 |
+| Setup slack, flat, top and eight tiles | >= 0 | +28.7 ps (func, SS) | +28.7 ps (func, SS) | flat |
+| Hold slack, flat, top and eight tiles | >= 0 | +6.0 ps (func, FF) | +7.1 ps (func, FF) | flat |
+| Clock insertion from the corner pin, flat | <= 640 ps | 440.9 ps at SS | 444.5 ps at SS | flat |
+| Skew over all registers of all tiles and the top, flat | <= 120 ps | 24.6 ps at SS | 27.9 ps at SS | flat |
+| Port registers to the mean arrival | <= 30 ps | tile 8.7 ps; top 15.8 ps | top 15.6 ps  | runs 14 |
+| Tile IR drop, its share at peak | <= 0.5% | 0.46% | tile of 1.0 | tile run 14 |
+| Top IR drop, its share at peak | <= 1.9% | 1.46% | 1.46% | top run 14; ECO run 14 |
+| IR drop, top plus tile per rail, 1.25 x peak | <= 3% | VDD 2.16%, VDD_SW 2.12%, VSS 2.40% | VDD 2.16%, VDD_SW 2.12%, VSS 2.41% | `scripts/budgets/ir.py` |
+| Tile utilisation at the final DEF | 68% | 67.68% (64.46% placed) | tile of 1.0 | `scripts/budgets/utilisation.py` |
+| Tile outline, locked goal | <= 4,950 um2 | 4,862.5 um2 | tile of 1.0 | tile run 14 |
+| Die, locked goal | <= 81,700 um2 | 81,401.3 um2 | 81,401.3 um2 | top run 14; ECO run 14 |
+| ECO cells added, removed, moved | <= 400, 0, 0 | | 287, 0, 0 | ECO run 14, frozen check |
+| ECO nets rerouted | <= 800 | | 430 | ECO run 14, frozen check |
+| SLVT share, all levels | <= 25% | 0% | 0% | `scripts/budgets/slvt.py` |
+| Placed instances, whole block | about 275,000 (estimate) | 223,321 | 223,608; 236,542 with taps | `scripts/budgets/instances.py` |
+| Router violations, DRC markers | 0 | 0 and 0 | 0 and 0 | runs 14 |
+| Power, workload run | | 105.5 mW at the top, 6.74 mW a tile | 105.6 mW at the top, tile of 1.0 | runs 14 |
 
 Peak power is the power of the workload run, at 8 dispatches and 8 issues a cycle; sign-off computes the
 static drop at that power, and the drop scales linearly to 1.25 x.
@@ -61,35 +63,39 @@ padded, so the measured size, 19% below the estimate, is the planned one (Design
 ## Status
 
 RTL freeze: `rtl/` is frozen at commit 441880c, the register port fix of a reset of one domain alone
-(Design Review, DR-28). From then on an RTL change names its reason: a report, a review finding or a
-failing test.
+(Design Review, DR-28). Release 1.1 changes no file of `rtl/`, `tb/`, `model/`, the 1.0 flow or the 1.0
+sign-off configurations: its RTL, bench and model changes are patches in `eco/`, which `make eco1-src`
+applies to a copy in `build/eco1/src/`.
 
 Closed:
-- Specification, ports and registers, integration notes and the design review with 29 findings (`doc/`).
+- Specification, ports and registers, integration notes and the design review with 33 findings (`doc/`).
 - RTL of both levels at full size (`rtl/`), the cycle model and its tests (`model/`), and the self-checking
   bench of twelve runs (`tb/`), with each domain's reset alone in the reset run.
-- `vagos_tile`: SIGNOFF PASS in func and shift (tile run 12), and under `--release`.
-- `vagos_disp`: SIGNOFF PASS in func, func_swoff and shift (top run 12), and under `--release`.
-- `make signoff` on a clean checkout of commit 9f5dff6: exit 0 in 66 minutes at 8 threads on 2026-12-22,
-  while a hand-off run shared the machine for 6 minutes. Its own checks all pass: budgets, flat timing,
-  the endpoint check at both levels, the scan flush of all 32 chains, the four-state power-off run with
-  every `scan_out` checked after reset, and the merged-clamp bad input, on which the clamp check fails
-  as it must.
-- `make handoff` builds and reads back every view (`build/handoff/handoff.tsv`: 23 views, all pass, 6
-  minutes at 8 threads) on a clean checkout of commit 421d4d8 over the build of runs 13; the power-down
-  run passes on the shipped netlists and fails with the clamps defeated, as it must. The integration
-  notes' figures come from that run (`make handoff-figures`), and the hand-off files name the commit of
-  the checkout that built them.
-- Run records of runs 11, 12 and 13 in `runs/`.
+- Release 1.0: `make signoff` on a clean checkout of commit b88a19d (runs 14), exit 0 in 84 minutes at 8
+  threads: SIGNOFF PASS for `vagos_tile` (func, shift) and `vagos_disp` (func, func_swoff, shift), and
+  every own check passes: budgets, flat timing, the endpoint check at both levels, the scan flush of all 32
+  chains, the four-state power-off run with every `scan_out` checked after reset, and the merged-clamp bad
+  input, on which the clamp check fails as it must. `--release` passed on release 1.0 in runs 12.
+- Release 1.1 (ECO run 14, commit bcd8949, on the build of runs 14): SIGNOFF PASS for `vagos_disp_eco1`
+  in func, func_swoff and shift, with the frozen check (pins, pin order, outline, placement of every 1.0
+  cell) and the ECO's goals; SIGNOFF PASS under `--release` (32 checks passed). The own checks on the ECO netlist all pass (`make eco1-checks`): flat setup +28.7 ps and hold +7.1 ps, the budgets, the endpoint check, the scan flush with chain 30 at 1,246 flops, the power-off run and the merged clamp. The bad inputs of
+  the own checks fail on the ECO's files as they must (`make eco1-checks-bad`: scan flush with the clamps' scan_en term tied off, endpoint check with scan_en tied, power-off run with the clamps defeated).
+- `make eco1-handoff` builds and reads back the 1.1 views from the ECO database: 23 views, none failed, in 460 s (`build/eco1/handoff/handoff.tsv`).
+- Run records of runs 11 to 14 in `runs/`; releases in `RELEASES.md`.
 - `signoff/pending` is empty.
 
 Open:
 - Mutants 98 (the clear of a west drain counter) and 108 (the reset of `u_tile2`'s issue valid flop)
-  survive at the top (top run 13: 18 of 20 of control; 30 of 30 of all). The bench now resets in RUN
-  with the east queues issuing and watches their issue ports through power-up, and repeats, cancels,
-  races and resets west drains part-way; the mutant check on that bench (commit deb42e9) still finds
-  both survivors. Neither changes a port (Design Review, DR-27 and section 3.6). The bench deposits no random state into
-  the off tiles: a write into the design's hierarchy breaks the netlist benches.
+  survive at the 1.0 top (top run 14: 18 of 20 of control; 30 of 30 of all). Neither changes a port (Design
+  Review, DR-27 and section 3.6). The bench deposits no random state into the off tiles: a write into the
+  design's hierarchy breaks the netlist benches.
+- The ECO's draw (ECO run 14) passes at 29 of 30 of all and 18 of 20 of control, with three survivors:
+  99 (1.0's west drain counter clear, as 98 above), and two in the counter's upper segments, 18
+  (`full_q[2]` stuck at 1) and 109 (the carry into segment 2 stuck at 0). Both act only once the count
+  passes 2^16; no run of the top bench stalls that long, and a run that does is not yet written. The
+  counter's unit bench reaches both cases, but the mutant check mutates the flattened top, so the unit
+  bench simulates the counter unmutated and catches no mutant.
+- The top bench cannot reach the hold at 0xFFFF_FFFF (2^32 cycles); the unit bench covers it.
 
 Weaknesses found and kept:
 - 5,760 top flops (FIFO slots, crossbar heads and sources, match class halves) have no reset and are
@@ -102,6 +108,10 @@ Weaknesses found and kept:
 - The hand-off LEF's blockages cover the pins' layers over the whole outline, the Liberty models leave
   out the -to and -through exceptions, the three SPEF corners are equal (one extraction rule set), and
   the defeated power-off run is shortened.
+- The ECO's read gate adds about 40 ps at SS to 1.0's register-file read paths; the repair aims 10 ps past
+  zero on them, and the top's worst path stays a 1.0 path.
+- A `THREADS` given on make's command line overrides the power-off run's one-thread setting
+  (`tb/netlist/power_off/power_off.mk`); `make eco1-checks` passes THREADS=1 to it.
 
 ## Use
 
@@ -137,7 +147,12 @@ with pytest.
   tile, with every output under `build/eco1/` and the tables in `build/eco1/checks.log`. `make eco1-checks-bad`
   runs their bad inputs on the same files, and `make eco1-handoff` writes and reads back the hand-off views of
   release 1.1 into `build/eco1/handoff/`.
-- `make doc-pictures` redraws `doc/images/`; `python3 scripts/excerpts.py` rewrites `runs/excerpts/`
+- `make signoff-eco1` builds release 1.1 on the build of `make signoff`: `make eco1` applies `eco/` to a
+  copy (`make eco1-src`), synthesises it with the 1.0 settings, runs the ECO stages on the 1.0 final top
+  database (`flow/eco1/`: patch, then repair of touched nets) and 1.0's final stage, into `build/eco1/`.
+  It then runs the sign-off command on `signoff/vagos_disp_eco1.toml` with `--record` and with
+  `--release`, then `make eco1-checks eco1-checks-bad`.
+- `make doc-pictures` redraws `doc/images/`; `make eco1-doc-picture` draws the README's picture; `python3 scripts/excerpts.py` rewrites `runs/excerpts/`
   from the latest build and whole sign-off runs.
 
 ## Layout of the repository
@@ -145,6 +160,7 @@ with pytest.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file |
+| `eco/` | release 1.1's changes to the RTL, bench and model, as patches on a copy |
 | `tb/` | self-checking testbench of the top; netlist runs in `tb/netlist/` |
 | `model/` | cycle model of the block and its tests |
 | `constraints/` | constraints by level and mode |
