@@ -11,7 +11,7 @@ include tb/netlist/power_off/power_off.mk
 include flow/handoff.mk
 include flow/eco1.mk
 
-.PHONY: all test ci model bench bench-tile signoff signoff-eco1 clean doc-pictures
+.PHONY: all test ci model bench bench-tile signoff signoff-1.0 signoff-eco1 clean doc-pictures
 
 all: vagos_tile vagos_disp
 
@@ -35,8 +35,12 @@ bench-tile:
 # ============================================================================
 # Sign-off of every level, tile first
 # ============================================================================
-# Each run's figures go to runs/signoff.csv; the own checks all run (-k), and any miss fails the target
-signoff: vagos_tile vagos_disp
+# Every release: 1.0 at both levels, then the release 1.1 ECO on 1.0's top database. Each run's
+# figures go to runs/signoff.csv; the own checks all run (-k), and any miss fails the target
+signoff: signoff-1.0
+	$(MAKE) --no-print-directory signoff-eco1
+
+signoff-1.0: vagos_tile vagos_disp
 	signoff run signoff/vagos_tile.toml -j $(THREADS) --record
 	signoff run signoff/vagos_disp.toml -j $(THREADS) --record
 	$(MAKE) -k budgets endpoints scan-flush power-off-sim power-off-merged
