@@ -1,5 +1,5 @@
 diff --git a/tb/vagos_tb.sv b/tb/vagos_tb.sv
-index a4a676b..ec0d328 100644
+index a4a676b..7085b08 100644
 --- a/tb/vagos_tb.sv
 +++ b/tb/vagos_tb.sv
 @@ -190,6 +190,80 @@ module vagos_tb;
@@ -18,8 +18,8 @@ index a4a676b..ec0d328 100644
 +  // edge k + 2. A core reset zeroes the count from A3 and its base is R4, so the reset sequence's
 +  // stall (A3 to R4) is never counted. A clear performed at C3 zeroes it at C3 with base C3 - 1:
 +  // the stall cycle ending at C3 - 1 is lost and the one ending at C3 is counted at C3 + 1. The
-+  // hold at 0xFFFF_FFFF needs 2^32 cycles and is out of reach here; tb/vagos_stall_cnt_tb.sv
-+  // checks it at WIDTH 4.
++  // hold at 0xFFFF_FFFF needs 2^32 cycles and is out of reach here; the counter's unit bench
++  // checks it at WIDTH 8, SEGMENT_W 2.
 +  localparam int SC_CYCLES = 65536;
 +  localparam int SC_NEVER  = 1 << 30;
 +
