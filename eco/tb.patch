@@ -1,8 +1,8 @@
 diff --git a/tb/vagos_tb.sv b/tb/vagos_tb.sv
-index a4a676b..7085b08 100644
+index a4a676b..bf480c0 100644
 --- a/tb/vagos_tb.sv
 +++ b/tb/vagos_tb.sv
-@@ -190,6 +190,80 @@ module vagos_tb;
+@@ -190,6 +190,88 @@ module vagos_tb;
      end
    end
  
@@ -66,7 +66,11 @@ index a4a676b..7085b08 100644
 +      end
 +    end
 +    last = e - 2;
-+    if (last < base || last >= SC_CYCLES) begin
++    if (last >= SC_CYCLES) begin
++      env.error($sformatf("bench: STALL_CNT reference asked for cycle %0d, past its %0d cycles", last, SC_CYCLES));
++      return 0;
++    end
++    if (last < base) begin
 +      return 0;
 +    end
 +    return sc_stalls[last] - (base > 0 ? sc_stalls[base - 1] : 0);
@@ -74,6 +78,10 @@ index a4a676b..7085b08 100644
 +
 +  // Stall cycles from cycle first to cycle last, both included
 +  function automatic int sc_stalls_between(int first, int last);
++    if (last >= SC_CYCLES) begin
++      env.error($sformatf("bench: STALL_CNT reference asked for cycle %0d, past its %0d cycles", last, SC_CYCLES));
++      return 0;
++    end
 +    if (last < first) begin
 +      return 0;
 +    end
@@ -83,7 +91,7 @@ index a4a676b..7085b08 100644
    // ==========================================================================
    // Helpers
    // ==========================================================================
-@@ -419,6 +493,178 @@ module vagos_tb;
+@@ -419,6 +501,178 @@ module vagos_tb;
      reg_write(ADDR_THRESH + 8'(queue), 32'(value));
    endtask
  
@@ -262,7 +270,7 @@ index a4a676b..7085b08 100644
    // ==========================================================================
    // Start and end of every run
    // ==========================================================================
-@@ -432,6 +678,7 @@ module vagos_tb;
+@@ -432,6 +686,7 @@ module vagos_tb;
      env.rst_low = 1'b0;
      env.reset_rise = cycle;
      tick(8);
@@ -270,7 +278,7 @@ index a4a676b..7085b08 100644
      reg_check(ADDR_PWR_CTRL);
      expect_pwr_stat_reset();
    endtask
-@@ -471,10 +718,14 @@ module vagos_tb;
+@@ -471,10 +726,14 @@ module vagos_tb;
  
    task automatic finish_run();
      logic [31:0] value;
@@ -285,7 +293,7 @@ index a4a676b..7085b08 100644
      $display("SUMMARY test %s: %0d ops transferred, %0d issued, %0d cycles, %0d stall cycles, %0d errors",
               test_name, env.transfers, env.issues, cycle, env.stall_cycles, env.errors);
      $display("SUMMARY issues per queue: %0d %0d %0d %0d %0d %0d %0d %0d", env.issues_per_queue[0],
-@@ -665,6 +916,8 @@ module vagos_tb;
+@@ -665,6 +924,8 @@ module vagos_tb;
    // ==========================================================================
  
    task automatic test_contention();
@@ -294,7 +302,7 @@ index a4a676b..7085b08 100644
      start_run();
      power_up_east();
      set_class(40, 8'h02);
-@@ -693,12 +946,14 @@ module vagos_tb;
+@@ -693,12 +954,14 @@ module vagos_tb;
      env.cfg.delay_max = 25;
      env.cfg.enable = 1'b1;
      tick(400);
@@ -309,7 +317,7 @@ index a4a676b..7085b08 100644
  
      // East single queue in lanes 0 to 2, bubbles, lanes shift after a stall
      for (int lane = 0; lane < 8; lane++) begin
-@@ -710,6 +965,7 @@ module vagos_tb;
+@@ -710,6 +973,7 @@ module vagos_tb;
      env.cfg.unready_pct[0] = 20;
      env.cfg.delay_max = 20;
      tick(300);
@@ -317,7 +325,7 @@ index a4a676b..7085b08 100644
  
      // A threshold on the contended queue
      set_threshold(1, 10);
-@@ -1223,8 +1479,18 @@ module vagos_tb;
+@@ -1223,8 +1487,18 @@ module vagos_tb;
      reg_write(ADDR_ERR_STAT, 32'hFFFF_FFFF);
      expect_err_stat(32'h0);
  
@@ -338,7 +346,7 @@ index a4a676b..7085b08 100644
      foreach (unlisted[i]) begin
        reg_write(unlisted[i], 32'hFFFF_FFFF);
        reg_read(unlisted[i], value);
-@@ -1232,6 +1498,8 @@ module vagos_tb;
+@@ -1232,6 +1506,8 @@ module vagos_tb;
          env.error($sformatf("unlisted address %h reads %h", unlisted[i], value));
        end
      end
@@ -347,7 +355,7 @@ index a4a676b..7085b08 100644
      for (int i = 0; i < 8; i++) begin
        reg_check(ADDR_CLASS + 8'(env.rng.below(CLASSES)));
      end
-@@ -1240,6 +1508,7 @@ module vagos_tb;
+@@ -1240,6 +1516,7 @@ module vagos_tb;
  
      // Reset in traffic: every register back to its reset value
      reset_pulse(RESET_NS);
@@ -355,7 +363,7 @@ index a4a676b..7085b08 100644
      for (int cls = 0; cls < CLASSES; cls++) begin
        reg_check(ADDR_CLASS + 8'(cls));
      end
-@@ -1409,6 +1678,9 @@ module vagos_tb;
+@@ -1409,6 +1686,9 @@ module vagos_tb;
      op = env.push_op(22);
      tick(30);
      expect_err_stat(32'h0000_1601);
@@ -365,7 +373,7 @@ index a4a676b..7085b08 100644
      env.cfg.enable = 1'b1;
      power_up_east();
      tick(40);
-@@ -1539,6 +1811,7 @@ module vagos_tb;
+@@ -1539,6 +1819,7 @@ module vagos_tb;
  
    task automatic test_reset();
      logic [31:0] value;
@@ -373,7 +381,7 @@ index a4a676b..7085b08 100644
  
      start_run();
      power_up_east();
-@@ -1595,9 +1868,41 @@ module vagos_tb;
+@@ -1595,9 +1876,41 @@ module vagos_tb;
      end
      tick(100);
  
@@ -416,7 +424,7 @@ index a4a676b..7085b08 100644
      east_reset_alone();
      finish_run();
    endtask
-@@ -1641,7 +1946,8 @@ module vagos_tb;
+@@ -1641,7 +1954,8 @@ module vagos_tb;
        env.error("ops held through a reset of the core domain alone did not issue by R13");
      end
  
@@ -426,7 +434,7 @@ index a4a676b..7085b08 100644
      reg_write(ADDR_PWR_CTRL, PWR_CTRL_RESET);
      reg_check(ADDR_PWR_CTRL);
      expect_pwr_stat_reset();
-@@ -1755,7 +2061,8 @@ module vagos_tb;
+@@ -1755,7 +2069,8 @@ module vagos_tb;
    // ==========================================================================
  
    task automatic test_stall_reset();
@@ -436,7 +444,7 @@ index a4a676b..7085b08 100644
  
      start_run();
      set_class(30, 8'h01);
-@@ -1785,7 +2092,14 @@ module vagos_tb;
+@@ -1785,7 +2100,14 @@ module vagos_tb;
        tick(1);
      end
      tick(5);
@@ -451,7 +459,7 @@ index a4a676b..7085b08 100644
      foreach (tags[i]) begin
        env.inject_tag(tags[i]);
      end
-@@ -2237,6 +2551,7 @@ module vagos_tb;
+@@ -2237,6 +2559,7 @@ module vagos_tb;
      if (disp_stall_o !== 8'hFF) begin
        env.error($sformatf("disp_stall_o %b with every queue masked and the FIFO full", disp_stall_o));
      end
