@@ -1,8 +1,8 @@
 diff --git a/tb/vagos_tb.sv b/tb/vagos_tb.sv
-index a4a676b..bf480c0 100644
+index a4a676b..7921a15 100644
 --- a/tb/vagos_tb.sv
 +++ b/tb/vagos_tb.sv
-@@ -190,6 +190,88 @@ module vagos_tb;
+@@ -190,6 +190,89 @@ module vagos_tb;
      end
    end
  
@@ -19,8 +19,9 @@ index a4a676b..bf480c0 100644
 +  // stall (A3 to R4) is never counted. A clear performed at C3 zeroes it at C3 with base C3 - 1:
 +  // the stall cycle ending at C3 - 1 is lost and the one ending at C3 is counted at C3 + 1. The
 +  // hold at 0xFFFF_FFFF needs 2^32 cycles and is out of reach here; the counter's unit bench
-+  // checks it at WIDTH 8, SEGMENT_W 2.
-+  localparam int SC_CYCLES = 65536;
++  // checks it at WIDTH 8, SEGMENT_W 2. SC_CYCLES covers the longest run, stall_reset (its
++  // watchdog, 80,000 cycles).
++  localparam int SC_CYCLES = 1 << 17;
 +  localparam int SC_NEVER  = 1 << 30;
 +
 +  int          sc_stalls [SC_CYCLES];
@@ -91,7 +92,7 @@ index a4a676b..bf480c0 100644
    // ==========================================================================
    // Helpers
    // ==========================================================================
-@@ -419,6 +501,178 @@ module vagos_tb;
+@@ -419,6 +502,223 @@ module vagos_tb;
      reg_write(ADDR_THRESH + 8'(queue), 32'(value));
    endtask
  
@@ -234,6 +235,51 @@ index a4a676b..bf480c0 100644
 +    expect_err_stat(32'h0);
 +  endtask
 +
++  // With the stall held, tick until the bench counts more than target stall cycles after edge
++  // cycle. The held op makes no progress by design, so the scoreboard's hang check (HANG_CYCLES)
++  // restarts after each step of at most 1,000 cycles in which the stall was 1 throughout; a step
++  // with a cycle unstalled ends the hold with an error.
++  task automatic stall_hold_past(int target, string when);
++    int from;
++    int step;
++    while (sc_count_after(cycle) <= target) begin
++      step = target + 1 - sc_count_after(cycle);
++      step = step > 1000 ? 1000 : step;
++      from = cycle;
++      tick(step);
++      if (sc_stalls_between(from, cycle - 1) != cycle - from) begin
++        env.error($sformatf("bench: the stall dropped between cycles %0d and %0d %s", from, cycle - 1, when));
++        break;
++      end
++      env.last_progress = cycle;
++    end
++  endtask
++
++  // Carries into segments 1 and 2 of the counter, and none into segment 3: a stall held
++  // continuously from a clear, with exact reads once the count is past 2^8 and past 2^16, and once
++  // more after. A carry lost or a segment flag stuck at 1 shows as a read off the bench's count.
++  task automatic stall_cnt_long_hold(int cls, logic [7:0] mask);
++    logic [31:0] value;
++    int          clear_c3;
++    int          targets [2] = '{1 << 8, 1 << 16};
++    stall_hold_begin(cls);
++    clear_stall_cnt(32'h0000_0000, clear_c3);
++    foreach (targets[i]) begin
++      stall_hold_past(targets[i], $sformatf("before the read past %0d", targets[i]));
++      check_stall_cnt($sformatf("in a long stall, past %0d", targets[i]), value);
++      if (sc_c3 < 0 || sc_count_after(sc_c3 - 1) <= targets[i]) begin
++        env.error($sformatf("bench: the read in a long stall is not exact past %0d", targets[i]));
++      end
++    end
++    check_stall_cnt("in a long stall, once more after", value);
++    if (sc_c3 < 0 || sc_stalls_between(clear_c3 - 1, sc_c3 - 3) != sc_c3 - clear_c3 - 1) begin
++      env.error($sformatf("bench: the stall was not held from cycle %0d to %0d in the long stall", clear_c3 - 1,
++                          sc_c3 - 3));
++    end
++    env.last_progress = cycle;
++    stall_hold_end(cls, mask);
++  endtask
++
 +  // Clear against a count at one edge, with the stall held continuously: the counter's retiming
 +  // flop is 1 at every edge, also at the clear's C3. The clear wins: the count is 0 after C3 and
 +  // the stall cycle ending at C3 - 1 is lost, so a read performed at R3 returns R3 - C3 - 1 (the
@@ -270,7 +316,7 @@ index a4a676b..bf480c0 100644
    // ==========================================================================
    // Start and end of every run
    // ==========================================================================
-@@ -432,6 +686,7 @@ module vagos_tb;
+@@ -432,6 +732,7 @@ module vagos_tb;
      env.rst_low = 1'b0;
      env.reset_rise = cycle;
      tick(8);
@@ -278,7 +324,7 @@ index a4a676b..bf480c0 100644
      reg_check(ADDR_PWR_CTRL);
      expect_pwr_stat_reset();
    endtask
-@@ -471,10 +726,14 @@ module vagos_tb;
+@@ -471,10 +772,14 @@ module vagos_tb;
  
    task automatic finish_run();
      logic [31:0] value;
@@ -293,7 +339,7 @@ index a4a676b..bf480c0 100644
      $display("SUMMARY test %s: %0d ops transferred, %0d issued, %0d cycles, %0d stall cycles, %0d errors",
               test_name, env.transfers, env.issues, cycle, env.stall_cycles, env.errors);
      $display("SUMMARY issues per queue: %0d %0d %0d %0d %0d %0d %0d %0d", env.issues_per_queue[0],
-@@ -665,6 +924,8 @@ module vagos_tb;
+@@ -665,6 +970,8 @@ module vagos_tb;
    // ==========================================================================
  
    task automatic test_contention();
@@ -302,7 +348,7 @@ index a4a676b..bf480c0 100644
      start_run();
      power_up_east();
      set_class(40, 8'h02);
-@@ -693,12 +954,14 @@ module vagos_tb;
+@@ -693,12 +1000,14 @@ module vagos_tb;
      env.cfg.delay_max = 25;
      env.cfg.enable = 1'b1;
      tick(400);
@@ -317,7 +363,7 @@ index a4a676b..bf480c0 100644
  
      // East single queue in lanes 0 to 2, bubbles, lanes shift after a stall
      for (int lane = 0; lane < 8; lane++) begin
-@@ -710,6 +973,7 @@ module vagos_tb;
+@@ -710,6 +1019,7 @@ module vagos_tb;
      env.cfg.unready_pct[0] = 20;
      env.cfg.delay_max = 20;
      tick(300);
@@ -325,7 +371,7 @@ index a4a676b..bf480c0 100644
  
      // A threshold on the contended queue
      set_threshold(1, 10);
-@@ -1223,8 +1487,18 @@ module vagos_tb;
+@@ -1223,8 +1533,18 @@ module vagos_tb;
      reg_write(ADDR_ERR_STAT, 32'hFFFF_FFFF);
      expect_err_stat(32'h0);
  
@@ -346,7 +392,7 @@ index a4a676b..bf480c0 100644
      foreach (unlisted[i]) begin
        reg_write(unlisted[i], 32'hFFFF_FFFF);
        reg_read(unlisted[i], value);
-@@ -1232,6 +1506,8 @@ module vagos_tb;
+@@ -1232,6 +1552,8 @@ module vagos_tb;
          env.error($sformatf("unlisted address %h reads %h", unlisted[i], value));
        end
      end
@@ -355,7 +401,7 @@ index a4a676b..bf480c0 100644
      for (int i = 0; i < 8; i++) begin
        reg_check(ADDR_CLASS + 8'(env.rng.below(CLASSES)));
      end
-@@ -1240,6 +1516,7 @@ module vagos_tb;
+@@ -1240,6 +1562,7 @@ module vagos_tb;
  
      // Reset in traffic: every register back to its reset value
      reset_pulse(RESET_NS);
@@ -363,7 +409,7 @@ index a4a676b..bf480c0 100644
      for (int cls = 0; cls < CLASSES; cls++) begin
        reg_check(ADDR_CLASS + 8'(cls));
      end
-@@ -1409,6 +1686,9 @@ module vagos_tb;
+@@ -1409,6 +1732,9 @@ module vagos_tb;
      op = env.push_op(22);
      tick(30);
      expect_err_stat(32'h0000_1601);
@@ -373,7 +419,7 @@ index a4a676b..bf480c0 100644
      env.cfg.enable = 1'b1;
      power_up_east();
      tick(40);
-@@ -1539,6 +1819,7 @@ module vagos_tb;
+@@ -1539,6 +1865,7 @@ module vagos_tb;
  
    task automatic test_reset();
      logic [31:0] value;
@@ -381,7 +427,7 @@ index a4a676b..bf480c0 100644
  
      start_run();
      power_up_east();
-@@ -1595,9 +1876,41 @@ module vagos_tb;
+@@ -1595,9 +1922,41 @@ module vagos_tb;
      end
      tick(100);
  
@@ -424,7 +470,7 @@ index a4a676b..bf480c0 100644
      east_reset_alone();
      finish_run();
    endtask
-@@ -1641,7 +1954,8 @@ module vagos_tb;
+@@ -1641,7 +2000,8 @@ module vagos_tb;
        env.error("ops held through a reset of the core domain alone did not issue by R13");
      end
  
@@ -434,7 +480,7 @@ index a4a676b..bf480c0 100644
      reg_write(ADDR_PWR_CTRL, PWR_CTRL_RESET);
      reg_check(ADDR_PWR_CTRL);
      expect_pwr_stat_reset();
-@@ -1755,7 +2069,8 @@ module vagos_tb;
+@@ -1755,9 +2115,16 @@ module vagos_tb;
    // ==========================================================================
  
    task automatic test_stall_reset();
@@ -442,9 +488,17 @@ index a4a676b..bf480c0 100644
 +    int          tags [$];
 +    logic [31:0] value;
  
++    // The long stall holds about 65,800 cycles and the run takes about 67,600
++    watchdog_cycles = 80000;
      start_run();
++
++    // STALL_CNT past 2^16 in one stall from the run's start, class 63 back to its reset mask
++    stall_cnt_long_hold(63, 8'hFF);
++
      set_class(30, 8'h01);
-@@ -1785,7 +2100,14 @@ module vagos_tb;
+     traffic_classes('{0});
+     env.cfg.valid_pct = 100;
+@@ -1785,7 +2152,14 @@ module vagos_tb;
        tick(1);
      end
      tick(5);
@@ -459,7 +513,7 @@ index a4a676b..bf480c0 100644
      foreach (tags[i]) begin
        env.inject_tag(tags[i]);
      end
-@@ -2237,6 +2559,7 @@ module vagos_tb;
+@@ -2237,6 +2611,7 @@ module vagos_tb;
      if (disp_stall_o !== 8'hFF) begin
        env.error($sformatf("disp_stall_o %b with every queue masked and the FIFO full", disp_stall_o));
      end
