@@ -1311,8 +1311,9 @@ given in the following table.
 
 Release 1.1 adds one register, STALL_CNT (Ports and Registers, section 8.7),
 as a functional ECO on the routed top database of release 1.0. The 1.0 RTL,
-scripts and sign-off configurations stay as they are, so ``make signoff``
-still rebuilds and signs off 1.0. The tile and its views are those of 1.0.
+scripts and sign-off configurations stay as they are, so make rebuilds the
+1.0 database. ``make signoff`` signs off 1.0 at both levels and then the
+ECO on that build. The tile and its views are those of 1.0.
 
 17.1 Logic
 ----------
@@ -1400,8 +1401,8 @@ cell is replaced, so the frozen table names no exception.
 17.4 Results
 ------------
 
-The ECO's figures of ECO run 14 are given in the following table (``make
-signoff-eco1`` on the build of runs 14).
+The ECO's figures of ECO run 15 are given in the following table (``make
+signoff-eco1`` on the build of runs 15).
 
 .. table:: ECO results
 
@@ -1422,4 +1423,32 @@ signoff-eco1`` on the build of runs 14).
    +--------------------------------+---------------------+-----------------------------------------------+
    | Chain 30                       | 1,246 flops         | ``build/eco1/final.scan``                     |
    +--------------------------------+---------------------+-----------------------------------------------+
+   | Mutants, all and control       | 30 of 30, 19 of 20  | Sign-off mutant check; 99 survives (DR-27)    |
+   +--------------------------------+---------------------+-----------------------------------------------+
+   | Longest bench run              | 67,589 cycles       | stall_reset, with the long stall (17.5)       |
+   +--------------------------------+---------------------+-----------------------------------------------+
 
+17.5 Tests
+----------
+
+The patched top bench compares every STALL_CNT read with its own count of
+the cycles in which ``disp_stall_o[0]`` is 1. The read is exact where the
+bench places the core edge that performs the access, and bounded where a
+reset or a stopped clock meets it. The checks are the following.
+
+* Every run reads STALL_CNT at its end.
+* A clear and a counted cycle meet at one edge with the stall held, in the
+  regport, power, reset and power_literal runs. Any written value clears.
+* The stall_reset run holds one stall from its start, clears the count and
+  reads it exactly past 2^8 and past 2^16 and once more after (263, 65,544
+  and 65,598). A carry into segment 1 or 2 that is lost, or a segment flag
+  stuck at 1, gives a read off the count. The run takes 67,589 cycles.
+* STALL_CNT reads 0 at the first access after each reset, a reset of the
+  core domain alone included.
+* The count goes on with the east group off.
+
+The top bench cannot reach a carry into segment 3 (2^24 cycles) or the hold
+at 0xFFFF_FFFF (2^32 cycles). The counter's unit bench runs it at ``WIDTH``
+8 and ``SEGMENT_W`` 2, where both take a few hundred cycles. The mutant
+check mutates the flattened top, so the unit bench simulates the counter
+unmutated there.

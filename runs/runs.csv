@@ -25,3 +25,6 @@ vagos_disp_13_signoff,2026-12-22,vagos_disp,83b5230,signoff,32.3,0.0,11.0,0,0,10
 vagos_tile_14_signoff,2026-12-23,vagos_tile,b88a19d,signoff,32.4,0.0,6.6,0,0,3084.2,SIGNOFF PASS; make signoff on a clean checkout; repeats runs 12 value for value (sign-off 1.6d)
 vagos_disp_14_signoff,2026-12-23,vagos_disp,b88a19d,signoff,32.3,0.0,11.0,0,0,10751.0,SIGNOFF PASS in func func_swoff and shift; make signoff on a clean checkout exit 0 in 84 min at -j 8; repeats runs 12
 vagos_disp_eco1_14_signoff,2026-12-23,vagos_disp_eco1,bcd8949,signoff,31.9,0.0,11.4,0,0,10787.1,release 1.1 ECO on the runs 14 build: SIGNOFF PASS in func func_swoff and shift; 287 cells added 0 removed 0 moved; 430 nets rerouted; an earlier run at b88a19d failed electrical (5 slew pins)
+vagos_tile_15_signoff,2026-12-23,vagos_tile,d2231cc,signoff,32.4,0.0,6.6,0,0,3084.2,SIGNOFF PASS; make signoff-1.0 on a clean checkout; repeats runs 12 value for value (sign-off 1.6d)
+vagos_disp_15_signoff,2026-12-23,vagos_disp,d2231cc,signoff,32.3,0.0,11.0,0,0,10751.0,SIGNOFF PASS in func func_swoff and shift; make signoff-1.0 on a clean checkout exit 0 in 84 min at -j 8; repeats runs 12
+vagos_disp_eco1_15_signoff,2026-12-23,vagos_disp_eco1,2c17931,signoff,31.9,0.0,11.4,0,0,10787.1,release 1.1 ECO on the runs 15 build: SIGNOFF PASS in func func_swoff and shift and under --release; same netlist DEF SPEF and scan order as runs 14; stall_reset holds a stall past 2^16 and catches mutants 18 and 109

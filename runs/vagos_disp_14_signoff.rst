@@ -89,7 +89,7 @@ power-off run, four-state                       every phase, no unknown at an al
 merged clamp, bad input                         the clamp check fails, as it must               pass
 scan flush, clamps' scan_en term tied off       38 misses, east chains; the flush fails         pass
 endpoint check, scan_en tied                    56,888 func-timed endpoints untimed; fails      pass
-power-off run, clamps defeated                  unknowns at 5,264 flops in OFF; 6 phases fail   pass
+power-off run, clamps defeated                  unknowns at 5,264 flops in OFF; 7 phases fail   pass
 ==============================================  ==============================================  ======
 
 4. Not run

@@ -9,20 +9,21 @@ the oldest ready op. The four east tiles sit on a supply that the chip switches 
 ![vagos_disp release 1.1, routed, M7 to M9 hidden](doc/images/vagos_disp_1_1.png)
 
 Release 1.1 (commit bcd8949) adds one register, STALL_CNT, as an ECO on the routed top database of
-release 1.0 (commit 9f5dff6), which make rebuilds from the 1.0 scripts. Both are signed off from one clean
-checkout (runs 14): `make signoff` at commit b88a19d gives SIGNOFF PASS for 1.0 at both levels in every
-mode with every own check passing, and the commands of `make signoff-eco1` on the same build, with the
-checkout at bcd8949, give SIGNOFF PASS for the ECO's top in every mode (31 checks passed), and under `--release` (32). `RELEASES.md` records
-each release, its commit, its run and what changed.
+release 1.0 (commit 9f5dff6), which make rebuilds from the 1.0 scripts. `make signoff` signs off both
+from a clean checkout. In runs 15, `make signoff-1.0` at commit d2231cc gives SIGNOFF PASS for 1.0 at
+both levels in every mode with every own check passing. `make signoff-eco1` on the same build, with the
+checkout at commit 2c17931, gives SIGNOFF PASS for the ECO's top in every mode (31 checks passed) and
+under `--release` (32). `RELEASES.md` records each release, its commit, its run and what changed.
 
 ## Targets and results
 
 The targets are the specification's: the locked limits in `signoff/*.limits.toml`, which the ECO's
-configuration includes unchanged, and the requirements' targets. Every figure comes from runs 14, on one
-clean checkout: `make signoff THREADS=8` at commit b88a19d (release 1.0; tile run 14 and top run 14), then,
-on the same build with the checkout at commit bcd8949, the commands of `make signoff-eco1` (ECO run 14, the
-release 1.1 top; the commits between change the ECO's repair script only). The 1.0 figures equal runs 12's
-value for value (`runs/signoff.csv` unchanged after `--record`). "Flat" is each release's flat timing over
+configuration includes unchanged, and the requirements' targets. Every figure comes from runs 15, on one
+clean checkout: `make signoff-1.0 THREADS=8` at commit d2231cc (release 1.0; tile run 15 and top run 15),
+then, on the same build with the checkout at commit 2c17931, `make signoff-eco1 THREADS=8` (ECO run 15,
+the release 1.1 top). The commits between change the ECO's bench patch only, so the two commands are
+`make signoff` of 2c17931. The 1.0 figures equal runs 12's and the ECO's equal runs 14's, value for value
+(`runs/signoff.csv` unchanged after `--record`). "Flat" is each release's flat timing over
 nine mode and corner sessions (`scripts/budgets/flat.py`, `scripts/budgets/clock.py`). Short excerpts of
 the reports are in `runs/excerpts/`.
 
@@ -32,27 +33,27 @@ the reports are in `runs/excerpts/`.
 | Issues a cycle, workload run | >= 8.0 | 8.0 | 8.0 | bench |
 | Slot register to entry written | <= 7 cycles | 6 cycles | 6 cycles | bench figure |
 | Wakeup to select | 1 cycle | 1 cycle | 1 cycle | bench figure |
-| Tile setup slack, SS 0.63 V 100 C, 5% OCV, 25 ps | >= 0 | +32.4 ps | tile of 1.0 | tile run 14 |
-| Tile hold slack, FF, 8 ps | >= 0 | +6.6 ps | tile of 1.0 | tile run 14 |
-| Top setup slack, SS, tile by its views | >= 0 | +32.3 ps (func) | +31.9 ps (func) | top run 14; ECO run 14 |
-| Top hold slack, FF, tile by its views | >= 0 | +11.0 ps (shift) | +11.4 ps (shift) | top run 14; ECO run 14 |
+| Tile setup slack, SS 0.63 V 100 C, 5% OCV, 25 ps | >= 0 | +32.4 ps | tile of 1.0 | tile run 15 |
+| Tile hold slack, FF, 8 ps | >= 0 | +6.6 ps | tile of 1.0 | tile run 15 |
+| Top setup slack, SS, tile by its views | >= 0 | +32.3 ps (func) | +31.9 ps (func) | top run 15; ECO run 15 |
+| Top hold slack, FF, tile by its views | >= 0 | +11.0 ps (shift) | +11.4 ps (shift) | top run 15; ECO run 15 |
 | Setup slack, flat, top and eight tiles | >= 0 | +28.7 ps (func, SS) | +28.7 ps (func, SS) | flat |
 | Hold slack, flat, top and eight tiles | >= 0 | +6.0 ps (func, FF) | +7.1 ps (func, FF) | flat |
 | Clock insertion from the corner pin, flat | <= 640 ps | 440.9 ps at SS | 444.5 ps at SS | flat |
 | Skew over all registers of all tiles and the top, flat | <= 120 ps | 24.6 ps at SS | 27.9 ps at SS | flat |
-| Port registers to the mean arrival | <= 30 ps | tile 8.7 ps; top 15.8 ps | top 15.6 ps  | runs 14 |
-| Tile IR drop, its share at peak | <= 0.5% | 0.46% | tile of 1.0 | tile run 14 |
-| Top IR drop, its share at peak | <= 1.9% | 1.46% | 1.46% | top run 14; ECO run 14 |
+| Port registers to the mean arrival | <= 30 ps | tile 8.7 ps; top 15.8 ps | top 15.6 ps  | runs 15 |
+| Tile IR drop, its share at peak | <= 0.5% | 0.46% | tile of 1.0 | tile run 15 |
+| Top IR drop, its share at peak | <= 1.9% | 1.46% | 1.46% | top run 15; ECO run 15 |
 | IR drop, top plus tile per rail, 1.25 x peak | <= 3% | VDD 2.16%, VDD_SW 2.12%, VSS 2.40% | VDD 2.16%, VDD_SW 2.12%, VSS 2.41% | `scripts/budgets/ir.py` |
 | Tile utilisation at the final DEF | 68% | 67.68% (64.46% placed) | tile of 1.0 | `scripts/budgets/utilisation.py` |
-| Tile outline, locked goal | <= 4,950 um2 | 4,862.5 um2 | tile of 1.0 | tile run 14 |
-| Die, locked goal | <= 81,700 um2 | 81,401.3 um2 | 81,401.3 um2 | top run 14; ECO run 14 |
-| ECO cells added, removed, moved | <= 400, 0, 0 | | 287, 0, 0 | ECO run 14, frozen check |
-| ECO nets rerouted | <= 800 | | 430 | ECO run 14, frozen check |
+| Tile outline, locked goal | <= 4,950 um2 | 4,862.5 um2 | tile of 1.0 | tile run 15 |
+| Die, locked goal | <= 81,700 um2 | 81,401.3 um2 | 81,401.3 um2 | top run 15; ECO run 15 |
+| ECO cells added, removed, moved | <= 400, 0, 0 | | 287, 0, 0 | ECO run 15, frozen check |
+| ECO nets rerouted | <= 800 | | 430 | ECO run 15, frozen check |
 | SLVT share, all levels | <= 25% | 0% | 0% | `scripts/budgets/slvt.py` |
 | Placed instances, whole block | about 275,000 (estimate) | 223,321 | 223,608; 236,542 with taps | `scripts/budgets/instances.py` |
-| Router violations, DRC markers | 0 | 0 and 0 | 0 and 0 | runs 14 |
-| Power, workload run | | 105.5 mW at the top, 6.74 mW a tile | 105.6 mW at the top, tile of 1.0 | runs 14 |
+| Router violations, DRC markers | 0 | 0 and 0 | 0 and 0 | runs 15 |
+| Power, workload run | | 105.5 mW at the top, 6.74 mW a tile | 105.6 mW at the top, tile of 1.0 | runs 15 |
 
 Peak power is the power of the workload run, at 8 dispatches and 8 issues a cycle; sign-off computes the
 static drop at that power, and the drop scales linearly to 1.25 x.
@@ -71,31 +72,32 @@ Closed:
 - Specification, ports and registers, integration notes and the design review with 33 findings (`doc/`).
 - RTL of both levels at full size (`rtl/`), the cycle model and its tests (`model/`), and the self-checking
   bench of twelve runs (`tb/`), with each domain's reset alone in the reset run.
-- Release 1.0: `make signoff` on a clean checkout of commit b88a19d (runs 14), exit 0 in 84 minutes at 8
-  threads: SIGNOFF PASS for `vagos_tile` (func, shift) and `vagos_disp` (func, func_swoff, shift), and
+- Release 1.0: `make signoff-1.0` on a clean checkout of commit d2231cc (runs 15), exit 0 in 84 minutes
+  at 8 threads: SIGNOFF PASS for `vagos_tile` (func, shift) and `vagos_disp` (func, func_swoff, shift), and
   every own check passes: budgets, flat timing, the endpoint check at both levels, the scan flush of all 32
   chains, the four-state power-off run with every `scan_out` checked after reset, and the merged-clamp bad
   input, on which the clamp check fails as it must. `--release` passed on release 1.0 in runs 12.
-- Release 1.1 (ECO run 14, commit bcd8949, on the build of runs 14): SIGNOFF PASS for `vagos_disp_eco1`
+- Release 1.1 (ECO run 15, commit 2c17931, on the build of runs 15; the ECO's netlist, DEF, SPEF and scan
+  order are those of release 1.1 at bcd8949, byte for byte): SIGNOFF PASS for `vagos_disp_eco1`
   in func, func_swoff and shift, with the frozen check (pins, pin order, outline, placement of every 1.0
   cell) and the ECO's goals; SIGNOFF PASS under `--release` (32 checks passed). The own checks on the ECO netlist all pass (`make eco1-checks`): flat setup +28.7 ps and hold +7.1 ps, the budgets, the endpoint check, the scan flush with chain 30 at 1,246 flops, the power-off run and the merged clamp. The bad inputs of
   the own checks fail on the ECO's files as they must (`make eco1-checks-bad`: scan flush with the clamps' scan_en term tied off, endpoint check with scan_en tied, power-off run with the clamps defeated).
-- `make eco1-handoff` builds and reads back the 1.1 views from the ECO database: 23 views, none failed, in 460 s (`build/eco1/handoff/handoff.tsv`).
-- Run records of runs 11 to 14 in `runs/`; releases in `RELEASES.md`.
+- `make eco1-handoff` builds and reads back the 1.1 views from the ECO database: 23 views, none failed, in 291 s in runs 15 (`build/eco1/handoff/handoff.tsv`).
+- Run records of runs 11 to 15 in `runs/`; releases in `RELEASES.md`.
 - `signoff/pending` is empty.
 
 Open:
 - Mutants 98 (the clear of a west drain counter) and 108 (the reset of `u_tile2`'s issue valid flop)
-  survive at the 1.0 top (top run 14: 18 of 20 of control; 30 of 30 of all). Neither changes a port (Design
+  survive at the 1.0 top (top run 15: 18 of 20 of control; 30 of 30 of all). Neither changes a port (Design
   Review, DR-27 and section 3.6). The bench deposits no random state into the off tiles: a write into the
   design's hierarchy breaks the netlist benches.
-- The ECO's draw (ECO run 14) passes at 29 of 30 of all and 18 of 20 of control, with three survivors:
-  99 (1.0's west drain counter clear, as 98 above), and two in the counter's upper segments, 18
-  (`full_q[2]` stuck at 1) and 109 (the carry into segment 2 stuck at 0). Both act only once the count
-  passes 2^16; no run of the top bench stalls that long, and a run that does is not yet written. The
-  counter's unit bench reaches both cases, but the mutant check mutates the flattened top, so the unit
-  bench simulates the counter unmutated and catches no mutant.
-- The top bench cannot reach the hold at 0xFFFF_FFFF (2^32 cycles); the unit bench covers it.
+- The ECO's draw (ECO run 15) passes at 30 of 30 of all and 19 of 20 of control. The survivor is 99, 1.0's
+  west drain counter clear (as 98 above). The stall_reset run holds one stall past 2^16 counted cycles
+  and catches the counter's mutants 18 (`full_q[2]` stuck at 1) and 109 (a carry stuck at 0).
+- The counter's unit bench runs in the mutant check but catches no mutant there: the check mutates the
+  flattened top, so the unit bench simulates the counter unmutated.
+- The top bench cannot reach a carry into the counter's segment 3 (2^24 cycles) or the hold at
+  0xFFFF_FFFF (2^32 cycles); the unit bench covers both at WIDTH 8.
 
 Weaknesses found and kept:
 - 5,760 top flops (FIFO slots, crossbar heads and sources, match class halves) have no reset and are
@@ -126,8 +128,9 @@ with pytest.
   tile's endpoint check and its bad-input run, and the flow's slack against the pending list.
 - `make vagos_tile` and `make vagos_disp` build each level; every stage writes its database under
   `build/LEVEL/`, and a stage is redone only when the content of its inputs changes.
-- `make signoff` rebuilds every level, runs the sign-off command on the tile and then the top (each with
-  `--record`), then the budget checks, the endpoint check, the scan flush and the power-off run. It leaves each level's hand-off files in
+- `make signoff` runs `make signoff-1.0` and then `make signoff-eco1`. `make signoff-1.0` rebuilds every
+  level, runs the sign-off command on the tile and then the top (each with `--record`), then the budget
+  checks, the endpoint check, the scan flush and the power-off run. It leaves each level's hand-off files in
   `build/LEVEL/` (GDS, DEF, netlist, SPEF, SDC; the tile's LEF and Liberty views in
   `build/vagos_tile/abstract/`), the sign-off reports in `build/signoff/LEVEL/`, and the budget, flush and
   power-off reports in `build/budgets/`, `build/scan_flush/` and `build/power_off/`.
@@ -147,7 +150,7 @@ with pytest.
   tile, with every output under `build/eco1/` and the tables in `build/eco1/checks.log`. `make eco1-checks-bad`
   runs their bad inputs on the same files, and `make eco1-handoff` writes and reads back the hand-off views of
   release 1.1 into `build/eco1/handoff/`.
-- `make signoff-eco1` builds release 1.1 on the build of `make signoff`: `make eco1` applies `eco/` to a
+- `make signoff-eco1` builds release 1.1 on the build of `make signoff-1.0`: `make eco1` applies `eco/` to a
   copy (`make eco1-src`), synthesises it with the 1.0 settings, runs the ECO stages on the 1.0 final top
   database (`flow/eco1/`: patch, then repair of touched nets) and 1.0's final stage, into `build/eco1/`.
   It then runs the sign-off command on `signoff/vagos_disp_eco1.toml` with `--record` and with
