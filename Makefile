@@ -9,9 +9,8 @@ include flow/vagos_tile.mk
 include tb/netlist/scan_flush/scan_flush.mk
 include tb/netlist/power_off/power_off.mk
 include flow/handoff.mk
-include flow/eco1.mk
 
-.PHONY: all test ci model bench bench-tile signoff signoff-1.0 signoff-eco1 clean doc-pictures
+.PHONY: all test ci model bench bench-tile signoff clean doc-pictures
 
 all: vagos_tile vagos_disp
 
@@ -35,26 +34,15 @@ bench-tile:
 # ============================================================================
 # Sign-off of every level, tile first
 # ============================================================================
-# Every release: 1.0 at both levels, then the release 1.1 ECO on 1.0's top database. Each run's
-# figures go to runs/signoff.csv; the own checks all run (-k), and any miss fails the target
-signoff: signoff-1.0
-	$(MAKE) --no-print-directory signoff-eco1
-
-signoff-1.0: vagos_tile vagos_disp
+# Both levels, tile first, each run's figures to runs/signoff.csv; then the own checks (-k, so that all
+# run) and the hand-off views read back; any miss fails the target
+signoff: vagos_tile vagos_disp
 	signoff run signoff/vagos_tile.toml -j $(THREADS) --record
 	signoff run signoff/vagos_disp.toml -j $(THREADS) --record
-	$(MAKE) -k budgets endpoints scan-flush power-off-sim power-off-merged
-
-# Release 1.1 on this build's 1.0 top database: the patched copy, the ECO stages and their hand-off
-# files (flow/eco1.mk), the ECO's sign-off with --record, then its release bars, the own checks and
-# their bad inputs
-signoff-eco1: eco1
-	signoff run signoff/vagos_disp_eco1.toml -j $(THREADS) --record
-	signoff run signoff/vagos_disp_eco1.toml -j $(THREADS) --release --out build/signoff/vagos_disp_eco1_release
-	$(MAKE) -k eco1-checks eco1-checks-bad
+	$(MAKE) -k budgets endpoints scan-flush power-off-sim power-off-merged handoff
 
 clean:
-	rm -rf build/vagos_tile build/vagos_disp build/signoff build/eco1
+	rm -rf build/vagos_tile build/vagos_disp build/signoff
 
 # ============================================================================
 # Pictures for the documents, generated from the latest layouts

@@ -14,6 +14,7 @@
     "rtl/vagos_clamp.sv",
     "rtl/vagos_tag_reg.sv",
     "rtl/vagos_rp_front.sv",
+    "rtl/vagos_stall_cnt.sv",
     "rtl/vagos_regs.sv",
     "rtl/vagos_pwr_seq.sv",
     "rtl/vagos_fifo.sv",

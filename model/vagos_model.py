@@ -84,6 +84,10 @@ Choices that fix the ports cycle for cycle:
   and WDRAIN both last at least DRAIN_MIN cycles.
 - Tile reset: one top flop per tile, low while the core reset is low and,
   for an east tile, while the sequencer holds its reset.
+- STALL_CNT (release 1.1): the register file's counter takes the stall of
+  the cycle ending at edge k at edge k + 1 into a retiming flop, ANDed with
+  a flop loaded from the pipeline's reset flop, and counts it at edge k + 2.
+  Both flops are clocked at every edge, in reset too (Registers.clock_stall).
 """
 
 import random
@@ -91,7 +95,7 @@ import random
 import vagos_matcher as matcher
 import vagos_slot as slot_fields
 from vagos_power import DRAIN_MIN, EastSequencer, WestSequencer
-from vagos_regs import EAST_QUEUES, WEST_QUEUES, Registers, Transaction
+from vagos_regs import EAST_QUEUES, STALL_CNT_WIDTH, WEST_QUEUES, Registers, Transaction
 from vagos_tile import ModelError, Tile
 
 LANES = 8
@@ -156,7 +160,7 @@ class VagosDisp:
 
     def __init__(self, queue_entries=QUEUE_ENTRIES, fifo_groups=FIFO_GROUPS, free_lag=0,
                  rank_registered=True, rp_latency=RP_LATENCY, drain_min=DRAIN_MIN, inflight_line=True,
-                 trace=True, seed=1):
+                 trace=True, seed=1, stall_cnt_width=STALL_CNT_WIDTH):
         if not 14 <= queue_entries <= 28:
             raise ValueError("QUEUE_ENTRIES range is 14 to 28")
         self.queue_entries = queue_entries
@@ -173,7 +177,7 @@ class VagosDisp:
         self.tiles = [Tile(queue_entries, q, free_lag) for q in range(QUEUES)]
         self.east = EastSequencer(drain_min)
         self.west = {q: WestSequencer(drain_min) for q in WEST_QUEUES}
-        self.regs = Registers()
+        self.regs = Registers(stall_cnt_width)
         self.east_supply = True
         self.transactions = []
 
@@ -369,6 +373,7 @@ class VagosDisp:
         res_tag = list(res_tag) if res_tag is not None else [0] * TAGS
         core_rst_n = bool(self.rst_s2)
         pipe_rst_n = bool(self.pipe_rst_n)
+        stall = self.stall
 
         # Present values that the tiles see at this edge
         if not self.east_supply and (self.east.clk_en or not self.east.iso):
@@ -417,6 +422,9 @@ class VagosDisp:
             self.drained_q = core["drained"]
         else:
             self.reset_core()
+
+        # Flops beside the stall counter, clocked in reset too
+        self.regs.clock_stall(stall, pipe_rst_n)
 
         # Pipeline flops
         if pipe is not None:

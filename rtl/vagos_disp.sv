@@ -71,6 +71,7 @@ module vagos_disp (
   logic [QUEUES-1:0]           tile_rst_q;
   logic [QUEUES-1:0]           tile_clk;
   logic                        clamp_iso;
+  logic                        pipe_rst_n;
 
   // Tile outputs before the clamps
   logic [QUEUES-1:0]                  tile_iss_valid;
@@ -169,7 +170,9 @@ module vagos_disp (
     .pwr_state_i  (pwr_state),
     .pwr_qrun_i   (clk_en),
     .err_set_i    (err_set),
-    .err_class_i  (err_class)
+    .err_class_i  (err_class),
+    .stall_i      (disp_stall_o[0]),
+    .pipe_rst_ni  (pipe_rst_n)
   );
 
   // ==========================================================================
@@ -204,6 +207,7 @@ module vagos_disp (
     .disp_valid_i (disp_valid_i),
     .disp_slot_i  (disp_slot_i),
     .disp_stall_o (disp_stall_o),
+    .pipe_rst_no  (pipe_rst_n),
     .tag_valid_i  (e1_valid),
     .tag_i        (e1_tag),
     .class_mask_i (class_mask),

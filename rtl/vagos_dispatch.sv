@@ -13,6 +13,9 @@ module vagos_dispatch
   input  logic [767:0]  disp_slot_i,
   output logic [7:0]    disp_stall_o,
 
+  // Pipeline reset flop, for the stall counter
+  output logic          pipe_rst_no,
+
   // E1 tag copy beside the pipeline
   input  logic [7:0]    tag_valid_i,
   input  logic [79:0]   tag_i,
@@ -186,6 +189,7 @@ module vagos_dispatch
   end
 
   assign disp_stall_o = stall_q;
+  assign pipe_rst_no  = pipe_rst_n_q;
 
   // Tags one cycle after E1, for the FIFO's own wakeup, a copy for each half of the groups
   logic [1:0][TAGS-1:0]       tag_valid_late_q;

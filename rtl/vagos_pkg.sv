@@ -37,6 +37,7 @@ package vagos_pkg;
   localparam logic [7:0] ADDR_PWR_CTRL = 8'h48;
   localparam logic [7:0] ADDR_PWR_STAT = 8'h49;
   localparam logic [7:0] ADDR_ERR_STAT = 8'h4A;
+  localparam logic [7:0] ADDR_STALL_CNT = 8'h4B;
 
   // East queues sit on VDD_SW
   localparam logic [QUEUES-1:0] EAST_QUEUES = 8'b1100_1100;

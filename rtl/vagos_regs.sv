@@ -30,7 +30,11 @@ module vagos_regs
 
   // Error from dispatch
   input  logic                        err_set_i,
-  input  logic [CLASS_W-1:0]          err_class_i
+  input  logic [CLASS_W-1:0]          err_class_i,
+
+  // Dispatch stall bit 0 and the pipeline's reset flop, for STALL_CNT
+  input  logic                        stall_i,
+  input  logic                        pipe_rst_ni
 );
 
   // West queues q0 q1 q4 q5 in PWR_CTRL.qen
@@ -56,6 +60,9 @@ module vagos_regs
   logic                no_queue_q;
   logic [CLASS_W-1:0]  err_class_q;
   logic                err_clear;
+  logic                count_hit;
+  logic                count_clear;
+  logic [31:0]         stall_count;
 
   // Request level from rp_clk
   vagos_sync u_req_sync (
@@ -75,6 +82,7 @@ module vagos_regs
   assign ctrl_hit   = rp_addr_i == ADDR_PWR_CTRL;
   assign stat_hit   = rp_addr_i == ADDR_PWR_STAT;
   assign err_hit    = rp_addr_i == ADDR_ERR_STAT;
+  assign count_hit  = rp_addr_i == ADDR_STALL_CNT;
 
   // Class table
   always_ff @(posedge clk) begin
@@ -137,6 +145,20 @@ module vagos_regs
     end
   end
 
+  // Stall counter: a write of any value clears it
+  assign count_clear = write && count_hit;
+
+  vagos_stall_cnt #(
+    .WIDTH (32)
+  ) u_stall_cnt (
+    .clk         (clk),
+    .rst_ni      (rst_ni),
+    .pipe_rst_ni (pipe_rst_ni),
+    .stall_i     (stall_i),
+    .clear_i     (count_clear),
+    .count_o     (stall_count)
+  );
+
   // Read data; unlisted addresses read zero
   always_comb begin
     read_data = '0;
@@ -159,6 +181,9 @@ module vagos_regs
     if (err_hit) begin
       read_data[0]    = no_queue_q;
       read_data[13:8] = err_class_q;
+    end
+    if (count_hit) begin
+      read_data = stall_count;
     end
   end
 

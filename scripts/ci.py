@@ -16,7 +16,6 @@ LOGS = ROOT / "build" / "ci"
 def steps(threads):
     tile = "signoff/vagos_tile.toml"
     top = "signoff/vagos_disp.toml"
-    eco1 = "signoff/vagos_disp_eco1.toml"
     bench = "lock,design,bench,coverage,mutants"
     make = f"make THREADS={threads}"
     return [
@@ -26,9 +25,6 @@ def steps(threads):
         ("bench_tile", f"signoff run {tile} -j {threads} --only {bench} --out build/ci/signoff_tile_bench"),
         ("bench_top", f"signoff run {top} -j {threads} --only {bench} --out build/ci/signoff_top_bench"),
         ("figures", "python3 scripts/figures_check.py build/ci/signoff_top_bench/report.json"),
-        ("eco1_src", f"{make} eco1-src"),
-        ("model_eco1", "python3 -m pytest build/eco1/src/model -q -p no:cacheprovider"),
-        ("bench_eco1", f"signoff run {eco1} -j {threads} --only lock,design,bench --out build/ci/signoff_eco1_bench"),
         ("flow_tile", f"{make} vagos_tile"),
         ("early_tile", f"signoff run {tile} -j {threads} --early build/vagos_tile/4_place.def --out build/ci/signoff_tile_early"),
         ("floorplan_tile", "python3 scripts/floorplan_check.py --level vagos_tile"),

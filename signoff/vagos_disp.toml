@@ -95,3 +95,15 @@ mode = "func"
 [[rebuilt]]
 committed = "signoff/vagos_disp.bumps.toml"
 built = "build/vagos_disp/vagos_disp.bumps.toml"
+
+# ============================================================================
+# Unit bench of the STALL_CNT counter
+# ============================================================================
+# vagos_stall_cnt at WIDTH 8 and SEGMENT_W 2, where the hold at all ones and the carries between
+# segments are reached. Its dut is the counter, not the top: the coverage and mutant checks run it,
+# but the mutant check mutates a flattened vagos_disp, so this bench simulates the counter unmutated
+# and catches no mutant
+[[extra_bench]]
+top = "vagos_stall_cnt_tb"
+files = ["tb/vagos_stall_cnt_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]

@@ -3,8 +3,8 @@
 # Register map, same-cycle rules, write timing
 # ============================================================================
 from vagos_bench import SINGLE_CLASS, Bench
-from vagos_regs import (ADDR_CLASS, ADDR_ERR_STAT, ADDR_PWR_CTRL, ADDR_PWR_STAT, ADDR_THRESH,
-                        WEST_QEN_MASK)
+from vagos_regs import (ADDR_CLASS, ADDR_ERR_STAT, ADDR_PWR_CTRL, ADDR_PWR_STAT, ADDR_STALL_CNT,
+                        ADDR_THRESH, WEST_QEN_MASK)
 
 
 def quiet_bench():
@@ -19,7 +19,8 @@ def test_reset_values_and_map():
     assert all(bench.read(ADDR_THRESH + q) == 0 for q in range(8))
     assert bench.read(ADDR_PWR_CTRL) == 1 | (WEST_QEN_MASK << 8)
     assert bench.read(ADDR_ERR_STAT) == 0
-    for addr in (0x4B, 0x80, 0xFF):
+    assert bench.read(ADDR_STALL_CNT) == 0
+    for addr in (0x4C, 0x80, 0xFF):
         assert bench.read(addr) == 0
 
 
