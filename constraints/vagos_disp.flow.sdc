@@ -67,8 +67,8 @@ set_false_path -from [get_ports scan_en] -to [get_ports {iss_valid_o[*] iss_op_o
 # scan_en into the register port's rp_clk scan flops (SE): launched on core_clk, it fell under the
 # core_clk to rp_clk bound below, which is for the synchronised done and the held read data, and
 # missed it at global route by 16.3 ps (scan_en to u_rp_front.rdata_q[24]/SE, 6_grt.timing.rpt).
-# scan_en changes only while the clocks stand, and sign-off's modes hold it by case analysis (0 in
-# func and func_swoff, 1 in shift), so no mode times this path. The flow still times it, at one
+# scan_en changes only while the clocks stand, and sign-off's modes hold these pins by case analysis
+# (scan_en at 0 in func and func_swoff, the scan flops' SE pins at 1 in shift), so no mode times this path. The flow still times it, at one
 # rp_clk period, the budget of the register port's other inputs: a false path left these 55
 # endpoints untimed, which the endpoint check fails (endpoints.py, vagos_disp). The port is more
 # specific than the clock, so this bound replaces the crossing bound here. Hold falls under the

@@ -21,8 +21,12 @@ set_timing_derate -late  -net_delay  1.05
 # ============================================================================
 # Mode
 # ============================================================================
-# Shift: scan enable on, reset taken straight from the pin
-set_case_analysis 1 [get_ports scan_en]   ;# shift on
+# Shift: every scan flop loads its scan input, reset taken straight from the pin. The shift case is
+# set on the scan flops' own SE pins, not on scan_en: scan_en is also the test enable of the eight
+# tile clock gates (and of each tile's entry gates), and the timer gives a clock gate whose SE is held
+# at 1 no clock at its output, which would leave the tiles, their chains and the chain links into and
+# out of them untimed. With SE free the gates pass the clock in either state, as they do in shift.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"] ;# scan flops shift
 set_case_analysis 1 [get_ports test_mode] ;# reset straight from the pin
 
 # ============================================================================
@@ -53,7 +57,7 @@ set_input_delay  {*}$rp -min 0    [get_ports {rp_req_i rp_we_i rp_addr_i[*] rp_w
 set_output_delay {*}$rp -max 2000 [get_ports {rp_ack_o rp_rdata_o[*]}]
 set_output_delay {*}$rp -min 0    [get_ports {rp_ack_o rp_rdata_o[*]}]
 
-# Test controls, held above, still given a clock
+# Test controls: scan_en reaches the clock gates and the clamp control, test_mode is held above
 set_input_delay  {*}$core -max 300 [get_ports {scan_en test_mode}]
 set_input_delay  {*}$core -min 0   [get_ports {scan_en test_mode}]
 

@@ -19,8 +19,11 @@ set_timing_derate -late  -net_delay  1.05
 # ============================================================================
 # Mode
 # ============================================================================
-# Shift: every flop loads its scan input and every entry clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# Shift: every scan flop loads its scan input. The case is set on the scan flops' own SE pins, not on
+# scan_en: scan_en is also the test enable of the 28 entry clock gates, and the timer gives a clock
+# gate whose SE is held at 1 no clock at its output, which would leave every flop behind the gates
+# untimed. With SE free the gates pass the clock in either state, as they do in shift.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"] ;# scan flops shift
 
 # ============================================================================
 # Drivers and loads
@@ -36,6 +39,10 @@ set_load 5 [all_outputs]
 # write ports 74 ps -> 55, result tags 145 ps -> 130, scan_in 5 ps earlier than here -> -10
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
+
+# Scan enable, free here: to the entry clock gates' SE pins, as in the flow's constraints
+set_input_delay {*}$outside -max 300 [get_ports scan_en]
+set_input_delay {*}$outside -min 0   [get_ports scan_en]
 
 # Scan chain ends: 3 ns of the 10 ns period on each side of the tile
 set_input_delay {*}$outside -max 3000 [get_ports {scan_in[*]}]

@@ -187,16 +187,23 @@ module vagos_regs
     end
   end
 
-  // Done level and held read data; a write returns zero
+  // Done level
   always_ff @(posedge clk) begin
     if (!rst_ni) begin
-      done_q  <= 1'b0;
-      rdata_q <= '0;
+      done_q <= 1'b0;
     end else if (access) begin
-      done_q  <= 1'b1;
-      rdata_q <= rp_we_i ? '0 : read_data;
+      done_q <= 1'b1;
     end else if (!req_sync) begin
       done_q <= 1'b0;
+    end
+  end
+
+  // Held read data; a write returns zero. Loaded by an access alone and not reset: the front end
+  // loads it as its acknowledge rises, two rp_clk edges after done has crossed, and a core reset
+  // that clears done in between must not clear the data of an access already performed
+  always_ff @(posedge clk) begin
+    if (access) begin
+      rdata_q <= rp_we_i ? '0 : read_data;
     end
   end
 

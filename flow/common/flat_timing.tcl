@@ -119,20 +119,15 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 fact sdc $sdc
 
-# Shift holds scan_en at 1, and a clock gate whose SE is held at 1 passes no edge here, which left
-# every tile register untimed in shift (no path across any tile's edge, first flat run). Hold the
-# scan flops' own SE pins at 1 instead, and leave the gates' SE free
+# Shift's constraints hold the scan flops' own SE pins at 1 and leave scan_en free, so that the clock
+# gates pass the clock to the flops behind them; here they reach every scan flop of the top and of
+# the eight tiles, whose count goes into the facts
 if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_pins {}
-  foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
-    lappend scan_pins [get_pins [get_full_name $cell]/SE]
-  }
-  if {![llength $scan_pins]} {
+  set scan_cells [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+  if {![llength $scan_cells]} {
     error "flat_timing: no scan flop found for shift"
   }
-  set_case_analysis 1 $scan_pins
-  fact shift_scan_enables [llength $scan_pins]
+  fact shift_scan_enables [llength $scan_cells]
 }
 
 # A driver without parasitics counts unless its net has no load: full adders' unused CON and SN

@@ -16,8 +16,12 @@ SESSIONS = tuple(f"{mode}/{corner}" for mode in ("func", "func_swoff", "shift") 
 FAR_COLUMN = ("u_tile3", "u_tile7")
 
 # Tiles with no path across their edge by the mode's case analysis: the east tiles' clocks stop in
-# func_swoff, and shift holds every functional input of a scan flop off
-UNTIMED = {"func_swoff": ("u_tile2", "u_tile3", "u_tile6", "u_tile7"), "shift": TILES}
+# func_swoff. In shift every tile is timed across its edge by its chain links.
+UNTIMED = {"func_swoff": ("u_tile2", "u_tile3", "u_tile6", "u_tile7")}
+
+# Free counts with no path by the mode's case analysis: the east clocks stop in func_swoff, and shift
+# holds the functional input of every scan flop off, the credit registers' included
+FREE_UNTIMED = {"func_swoff": ("u_tile2", "u_tile3", "u_tile6", "u_tile7"), "shift": FAR_COLUMN}
 
 
 def boundary(path, mode):
@@ -50,7 +54,7 @@ def free_counts(path, mode):
             if row.get("tile") not in FAR_COLUMN:
                 continue
             if row["slack_ps"] == "none":
-                if row["tile"] not in UNTIMED.get(mode, ()):
+                if row["tile"] not in FREE_UNTIMED.get(mode, ()):
                     raise InputError(f"{path}: no {row['check']} path from the free count of {row['tile']}")
                 rows.append((row["tile"], row["check"], None, "no path in this mode"))
                 continue
