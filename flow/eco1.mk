@@ -2,6 +2,9 @@
 # eco1.mk
 # Release 1.1 ECO on the release 1.0 top database
 # ============================================================================
+# Not included by the Makefile: release 1.2 builds STALL_CNT from the RTL. This file, flow/eco1/,
+# eco/ and signoff/vagos_disp_eco1.toml run at commit 11f828e, where the Makefile includes them and
+# eco/*.patch apply to rtl/, tb/ and model/.
 include flow/common/kit.mk
 
 ECO1_BUILD   := build/eco1

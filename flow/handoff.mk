@@ -28,7 +28,7 @@ HO_TILE_LEF  := $(HO_TILE_ABS)/vagos_tile.lef
 HO_BUMPS     := build/vagos_disp/vagos_disp.bumps.toml
 HO_GRID_RPT  := build/vagos_disp/reports/3_pdn.bumps.rpt
 HO_SPEF_DIR  := build/signoff
-# One sign-off folder a level: release 1.1 pairs its top's run with the 1.0 tile's (make eco1-handoff)
+# One sign-off folder a level, whose parasitics the views ship
 HO_TOP_SPEF_DIR  := $(HO_SPEF_DIR)/vagos_disp/parasitics
 HO_TILE_SPEF_DIR := $(HO_SPEF_DIR)/vagos_tile/parasitics
 

@@ -46,7 +46,7 @@ def endpoints(level, sdcs, out, threads, files):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=LEVELS)
-    # Release 1.1 checks its ECO's top with the 1.0 tile (make eco1-checks)
+    # Other netlists than the build's, for a check on another layout of either level
     parser.add_argument("--tile-netlist", default=TILE_NETLIST, help="tile netlist, read at both levels")
     parser.add_argument("--top-netlist", default=TOP_NETLIST, help="top netlist, read at level vagos_disp")
     parser.add_argument("--extra-flow-sdc", nargs="*", default=[],

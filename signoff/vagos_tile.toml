@@ -74,6 +74,12 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 3.0]
 
+# Scan enable in shift: free, to the entry clock gates' test enable, from the top's scan_en pin
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 0.30]
+
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
