@@ -81,8 +81,9 @@ Registers, section 8.1).
 4. Wait until ``rp_ack_o`` = 0 before the next access.
 
 * ``rp_ack_o`` rises at ``rp_clk`` edge P0 + 3 when ``rp_req_i`` is sampled
-  high at edge P0, and falls at Q0 + 3 when it is sampled low at Q0 (Ports
-  and Registers, section 8.2).
+  high at edge P0, and falls at the first edge that samples ``rp_req_i`` low.
+  The next request is taken at P0 + 6 at the earliest (Ports and Registers,
+  section 8.2).
 * A write is performed at a core edge C3 between P0 and P0 + 1. A PWR_CTRL
   write is seen by the sequencers in the cycle after C3, and a state change
   follows at C3 + 1 at the earliest (Ports and Registers, section 8.2).

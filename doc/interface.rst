@@ -418,7 +418,8 @@ The register port is a four-phase request and acknowledge port on
    a read, ``rp_rdata_o`` carries the data while ``rp_ack_o`` = 1. For a write
    it carries 0.
 3. The requester lowers ``rp_req_i``.
-4. The block lowers ``rp_ack_o``. ``rp_rdata_o`` returns to 0 with it.
+4. The block lowers ``rp_ack_o``. ``rp_rdata_o`` returns to 0 with it
+   (section 8.2).
 
 A new request may start only in a cycle after ``rp_ack_o`` has been seen at
 0. Every address completes the handshake, including unlisted addresses and
@@ -438,12 +439,18 @@ synchroniser stage may miss one edge.
    +-----------------------------------------------------+-----------------------------------------------------+
    | Event                                               | Outcome                                             |
    +=====================================================+=====================================================+
-   | ``rp_req_i`` sampled high at rp_clk edge P0         | ``rp_ack_o`` rises at rp_clk edge P0 + 3. For a     |
-   |                                                     | read, ``rp_rdata_o`` carries the data from the same |
+   | ``rp_req_i`` sampled high at rp_clk edge P0, which  | ``rp_ack_o`` rises at rp_clk edge P0 + 3. For a     |
+   | takes the request                                   | read, ``rp_rdata_o`` carries the data from the same |
    |                                                     | edge. For a write it stays 0.                       |
    +-----------------------------------------------------+-----------------------------------------------------+
-   | ``rp_req_i`` sampled low at rp_clk edge Q0          | ``rp_ack_o`` and ``rp_rdata_o`` fall at rp_clk edge |
-   |                                                     | Q0 + 3.                                             |
+   | ``rp_req_i`` sampled low at rp_clk edge Q0 while    | ``rp_ack_o`` and ``rp_rdata_o`` fall at Q0, the     |
+   | ``rp_ack_o`` = 1                                    | first rp_clk edge that samples ``rp_req_i`` low.    |
+   |                                                     | Both are 0 after Q0.                                |
+   +-----------------------------------------------------+-----------------------------------------------------+
+   | Next request after the request taken at P0          | Taken at rp_clk edge P0 + 6 at the earliest, once   |
+   |                                                     | the core's done of the access has crossed back low. |
+   |                                                     | A request raised earlier is held by the requester   |
+   |                                                     | and taken then.                                     |
    +-----------------------------------------------------+-----------------------------------------------------+
    | Request flop high, first ``core_clk`` edge C1 that  | The access is performed at core edge C3, two edges  |
    | samples it                                          | after C1. C3 lies between P0 and P0 + 1.            |
@@ -461,9 +468,15 @@ synchroniser stage may miss one edge.
    |                                                     | (section 9).                                        |
    +-----------------------------------------------------+-----------------------------------------------------+
 
-A requester that raises ``rp_req_i`` at ``rp_clk`` edge E and answers each
-change at the next edge sees ``rp_ack_o`` launched at E + 4, lowers
-``rp_req_i`` at E + 5, and sees ``rp_ack_o`` fall at E + 9.
+A requester that raises ``rp_req_i`` just after ``rp_clk`` edge E and answers
+each change at the next edge has its request taken at E + 1 and sees
+``rp_ack_o`` launched at E + 4. It lowers ``rp_req_i`` at E + 5, and
+``rp_ack_o`` falls at E + 6. It sees ``rp_ack_o`` at 0 at E + 7 and may raise
+the next request then, which is taken at E + 8.
+
+Either clock may stop and restart between edges without a reset, also during
+an access. The access then completes once, and the latencies count running
+edges only.
 
 8.3 Register map
 ----------------
