@@ -126,8 +126,11 @@ Registers, section 8.1).
   (Ports and Registers, section 9.3). The controller therefore reads off = 1
   again before it removes VDD_SW.
 * After every reset the east group is OFF and PWR_CTRL.sw_off = 1, whatever
-  the supply (Ports and Registers, section 10.4). If VDD_SW is on after a
-  reset, the controller restores service by writing sw_off = 0.
+  the supply (Ports and Registers, section 10.4), except that a PWR_CTRL
+  write not acknowledged before the reset is performed after it (Ports and
+  Registers, sections 10.5 and 10.6). A write acknowledged before the reset
+  is not performed again. If VDD_SW is on after a reset, the controller
+  restores service by writing sw_off = 0.
 * While the east group is out of service, an op whose class allows only east
   queues stops dispatch and sets ERR_STAT.no_queue. The op-class table
   (CLASS registers) must allow a west queue for every class that can appear
@@ -198,13 +201,19 @@ is the latest late arrival. The figures are ``clock_insertion.tsv`` of
 * The first transfer after reset is sampled at the fifth ``clk`` edge that
   sees ``rst_n`` high (edge R5 of Ports and Registers, section 10.2).
 * Every reset returns the east group to OFF with PWR_CTRL.sw_off = 1 and
-  every west queue to RUN (Ports and Registers, section 10.4). The east tiles
+  every west queue to RUN (Ports and Registers, section 10.4), with the
+  exception of a PWR_CTRL write held across it (section 2.4). The east tiles
   are not reset by ``rst_n`` while their clocks are stopped; they are reset
   at every power-up, in UP_CLK.
 * ``rp_ack_o`` is 0 from P3, the third ``rp_clk`` edge that samples
-  ``rst_n`` low, until a request is performed after reset. A request held
-  high across reset is performed once on the reset values (Ports and
-  Registers, section 10.5).
+  ``rst_n`` low, until a request taken after the reset is acknowledged. The
+  front end's first round trip after its reset is a flush on its reset
+  fields, a read of address 0x00 with no acknowledge.
+* A request held high across a reset and not acknowledged before it is
+  performed once after it, on the reset values, and acknowledged. A request
+  acknowledged before the reset and still held is not performed again and
+  gets no new acknowledge; the next request is taken once ``rp_req_i`` has
+  been sampled low (Ports and Registers, sections 10.5 and 10.6).
 * ``scan_en`` and ``test_mode`` are 0 in functional use. For scan shift both
   are 1 and VDD_SW is on.
 * The 32 scan chains are given in Ports and Registers, section 11: three

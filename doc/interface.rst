@@ -867,11 +867,16 @@ reset.
    |                          | A4. An east queue is 0 from A3         |                                        |
    |                          | (clamped).                             |                                        |
    +--------------------------+----------------------------------------+----------------------------------------+
-   | ``rp_ack_o``,            | 0 from P3.                             | 0 until a request is performed after   |
-   | ``rp_rdata_o``           |                                        | reset.                                 |
+   | ``rp_ack_o``,            | 0 from P3.                             | 0 until the first request taken after  |
+   | ``rp_rdata_o``           |                                        | the reset is acknowledged, at Q3 + 9   |
+   |                          |                                        | at the earliest. The flush after the   |
+   |                          |                                        | reset is not acknowledged (section     |
+   |                          |                                        | 10.5).                                 |
    +--------------------------+----------------------------------------+----------------------------------------+
-   | ``rp_req_i`` and its     | Ignored.                               | Sampled from Q3. A request still high  |
-   | fields                   |                                        | is performed (section 10.5).           |
+   | ``rp_req_i`` and its     | Ignored.                               | Sampled from Q3. The flush comes       |
+   | fields                   |                                        | first. A request still high is taken   |
+   |                          |                                        | at Q3 + 6 unless it was acknowledged   |
+   |                          |                                        | before the reset (section 10.5).       |
    +--------------------------+----------------------------------------+----------------------------------------+
    | ``scan_out``             | Defined from the first edge that       | The chain end flop's state, inverted   |
    |                          | resets the chain's last flop: each     | where the chain's length is odd.       |
@@ -885,8 +890,10 @@ reset.
 
 Every reset returns the east group to OFF and every west queue to RUN,
 whatever state it was in. PWR_CTRL resets to sw_off = 1, so the east group
-stays OFF after reset until software writes sw_off = 0. The outcome in each
-state is given in the following table.
+stays OFF after reset until a write of sw_off = 0 is performed after it. A
+PWR_CTRL write held across the reset is performed after it when it was not
+acknowledged before it (sections 10.5 and 10.6). The outcome in each state is
+given in the following table.
 
 .. table:: Reset in each power state
 
@@ -919,10 +926,29 @@ that end the cycles of UP_CLK and the one that ends the first cycle of UP_RST
 10.5 Register request across reset
 ----------------------------------
 
-* ``rp_ack_o`` is 0 from P3 until a request is performed after reset.
+Every reset of the front end, in a reset of both domains or of the register
+port alone (section 10.6), acts as follows.
+
+* ``rp_ack_o`` and ``rp_rdata_o`` are 0 from P3.
+* The front end's first round trip after the reset is a flush. Its request
+  to the core rises with the reset fields, a read of address 0x00
+  (``CLASS[0]``), and no acknowledge is given for it. The read changes no
+  register.
+* The flush is taken at Q3, or, while the core's done of an earlier access
+  is still high, at the first edge that sees it low. With both clocks
+  running it is taken at Q3, ends at Q3 + 3, and the front end takes a
+  request from Q3 + 6.
 * The core side acts on a request only when both domains are out of reset.
-* A request that is still high at Q3 is taken as a new request. It is
-  performed once on the reset values and acknowledged in the usual way, so a
+
+In a reset of both domains, a request has the following outcome.
+
+* A request acknowledged before P3 and still high at Q3 is not taken again.
+  It is not performed again and gets no new acknowledge. The front end takes
+  the next request once it has sampled ``rp_req_i`` low.
+* A read acknowledged before P3 carries its data on ``rp_rdata_o`` up to P3,
+  also when the core reset came between the access and the acknowledge.
+* A request not acknowledged before P3 and still high at Q3 is taken at
+  Q3 + 6, performed once on the reset values and acknowledged at Q3 + 9. A
   request held high across reset is never lost.
 * A write performed before the reset is lost with the rest of the register
   state.
@@ -945,16 +971,23 @@ Edges A1 to R5 are those of section 10.2 in the domain that is reset.
    |                          | 8 ``clk`` periods (6.7 ns) after ``rst_n`` rises. ``rst_n`` is low for at      |
    |                          | least 3 ``clk`` periods (2.5 ns) with ``clk`` running.                         |
    |                          |                                                                                |
-   |                          | The core domain is reset at the edges of section 10.2, with the ports,         |
-   |                          | dispatch and power states of sections 10.3 and 10.4. The first transfer is     |
-   |                          | sampled at R5. The register port front end keeps its state.                    |
+   |                          | The core domain is reset at the edges of section 10.2, with the dispatch,      |
+   |                          | issue and power states of sections 10.3 and 10.4. The first transfer is        |
+   |                          | sampled at R5. The register port front end keeps its state, ``rp_ack_o`` and   |
+   |                          | ``rp_rdata_o`` included.                                                       |
    |                          |                                                                                |
-   |                          | A request that the front end took before ``rp_clk`` stopped is performed at    |
-   |                          | R5 on the reset values, whether or not it was performed before the reset, and  |
-   |                          | a write performed before the reset is lost. After ``rp_clk`` restarts it is    |
-   |                          | acknowledged once. A read already acknowledged keeps its data on               |
-   |                          | ``rp_rdata_o``. An acknowledge whose request had fallen falls after ``rp_clk`` |
-   |                          | restarts, which completes the handshake.                                       |
+   |                          | A request that the front end took and had not acknowledged when ``rp_clk``     |
+   |                          | stopped is performed at R5 on the reset values, whether or not it was          |
+   |                          | performed before the reset, and a write performed before the reset is lost.    |
+   |                          | After ``rp_clk`` restarts it is acknowledged once. A ``PWR_CTRL`` write so     |
+   |                          | performed sets sw_off and the west qen bits from its data at R5. A request not |
+   |                          | yet taken when ``rp_clk`` stopped is taken after it restarts and performed     |
+   |                          | once, on the reset values.                                                     |
+   |                          |                                                                                |
+   |                          | A request already acknowledged when ``rp_clk`` stopped is not performed again  |
+   |                          | and gets no new acknowledge, also while ``rp_req_i`` stays high. A read        |
+   |                          | already acknowledged keeps its data on ``rp_rdata_o``. The acknowledge falls   |
+   |                          | at the first edge after ``rp_clk`` restarts that samples ``rp_req_i`` low.     |
    +--------------------------+--------------------------------------------------------------------------------+
    | Register port alone      | ``clk`` is stopped before ``rst_n`` falls and stays stopped until after        |
    |                          | ``rst_n`` rises. ``rst_n`` is low for at least 3 ``rp_clk`` periods (15 ns)    |
@@ -962,14 +995,24 @@ Edges A1 to R5 are those of section 10.2 in the domain that is reset.
    |                          |                                                                                |
    |                          | The front end is reset at P3 and samples ``rp_req_i`` from Q3. The core domain |
    |                          | keeps its state: registers, ops, power states. ``rp_ack_o`` is 0 from P3 and   |
-   |                          | rises only for an access performed after the reset.                            |
+   |                          | rises only for a request taken after the reset.                                |
    |                          |                                                                                |
-   |                          | A request raised from Q3 on, also while the core still holds the done of an    |
-   |                          | access from before the reset, waits until ``clk`` runs and the core has seen   |
-   |                          | the earlier request fall. It is then performed once and acknowledged. A        |
-   |                          | request held high across the reset is performed after ``clk`` restarts; if the |
-   |                          | core had performed it before the reset, it is performed a second time. A       |
-   |                          | register write performed twice leaves the value of one write; a write of 1 to  |
+   |                          | The flush of section 10.5 comes first. A done that the core still holds from   |
+   |                          | before the reset keeps it waiting until ``clk`` runs and the core has seen the |
+   |                          | earlier request fall. A request that the core's synchroniser caught before     |
+   |                          | ``clk`` stopped is performed on the flush's fields, which stand from P3: a     |
+   |                          | read of address 0x00 that changes no register.                                 |
+   |                          |                                                                                |
+   |                          | A request acknowledged before the reset and still held high is not taken       |
+   |                          | again. It is not performed again and gets no new acknowledge. The front end    |
+   |                          | takes the next request once it has sampled ``rp_req_i`` low.                   |
+   |                          |                                                                                |
+   |                          | A request not acknowledged before the reset and held high across it, or raised |
+   |                          | from Q3 on, is taken after the flush's round trip. It is performed once after  |
+   |                          | ``clk`` restarts, at its own C3 = C1 + 2 (section 8.2) with C1 after the       |
+   |                          | flush, and acknowledged. A request held across the reset that the core had     |
+   |                          | performed before it is thus performed a second time. A register write          |
+   |                          | performed twice leaves the value of one write; a write of 1 to                 |
    |                          | ``ERR_STAT.no_queue`` performed twice also clears an error set between the     |
    |                          | two.                                                                           |
    +--------------------------+--------------------------------------------------------------------------------+
@@ -1152,7 +1195,7 @@ gives what a testbench may rely on.
    +-----------------------------------+-----------------------------------------------------------------------+
    | A reset in any power state        | Section 10.4.                                                         |
    +-----------------------------------+-----------------------------------------------------------------------+
-   | A register request across reset   | Section 10.5.                                                         |
+   | A register request across reset   | Sections 10.5 and 10.6.                                               |
    +-----------------------------------+-----------------------------------------------------------------------+
    | A second register request before  | Not allowed by the protocol. The block serves requests one at a time. |
    | ``rp_ack_o`` falls                |                                                                       |
