@@ -519,34 +519,60 @@ op's ready bits come from the issue valid flop, so the issue register holds
 7.1 Register port
 -----------------
 
-* The front end on ``rp_clk`` holds a request flop. It rises with
-  ``rp_req_i`` only while the synchronised done is low, and falls with
-  ``rp_req_i``. The front end loads ``rp_we_i``, ``rp_addr_i`` and
-  ``rp_wdata_i`` at the edge at which the flop rises. The fields stay stable
-  until the next request. In a handshake with both clocks running the done
-  is low whenever a new request can start, so the gate costs no cycle.
-* The request level crosses to ``core_clk`` by ``vagos_sync``. The core side
-  performs the access at the first edge at which the synchronised request is
-  high and its done flop is low, holds the read data in a register and sets
-  done. Done clears when the synchronised request falls.
+* The front end on ``rp_clk`` holds a request flop to the core. A round trip
+  starts only while the flop and the synchronised done are both low, so that
+  a done never answers a later request. It starts for a request on the pins
+  that has not been acknowledged, or for the flush after a reset of the
+  front end. The front end loads ``rp_we_i``, ``rp_addr_i`` and
+  ``rp_wdata_i`` at the edge at which the flop rises for a taken request,
+  and holds them until the next taken request. The flop falls at the edge
+  that sees the synchronised done high, which ends the round trip. In a
+  four-phase handshake with both clocks running the done is low before the
+  requester can raise its next request, so the gate costs no cycle.
+* The request level crosses to ``core_clk`` by ``vagos_sync``, reset by the
+  core reset. The core side performs the access at the first edge at which
+  the synchronised request is high and its done flop is low, loads the read
+  data into its held read-data register (0 for a write) and sets done. Done
+  clears when the synchronised request is low. The held read data is loaded
+  by an access alone and has no reset, so a core reset between an access
+  and its acknowledge keeps the data.
 * Done crosses back by ``vagos_sync``, whose reset input is tied high: it
   follows the core's done through a reset of the register port alone. The
-  acknowledge flop rises with the synchronised done while the request flop
-  is high, and falls with the synchronised done. So a done that the core
-  still holds from before a reset of the register port alone is never
-  acknowledged, and a new request waits until it falls (Ports and Registers,
-  section 10.6). ``rp_ack_o`` is that flop. ``rp_rdata_o`` is loaded from the
-  held read data at the edge at which the acknowledge rises, and is 0 while
-  the acknowledge is low.
-* The fields and the read data are qualified crossings. Each is stable for at
-  least two ``core_clk`` periods (fields) or one ``rp_clk`` period (read
-  data) before it is sampled, because the qualifying level arrives through
-  two synchroniser flops. The constraints bound each crossing by a maximum
-  delay (``set_max_delay -ignore_clock_latency`` with no hold check) of
-  833.3 ps in each direction, one ``core_clk`` period, which settles each
-  path a cycle before it is sampled. ``rst_n`` is bounded the same way into
-  the first stage of each reset synchroniser. No clock group or full false
-  path removes these bounds.
+  acknowledge flop rises at the edge that ends a taken request's round trip,
+  stays high while ``rp_req_i`` is high and falls at the first edge that
+  samples ``rp_req_i`` low. ``rp_ack_o`` is that flop. ``rp_rdata_o`` is
+  loaded from the held read data at the edge at which the acknowledge rises,
+  and is 0 while the acknowledge is low.
+* A flop with no reset marks an acknowledged request still on the pins. It
+  sets at the edge after the acknowledge while ``rp_req_i`` is high and
+  clears at the first edge that samples ``rp_req_i`` low. A request is taken
+  only while neither this flop nor the acknowledge is set, so a request that
+  has been acknowledged is never taken again, through a reset of either
+  domain (Ports and Registers, sections 10.5 and 10.6).
+* After every reset of the front end its first round trip is a flush: the
+  request flop rises with the reset fields, a read of address 0x00, and the
+  round trip ends with no acknowledge. A done that the core still holds from
+  before a reset of the register port alone delays the flush until it falls.
+* The fields and the read data are qualified crossings. The fields are
+  stable for at least two ``core_clk`` periods before the core samples them,
+  because every request that the core performs reached the first stage of
+  its synchroniser after its fields were loaded: a taken request's fields
+  are loaded at the edge at which its request flop rises, and the core
+  samples them two edges after the first edge that sees the flop high. After
+  a reset of the register port alone, with ``clk`` stopped, the core's
+  synchroniser may still hold a request from before the reset. The flush
+  drains it: the core performs it on the reset fields, loaded at P3 while
+  ``clk`` was stopped, and the next request starts only once the core's done
+  of the flush has fallen, when both synchroniser stages hold 0. The read
+  data is stable for at least one ``rp_clk`` period before the front end
+  samples it, because it is loaded with the access and done arrives through
+  two synchroniser flops.
+* The constraints bound each crossing by a maximum delay
+  (``set_max_delay -ignore_clock_latency`` with no hold check) of 833.3 ps in
+  each direction, one ``core_clk`` period, which settles each path a cycle
+  before it is sampled. ``rst_n`` is bounded the same way into the first
+  stage of each reset synchroniser. No clock group or full false path
+  removes these bounds.
 
 7.2 Reset distribution
 ----------------------
@@ -554,10 +580,12 @@ op's ready bits come from the issue valid flop, so the issue register holds
 * ``rst_n`` feeds two ``vagos_reset_sync``, one in each clock domain. With
   ``test_mode`` = 1 each takes ``rst_n`` straight through.
 * Every flop resets synchronously (``if (!rst_ni)``), because the ASAP7 scan
-  flops have no reset pin. The reset synchronisers have no reset, nor has
-  the front end's done synchroniser (section 7.1). After a reset of both
-  domains the core's done is 0 from A3, before the front end leaves reset,
-  so that synchroniser holds 0 when the front end first samples a request.
+  flops have no reset pin. The reset synchronisers have no reset, nor have
+  the front end's done synchroniser, the front end's flop that marks an
+  acknowledged request still on the pins, and the core's held read data
+  (section 7.1). After a reset of both domains the core's done is 0 from A3,
+  before the front end leaves reset, so the done synchroniser holds 0 when
+  the front end first samples a request.
 * The core reset goes straight to the register file, the sequencers, the tag
   registers, the tiles' reset flops and the stall flops of
   ``vagos_dispatch``.

@@ -50,13 +50,13 @@ reason = "request and done levels, each through a two-flop synchroniser in the r
 [[crossing]]
 scheme = "qualified"
 from = ["u_rp_front.we_q", "u_rp_front.addr_q", "u_rp_front.wdata_q"]
-reason = "request fields, loaded at the request's rising edge and held until done returns; the core_clk register file reads them only while the synchronised request is high"
+reason = "request fields, loaded at the edge at which the request flop rises and held to the next request; the core_clk register file reads them two core edges after the first edge that sees the request, so they stand for two core periods; after every reset of the front end a flush on the reset fields, loaded at P3, drains a request the core's synchroniser may still hold from before a reset of the register port alone"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.rdata_q"]
 to = ["u_rp_front.rdata_q"]
-reason = "read data, held while done is high; the front end loads it only on the synchronised done"
+reason = "read data, loaded by each access and held to the next, through a core reset; the front end loads it only at the edge that sees the synchronised done"
 
 # ============================================================================
 # Netlist structure
