@@ -297,12 +297,25 @@ Bench runs are named as in the testbench.
    |       |                                    |          | deposited state; the power run   |                                  | branches 97.487%. Mutant 17 caught |
    |       |                                    |          | stops them with grants set.      |                                  | since the register port change.    |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
-   | DR-28 | A reset of the register port alone | Critical | A request rises only while done  | reset run, each domain alone in  | Passes: reset run and model tests; |
-   |       | with clk stopped leaves the done   |          | is low and an acknowledge needs  | traffic with an access in the    | top run 12 bench 12 of 12. RTL     |
-   |       | synchroniser high from an earlier  |          | a request; the done synchroniser | first cycle after it; model      | freeze moves to 441880c.           |
-   |       | access, so the front end           |          | keeps no reset (7.1, 7.2; Ports  | tests of vagos_port_link         |                                    |
-   |       | acknowledges a new access that the |          | and Registers, 10.6)             |                                  |                                    |
-   |       | core never performs.               |          |                                  |                                  |                                    |
+   | DR-28 | A reset meets the register port's  | Critical | A round trip starts only while   | reset run, each domain alone in  | Open: the fix is in the RTL at     |
+   |       | handshake. After a reset of the    |          | the request flop and the         | traffic with an access in the    | commit d784dbc. Neither the bench  |
+   |       | register port alone with clk       |          | synchronised done are low. The   | first cycle after it, checking   | nor the model has been run on it.  |
+   |       | stopped, the done synchroniser is  |          | acknowledge rises only at the    | each outcome of Ports and        |                                    |
+   |       | still high from an earlier access, |          | end of a taken request's round   | Registers, 10.5 and 10.6; model  |                                    |
+   |       | so the front end acknowledges a    |          | trip and falls at the first edge | tests of vagos_port_link         |                                    |
+   |       | new access that the core never     |          | that samples the request low.    |                                  |                                    |
+   |       | performs; a request acknowledged   |          | The done synchroniser and a flop |                                  |                                    |
+   |       | before the reset and still held is |          | that marks an acknowledged       |                                  |                                    |
+   |       | taken and performed again; a       |          | request still on the pins keep   |                                  |                                    |
+   |       | request that the core's            |          | no reset. A flush on the reset   |                                  |                                    |
+   |       | synchroniser caught before clk     |          | fields follows every reset of    |                                  |                                    |
+   |       | stopped is performed on fields     |          | the front end. The core's held   |                                  |                                    |
+   |       | loaded a few ps earlier. A core    |          | read data has no reset (7.1,     |                                  |                                    |
+   |       | reset alone performs again at R5 a |          | 7.2; Ports and Registers, 10.5,  |                                  |                                    |
+   |       | PWR_CTRL write acknowledged and    |          | 10.6).                           |                                  |                                    |
+   |       | still held. A core reset clears    |          |                                  |                                  |                                    |
+   |       | the data of a read performed and   |          |                                  |                                  |                                    |
+   |       | not yet acknowledged.              |          |                                  |                                  |                                    |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
    | DR-29 | The requirements estimate about    | Minor    | The measured size is the planned | Instance script; pending list    | Closed: 223,321 placed cells       |
    |       | 275,000 placed instances; at       |          | one, a reported figure and not a |                                  | (236,255 with taps), runs 12; no   |
