@@ -570,7 +570,8 @@ following table.
   waits at the head of the block a new pulse comes every 4 cycles. A clear
   is therefore followed by a new set within 4 cycles while the slot waits.
 * ``class`` holds the class of the lowest such lane of the group whose pulse
-  set ``no_queue``. It keeps that class until ``no_queue`` is cleared.
+  set ``no_queue``. It keeps that class after the clear, until the next error
+  sets ``no_queue``.
 * A write with bit 0 = 1 clears ``no_queue``. A write with bit 0 = 0 has no
   effect. The class field is read only.
 * When a pulse and a write 1 to clear act at the same edge, the set wins.

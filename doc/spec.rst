@@ -348,8 +348,8 @@ assertions).
 4.3 Thresholds and the no-queue error
 -------------------------------------
 
-* THRESH[q] holds back THRESH[q] entries of queue q for the ops of classes
-  that have no other queue.
+* THRESH[q] holds back THRESH[q] entries of queue q from every slot (Ports
+  and Registers, section 8.4).
 * A queue is unreachable when it is masked or when THRESH[q] ≥
   ``QUEUE_ENTRIES``. D1 flags every valid lane, not yet done, whose allowed
   queues are all unreachable, with the class table, masks and thresholds of
@@ -362,9 +362,10 @@ assertions).
 * Such a slot never gets a port, so the in-order cut stops dispatch at it.
   Its group is matched again every 4 cycles (section 3.2), and each pass
   through D1 raises a new pulse.
-* ERR_STAT.no_queue keeps the class of the first error until it is cleared.
-  A pulse at the edge of a write 1 to clear wins, and the class then takes
-  the class of that pulse (Ports and Registers, section 8.6).
+* ERR_STAT.class holds the class of the error that set no_queue. It keeps
+  that class after the clear, until the next error sets no_queue. A pulse at
+  the edge of a write 1 to clear wins, and the class then takes the class of
+  that pulse (Ports and Registers, section 8.6).
 
 
 5 Wakeup
