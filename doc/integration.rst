@@ -492,7 +492,10 @@ except the clocks is driven by BUFx2_ASAP7_75t_R and every output loaded with
    +-----------------------------------------------+-----+----------+-----------+-----------------+-----------+
    | ``rp_ack_o``, ``rp_rdata_o``                  | out | rp_clk   | 0 / 2000  | 0 / 2000        | 0 / 2000  |
    +-----------------------------------------------+-----+----------+-----------+-----------------+-----------+
-   | ``scan_en``, ``test_mode``                    | in  | core_clk | 0 / 300   | 0 / 300         | 0 / 300   |
+   | ``scan_en``                                   | in  | core_clk | 0 / 300   | 0 / 300         | 0 / 300   |
+   |                                               |     |          | (held 0)  | (held 0)        | (free)    |
+   +-----------------------------------------------+-----+----------+-----------+-----------------+-----------+
+   | ``test_mode``                                 | in  | core_clk | 0 / 300   | 0 / 300         | 0 / 300   |
    |                                               |     |          | (held 0)  | (held 0)        | (held 1)  |
    +-----------------------------------------------+-----+----------+-----------+-----------------+-----------+
    | ``scan_in[30:0]``                             | in  | core_clk | 0 / 375   | 0 / 375         | 0 / 2000  |
@@ -514,6 +517,11 @@ except the clocks is driven by BUFx2_ASAP7_75t_R and every output loaded with
   cells and nets.
 * ``func_swoff`` holds the east tile clock enables at 0 and the clamps on by
   case analysis on the sequencer's flops.
+* ``shift`` holds the scan flops' own SE pins at 1 and ``test_mode`` at 1 by
+  case analysis, and leaves ``scan_en`` free. The clock gates, whose test
+  enable is ``scan_en``, then pass the clock, so every scan flop and every
+  chain link is timed, the links into and out of the tiles included
+  (Specification, section 10).
 * In ``func`` and ``func_swoff`` the reset pin is asynchronous: it is bounded
   by one core period (833.3 ps) into the first stage of each reset
   synchroniser, with no hold check there.

@@ -778,8 +778,11 @@ following table.
    |                          | shift           | shift           | 10 ns period outside the tile, of which    |
    |                          |                 |                 | the top's own share is 2.0 ns.             |
    +--------------------------+-----------------+-----------------+--------------------------------------------+
-   | ``scan_en``              | none            | none            | Constant in each mode (0 in ``func``, 1 in |
-   |                          |                 |                 | ``shift``).                                |
+   | ``scan_en``              | 0 / 300 ps in   | none            | Held at 0 by case analysis in ``func``.    |
+   |                          | ``shift``       |                 | Free in ``shift``, where it is the entry   |
+   |                          |                 |                 | clock gates' test enable and the case      |
+   |                          |                 |                 | analysis holds the scan flops' SE pins at  |
+   |                          |                 |                 | 1 instead (section 10).                    |
    +--------------------------+-----------------+-----------------+--------------------------------------------+
 
 Every tile port except ``clk`` is driven by BUFx2_ASAP7_75t_R and loaded with
@@ -820,14 +823,22 @@ The timing modes are given in the following table.
    |                |        | enables at 0 and the iso flop at 1. The east tile clocks are then constant and  |
    |                |        | the clamp outputs are 0, so nothing is timed from the switched domain.          |
    +----------------+--------+---------------------------------------------------------------------------------+
-   | ``shift``      | both   | ``scan_en`` = 1 and ``test_mode`` = 1. Both clock pins carry a 10 ns clock.     |
-   |                |        | Every port of the top 0 / 2.0 ns in and out, the tile's scan ports 0 / 3.0 ns.  |
+   | ``shift``      | both   | Case analysis holds the scan flops' own SE pins at 1 and, at the top,           |
+   |                |        | ``test_mode`` at 1. ``scan_en`` is left free (0 / 300 ps in), so that the clock |
+   |                |        | gates, whose test enable it is, pass the clock: every scan flop and every chain |
+   |                |        | link is timed, into, inside and out of every tile. Both clock pins carry a 10   |
+   |                |        | ns clock. Every port of the top 0 / 2.0 ns in and out, the tile's scan ports 0  |
+   |                |        | / 3.0 ns.                                                                       |
    +----------------+--------+---------------------------------------------------------------------------------+
 
 The flow's own SDC for each level leaves ``scan_en`` and ``test_mode`` free,
 so that the flow times and repairs the paths through the clock gates' test
 enables and the shift paths in one pass. The sign-off SDCs set the case
-analysis of the table.
+analysis of the table. In the timer a case of 1 on ``scan_en`` gives every
+clock gate no clock at its output and leaves the flops behind the gates
+untimed, so ``shift`` holds the scan flops' SE pins instead. The chip's shift
+SDC of the hand-off is written from the top's sign-off SDC and holds the same
+case analysis (Integration Notes, section 8).
 
 
 11 Scan plan
