@@ -25,10 +25,11 @@ hold margins, utilisation, clamps, chain ends and the chain trace, flat hold,
 the surviving mutants, a reset of one domain alone and the instance count.
 Section 3.6 gives why the two surviving mutants of DR-27 show at no port.
 
-DR-30 to DR-33 come from the review of the release 1.1 plan, which adds
-STALL_CNT as an ECO on the routed 1.0 top. The reviewer read the
+DR-30 to DR-33 come from the review of the release 1.1 plan, which added
+STALL_CNT as an ECO on the routed 1.0 top. The review covered the
 requirements, the whole plan and the released 1.0 files, and worked through
-ordinary operation, limits, mode changes and budgets.
+ordinary operation, limits, mode changes and budgets. The counter is part of
+the top's RTL (Specification, section 17); DR-33 concerns the ECO alone.
 
 
 1 Severity and state
@@ -350,14 +351,14 @@ Bench runs are named as in the testbench.
    |       | after a core reset alone returns 1 |          |                                  |                                  |                                    |
    |       | or 2, not 0.                       |          |                                  |                                  |                                    |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
-   | DR-33 | Extending a clock leaf shifts the  | Minor    | The new flops spread over the    | ECO sign-off hold at FF in every | Passes: ECO hold +11.4 ps at FF,   |
-   |       | sinks already on it:               |          | four small core_clk leaves next  | mode; flat hold; the clocks      | flat hold +7.1 ps, clocks check    |
-   |       | u_regs.rdata_q[4] sits on a BUFx8  |          | to the register file, at most 12 | check's port-register window     | (ECO run 14); touched ends' hold   |
-   |       | leaf with 4 sinks (2.6 fF) on the  |          | on each; every data net of a     |                                  | +21.8 ps in the flow.              |
-   |       | top's worst hold path (+11.0 ps,   |          | sink of a leaf that gains a load |                                  |                                    |
-   |       | shift, FF); 32 more sinks take it  |          | counts as touched and is timed   |                                  |                                    |
-   |       | to about 25 fF and about 8 ps      |          | and repaired (17.2).             |                                  |                                    |
-   |       | later at FF, which a repair of new |          |                                  |                                  |                                    |
+   | DR-33 | Extending a clock leaf shifts the  | Minor    | The new flops spread over the    | ECO sign-off hold at FF in every | Passes on the ECO: hold +11.4 ps   |
+   |       | sinks already on it:               |          | four small core_clk leaves next  | mode; flat hold; the clocks      | at FF, flat hold +7.1 ps, clocks   |
+   |       | u_regs.rdata_q[4] sits on a BUFx8  |          | to the register file, at most 12 | check's port-register window     | check (ECO run 14); touched ends'  |
+   |       | leaf with 4 sinks (2.6 fF) on the  |          | on each; every data net of a     |                                  | hold +21.8 ps in the flow. With    |
+   |       | top's worst hold path (+11.0 ps,   |          | sink of a leaf that gains a load |                                  | the counter in the top's RTL, its  |
+   |       | shift, FF); 32 more sinks take it  |          | counts as touched and is timed   |                                  | flops are in the clock tree when   |
+   |       | to about 25 fF and about 8 ps      |          | and repaired.                    |                                  | it is built, and no leaf gains a   |
+   |       | later at FF, which a repair of new |          |                                  |                                  | load after it.                     |
    |       | nets alone would skip.             |          |                                  |                                  |                                    |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
 

@@ -597,42 +597,21 @@ commits between change the hand-off scripts only. Its figures are in
   no corner-specific extraction exists for this kit.
 
 
-10 Release 1.1
-==============
+10 Stall counter
+================
 
-Release 1.1 adds the register STALL_CNT at 0x4B (vagos-disp Ports and
-Registers, section 8.7), as an ECO on the routed top of release 1.0
-(vagos-disp Specification, section 17). For the chip it changes the
-following.
+The register STALL_CNT at 0x4B (vagos-disp Ports and Registers, section 8.7)
+counts the cycles in which the block stalls rename. Its counter is part of
+the top's RTL and is built with the rest of the top (vagos-disp
+Specification, section 17). For the chip it means the following.
 
-* Software gains one read-only counter of the cycles in which the block
-  stalls rename. A write of any value to 0x4B clears it. Addresses 0x4C to
-  0xFF stay unlisted and read 0.
-* The netlist, stream, parasitics and timing models of ``vagos_disp`` change.
-  ``make eco1-handoff`` writes them into ``build/eco1/handoff/``, with the
-  same file names as release 1.0, from the ECO's final database and its
-  sign-off run.
-* No port, pin, pin order, outline, bump, supply, clock, reset or mode
-  changes, and no new crossing. The LEF abstract, the bump map, the UPF and
-  the chip SDC files are those of 1.0 in content. The budgets and the clock
-  latency they assume (section 8) are unchanged.
-* The tile and its views are those of 1.0.
-* Top chain 30 holds 38 more flops (1,246 in all), within the limit of 1,600.
-  Chain lengths for the tester come from ``build/eco1/final.scan``.
-
-The release 1.1 views were built and read back by ``make eco1-handoff
-THREADS=4`` on the build of runs 14, with the checkout at commit bcd8949,
-in 460 s, while the ECO's release run shared the machine.
-
-* Every view was written and read back, and every read-back check passed:
-  23 views, none failed (``build/eco1/handoff/handoff.tsv``).
-* The netlist links with 72,992 instances, the eight tiles among them, and
-  1,792 ports, as 1.0's.
-* Stand-alone SDC in sign-off's timer against the ECO's sign-off run:
-  ``func`` at SS, setup 31.8 ps (sign-off 31.9 ps) and hold 39.2 ps
-  (39.4 ps); ``func_swoff`` at TT, setup 165.0 ps (165.1 ps) and hold
-  25.1 ps (25.1 ps); ``shift`` at FF, setup 428.3 ps (428.3 ps) and hold
-  11.4 ps (11.4 ps).
-* The power-down run on the shipped netlists passed in every phase, and the
-  run with every clamp tied to pass failed, as required.
-* Not run on the 1.1 views: the items of section 9.2, as for 1.0.
+* A write of any value to 0x4B clears the count. Addresses 0x4C to 0xFF are
+  unlisted and read 0.
+* It adds no port, pin, bump, supply, clock, reset or mode, and no crossing.
+  The budgets and the clock latency they assume (section 8) do not depend on
+  it.
+* Its 38 flops are scan flops on the top's ``core_clk`` chains (24 to 30).
+* The hand-off figures of these notes are those of the build of runs 13
+  (commit 421d4d8), whose RTL held neither the counter nor the present
+  register port front end (Ports and Registers, sections 8.2 and 10.5). No
+  hand-off of the present RTL is recorded.

@@ -484,8 +484,6 @@ edges only.
 The registers are listed in the following table. Addresses are word
 addresses on ``rp_addr_i``, data is 32 bits, and bits not listed read 0 and
 ignore writes. Unlisted addresses (0x4C to 0xFF) read 0 and ignore writes.
-Release 1.1 adds STALL_CNT at 0x4B; in release 1.0 the unlisted addresses
-are 0x4B to 0xFF.
 
 .. table:: Register map
 
@@ -507,8 +505,8 @@ are 0x4B to 0xFF.
    | 0x4A         | ERR_STAT  | [0] no_queue, [13:8] class             | 0x0000_0000 | read, write 1 to clear  |
    |              |           |                                        |             | bit 0                   |
    +--------------+-----------+----------------------------------------+-------------+-------------------------+
-   | 0x4B         | STALL_CNT | [31:0] stall cycles counted (release   | 0x0000_0000 | read, a write of any    |
-   |              |           | 1.1)                                   |             | value clears            |
+   | 0x4B         | STALL_CNT | [31:0] stall cycles counted (section   | 0x0000_0000 | read, a write of any    |
+   |              |           | 8.7)                                   |             | value clears            |
    +--------------+-----------+----------------------------------------+-------------+-------------------------+
 
 8.4 CLASS and THRESH
@@ -581,8 +579,7 @@ following table.
 8.7 STALL_CNT
 -------------
 
-STALL_CNT is added by release 1.1. It counts the ``core_clk`` cycles in which
-the block stalls rename.
+STALL_CNT counts the ``core_clk`` cycles in which the block stalls rename.
 
 * A cycle counts when ``disp_stall_o`` = 1 in it (all eight bits are equal,
   section 5.2), whether or not rename offers a slot.

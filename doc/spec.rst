@@ -61,8 +61,9 @@ kept in each file.
    | ``vagos_tag_reg``    | top   | core_clk   | VDD           | Result-tag register (E0 at the east edge, E1  |
    |                      |       |            |               | copy beside the dispatch pipeline)            |
    +----------------------+-------+------------+---------------+-----------------------------------------------+
-   | ``vagos_regs``       | top   | core_clk   | VDD           | Register file and the core side of the        |
-   |                      |       |            |               | register port                                 |
+   | ``vagos_regs``       | top   | core_clk   | VDD           | Register file, the core side of the register  |
+   |                      |       |            |               | port and the stall counter of STALL_CNT       |
+   |                      |       |            |               | (submodule ``vagos_stall_cnt``, section 17)   |
    +----------------------+-------+------------+---------------+-----------------------------------------------+
    | ``vagos_rp_front``   | top   | rp_clk     | VDD           | Register port front end                       |
    +----------------------+-------+------------+---------------+-----------------------------------------------+
@@ -885,8 +886,10 @@ from the scan reports of the placement of the tile and of the top.
    |                | port front end)              |                |               |                               |
    +----------------+------------------------------+----------------+---------------+-------------------------------+
 
-Release 1.1 adds the 38 flops of STALL_CNT to chain 30, which then holds
-1,246 flops (section 17.2).
+The counts are those of the placement of the release 1.0 top, whose RTL
+held neither the 38 flops of the stall counter (section 17) nor the register
+port front end's flops of an acknowledged request and of the flush (section
+7.1). No placement of the present RTL has been reported.
 
 At 28 entries the tile holds 3,504 flops (section 6.7). Two chains would
 hold 1,752 each, over the limit, so the tile has three, of 1,168 each. Three
@@ -1346,135 +1349,46 @@ given in the following table.
   hardened tile is instantiated with no parameter override.
 
 
-17 Release 1.1: stall counter by ECO
-====================================
+17 Stall counter
+================
 
-Release 1.1 adds one register, STALL_CNT (Ports and Registers, section 8.7),
-as a functional ECO on the routed top database of release 1.0. The 1.0 RTL,
-scripts and sign-off configurations stay as they are, so make rebuilds the
-1.0 database. ``make signoff`` signs off 1.0 at both levels and then the
-ECO on that build. The tile and its views are those of 1.0.
+The counter behind the register STALL_CNT (Ports and Registers, section 8.7)
+is the module ``vagos_stall_cnt``, inside the register file as
+``u_regs.u_stall_cnt``. It is part of the top's RTL and is built with the
+rest of the top.
 
 17.1 Logic
 ----------
 
-* The counter is the module ``vagos_stall_cnt`` with parameters ``WIDTH``
-  (32) and ``SEGMENT_W`` (8). It sits inside the register file as
-  ``u_regs.u_stall_cnt``.
+* ``vagos_stall_cnt`` has the parameters ``WIDTH`` (32) and ``SEGMENT_W``
+  (8).
 * ``armed_q`` loads the pipeline's reset flop, so it is 1 from after R4. It
   holds the stall of the reset sequence out of the count (Design Review,
-  DR-32).
-* ``stall_q`` is a retiming flop beside the counter. It loads ``disp_stall_o[0]``
-  AND ``armed_q``, and the count increments when it is 1. The stall flop at
-  the west edge reaches it flop to flop, over about 100 um, so the wire has a
-  whole cycle and the increment starts from a local flop (DR-31). A stall
-  cycle is therefore counted one edge after it ends.
+  DR-32). It has no reset of its own: it is 0 after every edge from A4 to
+  R3, and the count is in reset up to R2.
+* ``stall_q`` is a retiming flop beside the counter. It loads
+  ``disp_stall_o[0]`` AND ``armed_q``, and the count increments when it is 1.
+  The stall flop at the west edge reaches it flop to flop, over about
+  100 um, so the wire has a whole cycle and the increment starts from a local
+  flop (DR-31). A stall cycle is therefore counted one edge after it ends.
 * The count is four 8-bit segments. Each segment has a flag that is 1 while
   the segment holds all ones. The carry into a segment is the count enable
   ANDed with the flags below it, and the hold at 0xFFFF_FFFF is the AND of
-  the four flags. No path runs through all 32 bits. A plain 32-bit
-  incrementer synthesised with the 1.0 settings missed setup by 299 ps after
-  placement, and two 16-bit halves met it by 6 ps in the flow.
-* A write of any value to 0x4B clears all segments and flags. The read data
-  takes the count at 0x4B through one OR gate at each ``rdata_q`` data
-  input, since every 1.0 field decodes to another address. The OR's second
-  input is the count bit ANDed with a read of 0x4B outside the core reset.
-  The reset term comes from the 1.0 reset net, which the pipeline's reset
-  flop takes; a copy of the synchroniser's ``test_mode`` mux from the
-  patched synthesis carried a redundant term that let ``rst_n`` past the
-  case analysis of the crossings check.
-* The ECO adds 38 flops: 32 count bits, 4 segment flags, ``armed_q`` and
-  ``stall_q``.
+  the four flags. No path runs through all 32 bits.
+* A write of any value to 0x4B clears all segments and flags. A clear wins
+  over a count at the same edge. The write data is not read.
+* A read of 0x4B returns the count through the register file's read mux,
+  like every other register.
+* The counter holds 38 flops: 32 count bits, 4 segment flags, ``armed_q``
+  and ``stall_q``.
 
-17.2 ECO stages
----------------
-
-The ECO runs in two stages on the 1.0 final top database, which make
-rebuilds from the 1.0 scripts and never copies.
-
-1. Patch. The patched RTL is synthesised with the 1.0 command and settings.
-   The fan-in cones of the new registers are copied from that netlist into
-   the database, their inputs joined to the 1.0 registers and ports of the
-   same names. The read gates are added at each ``rdata_q`` data input. The
-   new cells are placed in free sites around the register file's read-data
-   flops, with every 1.0 cell locked, and fill is taken out only in those
-   windows. The new flops join the four small ``core_clk`` leaves next to
-   the register file, at most 12 on each, and the leaves' buffers stay. They
-   are stitched into chain 30 next to ``u_regs.rdata_q[4]``. New nets and
-   nets whose pins changed lose their wires and are routed again,
-   incrementally.
-2. Repair. Every 1.0 cell and every untouched net is held dont_touch. Touched
-   nets are the nets whose pins changed and every data net of the sinks of a
-   leaf that gained a load (DR-33). Repair adds buffers on touched nets and
-   resizes new cells only, with setup aimed 10 ps past zero, hold at 10 ps
-   on the touched registers' ends, and slew and capacitance with a margin
-   of 20%, since sign-off read five pins of new nets up to 5.7 ps over its
-   320 ps slew limit where the flow read them under it.
-
-1.0's final stage then writes DEF, netlist, stream, SPEF and SDC of the ECO
-database, and the tile's stream is merged as for 1.0.
-
-17.3 Bounds
------------
-
-The plan bounds the change as given in the following table. The ECO's
-sign-off configuration holds them as goals, and its frozen check keeps the
-pins, their order, the outline and the placement of every 1.0 cell. No 1.0
-cell is replaced, so the frozen table names no exception.
-
-.. table:: ECO bounds
-
-   +----------------+-------+--------------------------------------------------------------------------+
-   | Figure         | Bound | Derivation                                                               |
-   +================+=======+==========================================================================+
-   | cells_added    | 400   | 38 flops, about 170 gates of the counter's cones, 69 read gates and up   |
-   |                |       | to 120 buffers of repair                                                 |
-   +----------------+-------+--------------------------------------------------------------------------+
-   | cells_removed  | 0     | Logic is added only; no 1.0 cell is replaced                             |
-   +----------------+-------+--------------------------------------------------------------------------+
-   | cells_moved    | 0     | 1.0 cells are locked while the new ones are legalised                    |
-   +----------------+-------+--------------------------------------------------------------------------+
-   | nets_rerouted  | 800   | About 330 new nets and nets with new pins, the repair's nets, and        |
-   |                |       | neighbours that the router moves to clear its violations                 |
-   +----------------+-------+--------------------------------------------------------------------------+
-
-17.4 Results
-------------
-
-The ECO's figures of ECO run 15 are given in the following table (``make
-signoff-eco1`` on the build of runs 15).
-
-.. table:: ECO results
-
-   +--------------------------------+---------------------+-----------------------------------------------+
-   | Figure                         | Value               | Source                                        |
-   +================================+=====================+===============================================+
-   | Cells added, removed, moved    | 287, 0, 0           | Frozen check (bounds 400, 0, 0)               |
-   +--------------------------------+---------------------+-----------------------------------------------+
-   | Nets rerouted                  | 430                 | Frozen check (bound 800)                      |
-   +--------------------------------+---------------------+-----------------------------------------------+
-   | Cells placed by the patch      | 263                 | 1_patch log, at most 8.4 um from their start  |
-   +--------------------------------+---------------------+-----------------------------------------------+
-   | Cells added by repair          | 24                  | 2_repair log: 13 slew and 11 hold buffers     |
-   +--------------------------------+---------------------+-----------------------------------------------+
-   | Top setup, SS                  | +31.9 ps (func)     | Sign-off slack check                          |
-   +--------------------------------+---------------------+-----------------------------------------------+
-   | Top hold, FF                   | +11.4 ps (shift)    | Sign-off slack check                          |
-   +--------------------------------+---------------------+-----------------------------------------------+
-   | Chain 30                       | 1,246 flops         | ``build/eco1/final.scan``                     |
-   +--------------------------------+---------------------+-----------------------------------------------+
-   | Mutants, all and control       | 30 of 30, 19 of 20  | Sign-off mutant check; 99 survives (DR-27)    |
-   +--------------------------------+---------------------+-----------------------------------------------+
-   | Longest bench run              | 67,589 cycles       | stall_reset, with the long stall (17.5)       |
-   +--------------------------------+---------------------+-----------------------------------------------+
-
-17.5 Tests
+17.2 Tests
 ----------
 
-The patched top bench compares every STALL_CNT read with its own count of
-the cycles in which ``disp_stall_o[0]`` is 1. The read is exact where the
-bench places the core edge that performs the access, and bounded where a
-reset or a stopped clock meets it. The checks are the following.
+The top bench compares every STALL_CNT read with its own count of the
+cycles in which ``disp_stall_o[0]`` is 1. The read is exact where the bench
+places the core edge that performs the access, and bounded where a reset or
+a stopped clock meets it. The checks are the following.
 
 * Every run reads STALL_CNT at its end.
 * A clear and a counted cycle meet at one edge with the stall held, in the
