@@ -819,7 +819,8 @@ following table gives what happens at each edge.
    +------+----------------------------------------------------------------------------------------------------+
    | P3   | The register port front end is reset. ``rp_ack_o`` and ``rp_rdata_o`` are 0 after P3.              |
    +------+----------------------------------------------------------------------------------------------------+
-   | Q3   | First ``rp_clk`` edge at which the front end samples ``rp_req_i``.                                 |
+   | Q3   | First ``rp_clk`` edge at which the front end works. It starts the flush of section 10.5 and takes  |
+   |      | a request from the pins after it.                                                                  |
    +------+----------------------------------------------------------------------------------------------------+
 
 Because ``rp_clk`` is six times slower, the core domain leaves reset before

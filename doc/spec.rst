@@ -584,10 +584,11 @@ op's ready bits come from the issue valid flop, so the issue register holds
 * Every flop resets synchronously (``if (!rst_ni)``), because the ASAP7 scan
   flops have no reset pin. The reset synchronisers have no reset, nor have
   the front end's done synchroniser, the front end's flop that marks an
-  acknowledged request still on the pins, and the core's held read data
-  (section 7.1). After a reset of both domains the core's done is 0 from A3,
-  before the front end leaves reset, so the done synchroniser holds 0 when
-  the front end first samples a request.
+  acknowledged request still on the pins, the core's held read data (section
+  7.1) and the stall counter's arming and retiming flops (section 17.1).
+  After a reset of both domains the core's done is 0 from A3, before the
+  front end leaves reset, so the done synchroniser holds 0 when the front
+  end first samples a request.
 * The core reset goes straight to the register file, the sequencers, the tag
   registers, the tiles' reset flops and the stall flops of
   ``vagos_dispatch``.
