@@ -106,14 +106,18 @@ set_input_delay  {*}$rp   -min 0 -add_delay [get_ports rst_n]
 set_max_delay 833.3 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_core_rst_sync.stage1_q*/D u_rp_rst_sync.stage1_q*/D}] ;# reset pin to synchronisers
 
 # Register port, rp_clk to core_clk: the request level passes a two-flop synchroniser and the
-# fields (we, addr, wdata) are held from the request's edge to the next request. The core reads
-# them two core edges after the request reaches the first stage, so one core period (833.3 ps)
-# on every path settles them a cycle early.
+# fields (we, addr, wdata) are loaded at the edge at which the request flop rises and held to the
+# next request. The core reads them two core edges after the first edge that sees the request, so
+# they stand for two core periods, and one core period (833.3 ps) on every path settles them a
+# cycle early. After every reset of the front end a flush on the reset fields, loaded at P3,
+# drains a request that the core's synchroniser may still hold from before a reset of the register
+# port alone, so every request the core performs crossed after its fields were loaded.
 set_max_delay 833.3 -ignore_clock_latency -from [get_clocks rp_clk] -to [get_clocks core_clk] ;# synchronised request, held fields
 set_false_path -hold -from [get_clocks rp_clk] -to [get_clocks core_clk] ;# asynchronous clocks
 
 # Register port, core_clk to rp_clk: the done level passes a two-flop synchroniser and the read
-# data is held while done is high. The front end loads the data two rp_clk edges after done
-# arrives, so the same 833.3 ps bound leaves it settled long before.
+# data is loaded by each access and held to the next, through a core reset. The front end loads
+# the data two rp_clk edges after done arrives, so the same 833.3 ps bound leaves it settled long
+# before.
 set_max_delay 833.3 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rp_clk] ;# synchronised done, held read data
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rp_clk] ;# asynchronous clocks
