@@ -202,7 +202,7 @@ is the latest late arrival. The figures are ``clock_insertion.tsv`` of
   sees ``rst_n`` high (edge R5 of Ports and Registers, section 10.2).
 * Every reset returns the east group to OFF with PWR_CTRL.sw_off = 1 and
   every west queue to RUN (Ports and Registers, section 10.4), with the
-  exception of a PWR_CTRL write held across it (section 2.4). The east tiles
+  exception that section 2.4 gives for a PWR_CTRL write. The east tiles
   are not reset by ``rst_n`` while their clocks are stopped; they are reset
   at every power-up, in UP_CLK.
 * ``rp_ack_o`` is 0 from P3, the third ``rp_clk`` edge that samples
