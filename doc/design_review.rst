@@ -25,10 +25,11 @@ hold margins, utilisation, clamps, chain ends and the chain trace, flat hold,
 the surviving mutants, a reset of one domain alone and the instance count.
 Section 3.6 gives why the two surviving mutants of DR-27 show at no port.
 
-DR-30 to DR-33 come from the review of the release 1.1 plan, which adds
-STALL_CNT as an ECO on the routed 1.0 top. The reviewer read the
+DR-30 to DR-33 come from the review of the release 1.1 plan, which added
+STALL_CNT as an ECO on the routed 1.0 top. The review covered the
 requirements, the whole plan and the released 1.0 files, and worked through
-ordinary operation, limits, mode changes and budgets.
+ordinary operation, limits, mode changes and budgets. The counter is part of
+the top's RTL (Specification, section 17); DR-33 concerns the ECO alone.
 
 
 1 Severity and state
@@ -297,12 +298,25 @@ Bench runs are named as in the testbench.
    |       |                                    |          | deposited state; the power run   |                                  | branches 97.487%. Mutant 17 caught |
    |       |                                    |          | stops them with grants set.      |                                  | since the register port change.    |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
-   | DR-28 | A reset of the register port alone | Critical | A request rises only while done  | reset run, each domain alone in  | Passes: reset run and model tests; |
-   |       | with clk stopped leaves the done   |          | is low and an acknowledge needs  | traffic with an access in the    | top run 12 bench 12 of 12. RTL     |
-   |       | synchroniser high from an earlier  |          | a request; the done synchroniser | first cycle after it; model      | freeze moves to 441880c.           |
-   |       | access, so the front end           |          | keeps no reset (7.1, 7.2; Ports  | tests of vagos_port_link         |                                    |
-   |       | acknowledges a new access that the |          | and Registers, 10.6)             |                                  |                                    |
-   |       | core never performs.               |          |                                  |                                  |                                    |
+   | DR-28 | A reset meets the register port's  | Critical | A round trip starts only while   | reset run, each domain alone in  | Open: the fix is in the RTL at     |
+   |       | handshake. After a reset of the    |          | the request flop and the         | traffic with an access in the    | commit d784dbc. Neither the bench  |
+   |       | register port alone with clk       |          | synchronised done are low. The   | first cycle after it, checking   | nor the model has been run on it.  |
+   |       | stopped, the done synchroniser is  |          | acknowledge rises only at the    | each outcome of Ports and        |                                    |
+   |       | still high from an earlier access, |          | end of a taken request's round   | Registers, 10.5 and 10.6; model  |                                    |
+   |       | so the front end acknowledges a    |          | trip and falls at the first edge | tests of vagos_port_link         |                                    |
+   |       | new access that the core never     |          | that samples the request low.    |                                  |                                    |
+   |       | performs; a request acknowledged   |          | The done synchroniser and a flop |                                  |                                    |
+   |       | before the reset and still held is |          | that marks an acknowledged       |                                  |                                    |
+   |       | taken and performed again; a       |          | request still on the pins keep   |                                  |                                    |
+   |       | request that the core's            |          | no reset. A flush on the reset   |                                  |                                    |
+   |       | synchroniser caught before clk     |          | fields follows every reset of    |                                  |                                    |
+   |       | stopped is performed on fields     |          | the front end. The core's held   |                                  |                                    |
+   |       | loaded a few ps earlier. A core    |          | read data has no reset (7.1,     |                                  |                                    |
+   |       | reset alone performs again at R5 a |          | 7.2; Ports and Registers, 10.5,  |                                  |                                    |
+   |       | PWR_CTRL write acknowledged and    |          | 10.6).                           |                                  |                                    |
+   |       | still held. A core reset clears    |          |                                  |                                  |                                    |
+   |       | the data of a read performed and   |          |                                  |                                  |                                    |
+   |       | not yet acknowledged.              |          |                                  |                                  |                                    |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
    | DR-29 | The requirements estimate about    | Minor    | The measured size is the planned | Instance script; pending list    | Closed: 223,321 placed cells       |
    |       | 275,000 placed instances; at       |          | one, a reported figure and not a |                                  | (236,255 with taps), runs 12; no   |
@@ -337,14 +351,14 @@ Bench runs are named as in the testbench.
    |       | after a core reset alone returns 1 |          |                                  |                                  |                                    |
    |       | or 2, not 0.                       |          |                                  |                                  |                                    |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
-   | DR-33 | Extending a clock leaf shifts the  | Minor    | The new flops spread over the    | ECO sign-off hold at FF in every | Passes: ECO hold +11.4 ps at FF,   |
-   |       | sinks already on it:               |          | four small core_clk leaves next  | mode; flat hold; the clocks      | flat hold +7.1 ps, clocks check    |
-   |       | u_regs.rdata_q[4] sits on a BUFx8  |          | to the register file, at most 12 | check's port-register window     | (ECO run 14); touched ends' hold   |
-   |       | leaf with 4 sinks (2.6 fF) on the  |          | on each; every data net of a     |                                  | +21.8 ps in the flow.              |
-   |       | top's worst hold path (+11.0 ps,   |          | sink of a leaf that gains a load |                                  |                                    |
-   |       | shift, FF); 32 more sinks take it  |          | counts as touched and is timed   |                                  |                                    |
-   |       | to about 25 fF and about 8 ps      |          | and repaired (17.2).             |                                  |                                    |
-   |       | later at FF, which a repair of new |          |                                  |                                  |                                    |
+   | DR-33 | Extending a clock leaf shifts the  | Minor    | The new flops spread over the    | ECO sign-off hold at FF in every | Passes on the ECO: hold +11.4 ps   |
+   |       | sinks already on it:               |          | four small core_clk leaves next  | mode; flat hold; the clocks      | at FF, flat hold +7.1 ps, clocks   |
+   |       | u_regs.rdata_q[4] sits on a BUFx8  |          | to the register file, at most 12 | check's port-register window     | check (ECO run 14); touched ends'  |
+   |       | leaf with 4 sinks (2.6 fF) on the  |          | on each; every data net of a     |                                  | hold +21.8 ps in the flow. With    |
+   |       | top's worst hold path (+11.0 ps,   |          | sink of a leaf that gains a load |                                  | the counter in the top's RTL, its  |
+   |       | shift, FF); 32 more sinks take it  |          | counts as touched and is timed   |                                  | flops are in the clock tree when   |
+   |       | to about 25 fF and about 8 ps      |          | and repaired.                    |                                  | it is built, and no leaf gains a   |
+   |       | later at FF, which a repair of new |          |                                  |                                  | load after it.                     |
    |       | nets alone would skip.             |          |                                  |                                  |                                    |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
 

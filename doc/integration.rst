@@ -81,8 +81,9 @@ Registers, section 8.1).
 4. Wait until ``rp_ack_o`` = 0 before the next access.
 
 * ``rp_ack_o`` rises at ``rp_clk`` edge P0 + 3 when ``rp_req_i`` is sampled
-  high at edge P0, and falls at Q0 + 3 when it is sampled low at Q0 (Ports
-  and Registers, section 8.2).
+  high at edge P0, and falls at the first edge that samples ``rp_req_i`` low.
+  The next request is taken at P0 + 6 at the earliest (Ports and Registers,
+  section 8.2).
 * A write is performed at a core edge C3 between P0 and P0 + 1. A PWR_CTRL
   write is seen by the sequencers in the cycle after C3, and a state change
   follows at C3 + 1 at the earliest (Ports and Registers, section 8.2).
@@ -125,8 +126,11 @@ Registers, section 8.1).
   (Ports and Registers, section 9.3). The controller therefore reads off = 1
   again before it removes VDD_SW.
 * After every reset the east group is OFF and PWR_CTRL.sw_off = 1, whatever
-  the supply (Ports and Registers, section 10.4). If VDD_SW is on after a
-  reset, the controller restores service by writing sw_off = 0.
+  the supply (Ports and Registers, section 10.4), except that a PWR_CTRL
+  write not acknowledged before the reset is performed after it (Ports and
+  Registers, sections 10.5 and 10.6). A write acknowledged before the reset
+  is not performed again. If VDD_SW is on after a reset, the controller
+  restores service by writing sw_off = 0.
 * While the east group is out of service, an op whose class allows only east
   queues stops dispatch and sets ERR_STAT.no_queue. The op-class table
   (CLASS registers) must allow a west queue for every class that can appear
@@ -197,13 +201,19 @@ is the latest late arrival. The figures are ``clock_insertion.tsv`` of
 * The first transfer after reset is sampled at the fifth ``clk`` edge that
   sees ``rst_n`` high (edge R5 of Ports and Registers, section 10.2).
 * Every reset returns the east group to OFF with PWR_CTRL.sw_off = 1 and
-  every west queue to RUN (Ports and Registers, section 10.4). The east tiles
+  every west queue to RUN (Ports and Registers, section 10.4), with the
+  exception that section 2.4 gives for a PWR_CTRL write. The east tiles
   are not reset by ``rst_n`` while their clocks are stopped; they are reset
   at every power-up, in UP_CLK.
 * ``rp_ack_o`` is 0 from P3, the third ``rp_clk`` edge that samples
-  ``rst_n`` low, until a request is performed after reset. A request held
-  high across reset is performed once on the reset values (Ports and
-  Registers, section 10.5).
+  ``rst_n`` low, until a request taken after the reset is acknowledged. The
+  front end's first round trip after its reset is a flush on its reset
+  fields, a read of address 0x00 with no acknowledge.
+* A request held high across a reset and not acknowledged before it is
+  performed once after it, on the reset values, and acknowledged. A request
+  acknowledged before the reset and still held is not performed again and
+  gets no new acknowledge; the next request is taken once ``rp_req_i`` has
+  been sampled low (Ports and Registers, sections 10.5 and 10.6).
 * ``scan_en`` and ``test_mode`` are 0 in functional use. For scan shift both
   are 1 and VDD_SW is on.
 * The 32 scan chains are given in Ports and Registers, section 11: three
@@ -482,7 +492,10 @@ except the clocks is driven by BUFx2_ASAP7_75t_R and every output loaded with
    +-----------------------------------------------+-----+----------+-----------+-----------------+-----------+
    | ``rp_ack_o``, ``rp_rdata_o``                  | out | rp_clk   | 0 / 2000  | 0 / 2000        | 0 / 2000  |
    +-----------------------------------------------+-----+----------+-----------+-----------------+-----------+
-   | ``scan_en``, ``test_mode``                    | in  | core_clk | 0 / 300   | 0 / 300         | 0 / 300   |
+   | ``scan_en``                                   | in  | core_clk | 0 / 300   | 0 / 300         | 0 / 300   |
+   |                                               |     |          | (held 0)  | (held 0)        | (free)    |
+   +-----------------------------------------------+-----+----------+-----------+-----------------+-----------+
+   | ``test_mode``                                 | in  | core_clk | 0 / 300   | 0 / 300         | 0 / 300   |
    |                                               |     |          | (held 0)  | (held 0)        | (held 1)  |
    +-----------------------------------------------+-----+----------+-----------+-----------------+-----------+
    | ``scan_in[30:0]``                             | in  | core_clk | 0 / 375   | 0 / 375         | 0 / 2000  |
@@ -504,6 +517,11 @@ except the clocks is driven by BUFx2_ASAP7_75t_R and every output loaded with
   cells and nets.
 * ``func_swoff`` holds the east tile clock enables at 0 and the clamps on by
   case analysis on the sequencer's flops.
+* ``shift`` holds the scan flops' own SE pins at 1 and ``test_mode`` at 1 by
+  case analysis, and leaves ``scan_en`` free. The clock gates, whose test
+  enable is ``scan_en``, then pass the clock, so every scan flop and every
+  chain link is timed, the links into and out of the tiles included
+  (Specification, section 10).
 * In ``func`` and ``func_swoff`` the reset pin is asynchronous: it is bounded
   by one core period (833.3 ps) into the first stage of each reset
   synchroniser, with no hold check there.
@@ -579,42 +597,21 @@ commits between change the hand-off scripts only. Its figures are in
   no corner-specific extraction exists for this kit.
 
 
-10 Release 1.1
-==============
+10 Stall counter
+================
 
-Release 1.1 adds the register STALL_CNT at 0x4B (vagos-disp Ports and
-Registers, section 8.7), as an ECO on the routed top of release 1.0
-(vagos-disp Specification, section 17). For the chip it changes the
-following.
+The register STALL_CNT at 0x4B (vagos-disp Ports and Registers, section 8.7)
+counts the cycles in which the block stalls rename. Its counter is part of
+the top's RTL and is built with the rest of the top (vagos-disp
+Specification, section 17). For the chip it means the following.
 
-* Software gains one read-only counter of the cycles in which the block
-  stalls rename. A write of any value to 0x4B clears it. Addresses 0x4C to
-  0xFF stay unlisted and read 0.
-* The netlist, stream, parasitics and timing models of ``vagos_disp`` change.
-  ``make eco1-handoff`` writes them into ``build/eco1/handoff/``, with the
-  same file names as release 1.0, from the ECO's final database and its
-  sign-off run.
-* No port, pin, pin order, outline, bump, supply, clock, reset or mode
-  changes, and no new crossing. The LEF abstract, the bump map, the UPF and
-  the chip SDC files are those of 1.0 in content. The budgets and the clock
-  latency they assume (section 8) are unchanged.
-* The tile and its views are those of 1.0.
-* Top chain 30 holds 38 more flops (1,246 in all), within the limit of 1,600.
-  Chain lengths for the tester come from ``build/eco1/final.scan``.
-
-The release 1.1 views were built and read back by ``make eco1-handoff
-THREADS=4`` on the build of runs 14, with the checkout at commit bcd8949,
-in 460 s, while the ECO's release run shared the machine.
-
-* Every view was written and read back, and every read-back check passed:
-  23 views, none failed (``build/eco1/handoff/handoff.tsv``).
-* The netlist links with 72,992 instances, the eight tiles among them, and
-  1,792 ports, as 1.0's.
-* Stand-alone SDC in sign-off's timer against the ECO's sign-off run:
-  ``func`` at SS, setup 31.8 ps (sign-off 31.9 ps) and hold 39.2 ps
-  (39.4 ps); ``func_swoff`` at TT, setup 165.0 ps (165.1 ps) and hold
-  25.1 ps (25.1 ps); ``shift`` at FF, setup 428.3 ps (428.3 ps) and hold
-  11.4 ps (11.4 ps).
-* The power-down run on the shipped netlists passed in every phase, and the
-  run with every clamp tied to pass failed, as required.
-* Not run on the 1.1 views: the items of section 9.2, as for 1.0.
+* A write of any value to 0x4B clears the count. Addresses 0x4C to 0xFF are
+  unlisted and read 0.
+* It adds no port, pin, bump, supply, clock, reset or mode, and no crossing.
+  The budgets and the clock latency they assume (section 8) do not depend on
+  it.
+* Its 38 flops are scan flops on the top's ``core_clk`` chains (24 to 30).
+* The hand-off figures of these notes are those of the build of runs 13
+  (commit 421d4d8), whose RTL held neither the counter nor the present
+  register port front end (Ports and Registers, sections 8.2 and 10.5). No
+  hand-off of the present RTL is recorded.

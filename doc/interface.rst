@@ -418,7 +418,8 @@ The register port is a four-phase request and acknowledge port on
    a read, ``rp_rdata_o`` carries the data while ``rp_ack_o`` = 1. For a write
    it carries 0.
 3. The requester lowers ``rp_req_i``.
-4. The block lowers ``rp_ack_o``. ``rp_rdata_o`` returns to 0 with it.
+4. The block lowers ``rp_ack_o``. ``rp_rdata_o`` returns to 0 with it
+   (section 8.2).
 
 A new request may start only in a cycle after ``rp_ack_o`` has been seen at
 0. Every address completes the handshake, including unlisted addresses and
@@ -438,12 +439,18 @@ synchroniser stage may miss one edge.
    +-----------------------------------------------------+-----------------------------------------------------+
    | Event                                               | Outcome                                             |
    +=====================================================+=====================================================+
-   | ``rp_req_i`` sampled high at rp_clk edge P0         | ``rp_ack_o`` rises at rp_clk edge P0 + 3. For a     |
-   |                                                     | read, ``rp_rdata_o`` carries the data from the same |
+   | ``rp_req_i`` sampled high at rp_clk edge P0, which  | ``rp_ack_o`` rises at rp_clk edge P0 + 3. For a     |
+   | takes the request                                   | read, ``rp_rdata_o`` carries the data from the same |
    |                                                     | edge. For a write it stays 0.                       |
    +-----------------------------------------------------+-----------------------------------------------------+
-   | ``rp_req_i`` sampled low at rp_clk edge Q0          | ``rp_ack_o`` and ``rp_rdata_o`` fall at rp_clk edge |
-   |                                                     | Q0 + 3.                                             |
+   | ``rp_req_i`` sampled low at rp_clk edge Q0 while    | ``rp_ack_o`` and ``rp_rdata_o`` fall at Q0, the     |
+   | ``rp_ack_o`` = 1                                    | first rp_clk edge that samples ``rp_req_i`` low.    |
+   |                                                     | Both are 0 after Q0.                                |
+   +-----------------------------------------------------+-----------------------------------------------------+
+   | Next request after the request taken at P0          | Taken at rp_clk edge P0 + 6 at the earliest, once   |
+   |                                                     | the core's done of the access has crossed back low. |
+   |                                                     | A request raised earlier is held by the requester   |
+   |                                                     | and taken then.                                     |
    +-----------------------------------------------------+-----------------------------------------------------+
    | Request flop high, first ``core_clk`` edge C1 that  | The access is performed at core edge C3, two edges  |
    | samples it                                          | after C1. C3 lies between P0 and P0 + 1.            |
@@ -461,9 +468,15 @@ synchroniser stage may miss one edge.
    |                                                     | (section 9).                                        |
    +-----------------------------------------------------+-----------------------------------------------------+
 
-A requester that raises ``rp_req_i`` at ``rp_clk`` edge E and answers each
-change at the next edge sees ``rp_ack_o`` launched at E + 4, lowers
-``rp_req_i`` at E + 5, and sees ``rp_ack_o`` fall at E + 9.
+A requester that raises ``rp_req_i`` just after ``rp_clk`` edge E and answers
+each change at the next edge has its request taken at E + 1 and sees
+``rp_ack_o`` launched at E + 4. It lowers ``rp_req_i`` at E + 5, and
+``rp_ack_o`` falls at E + 6. It sees ``rp_ack_o`` at 0 at E + 7 and may raise
+the next request then, which is taken at E + 8.
+
+Either clock may stop and restart between edges without a reset, also during
+an access. The access then completes once, and the latencies count running
+edges only.
 
 8.3 Register map
 ----------------
@@ -471,8 +484,6 @@ change at the next edge sees ``rp_ack_o`` launched at E + 4, lowers
 The registers are listed in the following table. Addresses are word
 addresses on ``rp_addr_i``, data is 32 bits, and bits not listed read 0 and
 ignore writes. Unlisted addresses (0x4C to 0xFF) read 0 and ignore writes.
-Release 1.1 adds STALL_CNT at 0x4B; in release 1.0 the unlisted addresses
-are 0x4B to 0xFF.
 
 .. table:: Register map
 
@@ -494,8 +505,8 @@ are 0x4B to 0xFF.
    | 0x4A         | ERR_STAT  | [0] no_queue, [13:8] class             | 0x0000_0000 | read, write 1 to clear  |
    |              |           |                                        |             | bit 0                   |
    +--------------+-----------+----------------------------------------+-------------+-------------------------+
-   | 0x4B         | STALL_CNT | [31:0] stall cycles counted (release   | 0x0000_0000 | read, a write of any    |
-   |              |           | 1.1)                                   |             | value clears            |
+   | 0x4B         | STALL_CNT | [31:0] stall cycles counted (section   | 0x0000_0000 | read, a write of any    |
+   |              |           | 8.7)                                   |             | value clears            |
    +--------------+-----------+----------------------------------------+-------------+-------------------------+
 
 8.4 CLASS and THRESH
@@ -557,7 +568,8 @@ following table.
   waits at the head of the block a new pulse comes every 4 cycles. A clear
   is therefore followed by a new set within 4 cycles while the slot waits.
 * ``class`` holds the class of the lowest such lane of the group whose pulse
-  set ``no_queue``. It keeps that class until ``no_queue`` is cleared.
+  set ``no_queue``. It keeps that class after the clear, until the next error
+  sets ``no_queue``.
 * A write with bit 0 = 1 clears ``no_queue``. A write with bit 0 = 0 has no
   effect. The class field is read only.
 * When a pulse and a write 1 to clear act at the same edge, the set wins.
@@ -567,8 +579,7 @@ following table.
 8.7 STALL_CNT
 -------------
 
-STALL_CNT is added by release 1.1. It counts the ``core_clk`` cycles in which
-the block stalls rename.
+STALL_CNT counts the ``core_clk`` cycles in which the block stalls rename.
 
 * A cycle counts when ``disp_stall_o`` = 1 in it (all eight bits are equal,
   section 5.2), whether or not rename offers a slot.
@@ -808,7 +819,8 @@ following table gives what happens at each edge.
    +------+----------------------------------------------------------------------------------------------------+
    | P3   | The register port front end is reset. ``rp_ack_o`` and ``rp_rdata_o`` are 0 after P3.              |
    +------+----------------------------------------------------------------------------------------------------+
-   | Q3   | First ``rp_clk`` edge at which the front end samples ``rp_req_i``.                                 |
+   | Q3   | First ``rp_clk`` edge at which the front end works. It starts the flush of section 10.5 and takes  |
+   |      | a request from the pins after it.                                                                  |
    +------+----------------------------------------------------------------------------------------------------+
 
 Because ``rp_clk`` is six times slower, the core domain leaves reset before
@@ -854,11 +866,16 @@ reset.
    |                          | A4. An east queue is 0 from A3         |                                        |
    |                          | (clamped).                             |                                        |
    +--------------------------+----------------------------------------+----------------------------------------+
-   | ``rp_ack_o``,            | 0 from P3.                             | 0 until a request is performed after   |
-   | ``rp_rdata_o``           |                                        | reset.                                 |
+   | ``rp_ack_o``,            | 0 from P3.                             | 0 until the first request taken after  |
+   | ``rp_rdata_o``           |                                        | the reset is acknowledged, at Q3 + 9   |
+   |                          |                                        | at the earliest. The flush after the   |
+   |                          |                                        | reset is not acknowledged (section     |
+   |                          |                                        | 10.5).                                 |
    +--------------------------+----------------------------------------+----------------------------------------+
-   | ``rp_req_i`` and its     | Ignored.                               | Sampled from Q3. A request still high  |
-   | fields                   |                                        | is performed (section 10.5).           |
+   | ``rp_req_i`` and its     | Ignored.                               | Sampled from Q3. The flush comes       |
+   | fields                   |                                        | first. A request still high is taken   |
+   |                          |                                        | at Q3 + 6 unless it was acknowledged   |
+   |                          |                                        | before the reset (section 10.5).       |
    +--------------------------+----------------------------------------+----------------------------------------+
    | ``scan_out``             | Defined from the first edge that       | The chain end flop's state, inverted   |
    |                          | resets the chain's last flop: each     | where the chain's length is odd.       |
@@ -872,8 +889,10 @@ reset.
 
 Every reset returns the east group to OFF and every west queue to RUN,
 whatever state it was in. PWR_CTRL resets to sw_off = 1, so the east group
-stays OFF after reset until software writes sw_off = 0. The outcome in each
-state is given in the following table.
+stays OFF after reset until a write of sw_off = 0 is performed after it. A
+PWR_CTRL write held across the reset is performed after it when it was not
+acknowledged before it (sections 10.5 and 10.6). The outcome in each state is
+given in the following table.
 
 .. table:: Reset in each power state
 
@@ -906,10 +925,29 @@ that end the cycles of UP_CLK and the one that ends the first cycle of UP_RST
 10.5 Register request across reset
 ----------------------------------
 
-* ``rp_ack_o`` is 0 from P3 until a request is performed after reset.
+Every reset of the front end, in a reset of both domains or of the register
+port alone (section 10.6), acts as follows.
+
+* ``rp_ack_o`` and ``rp_rdata_o`` are 0 from P3.
+* The front end's first round trip after the reset is a flush. Its request
+  to the core rises with the reset fields, a read of address 0x00
+  (``CLASS[0]``), and no acknowledge is given for it. The read changes no
+  register.
+* The flush is taken at Q3, or, while the core's done of an earlier access
+  is still high, at the first edge that sees it low. With both clocks
+  running it is taken at Q3, ends at Q3 + 3, and the front end takes a
+  request from Q3 + 6.
 * The core side acts on a request only when both domains are out of reset.
-* A request that is still high at Q3 is taken as a new request. It is
-  performed once on the reset values and acknowledged in the usual way, so a
+
+In a reset of both domains, a request has the following outcome.
+
+* A request acknowledged before P3 and still high at Q3 is not taken again.
+  It is not performed again and gets no new acknowledge. The front end takes
+  the next request once it has sampled ``rp_req_i`` low.
+* A read acknowledged before P3 carries its data on ``rp_rdata_o`` up to P3,
+  also when the core reset came between the access and the acknowledge.
+* A request not acknowledged before P3 and still high at Q3 is taken at
+  Q3 + 6, performed once on the reset values and acknowledged at Q3 + 9. A
   request held high across reset is never lost.
 * A write performed before the reset is lost with the rest of the register
   state.
@@ -932,16 +970,23 @@ Edges A1 to R5 are those of section 10.2 in the domain that is reset.
    |                          | 8 ``clk`` periods (6.7 ns) after ``rst_n`` rises. ``rst_n`` is low for at      |
    |                          | least 3 ``clk`` periods (2.5 ns) with ``clk`` running.                         |
    |                          |                                                                                |
-   |                          | The core domain is reset at the edges of section 10.2, with the ports,         |
-   |                          | dispatch and power states of sections 10.3 and 10.4. The first transfer is     |
-   |                          | sampled at R5. The register port front end keeps its state.                    |
+   |                          | The core domain is reset at the edges of section 10.2, with the dispatch,      |
+   |                          | issue and power states of sections 10.3 and 10.4. The first transfer is        |
+   |                          | sampled at R5. The register port front end keeps its state, ``rp_ack_o`` and   |
+   |                          | ``rp_rdata_o`` included.                                                       |
    |                          |                                                                                |
-   |                          | A request that the front end took before ``rp_clk`` stopped is performed at    |
-   |                          | R5 on the reset values, whether or not it was performed before the reset, and  |
-   |                          | a write performed before the reset is lost. After ``rp_clk`` restarts it is    |
-   |                          | acknowledged once. A read already acknowledged keeps its data on               |
-   |                          | ``rp_rdata_o``. An acknowledge whose request had fallen falls after ``rp_clk`` |
-   |                          | restarts, which completes the handshake.                                       |
+   |                          | A request that the front end took and had not acknowledged when ``rp_clk``     |
+   |                          | stopped is performed at R5 on the reset values, whether or not it was          |
+   |                          | performed before the reset, and a write performed before the reset is lost.    |
+   |                          | After ``rp_clk`` restarts it is acknowledged once. A ``PWR_CTRL`` write so     |
+   |                          | performed sets sw_off and the west qen bits from its data at R5. A request not |
+   |                          | yet taken when ``rp_clk`` stopped is taken after it restarts and performed     |
+   |                          | once, on the reset values.                                                     |
+   |                          |                                                                                |
+   |                          | A request already acknowledged when ``rp_clk`` stopped is not performed again  |
+   |                          | and gets no new acknowledge, also while ``rp_req_i`` stays high. A read        |
+   |                          | already acknowledged keeps its data on ``rp_rdata_o``. The acknowledge falls   |
+   |                          | at the first edge after ``rp_clk`` restarts that samples ``rp_req_i`` low.     |
    +--------------------------+--------------------------------------------------------------------------------+
    | Register port alone      | ``clk`` is stopped before ``rst_n`` falls and stays stopped until after        |
    |                          | ``rst_n`` rises. ``rst_n`` is low for at least 3 ``rp_clk`` periods (15 ns)    |
@@ -949,14 +994,24 @@ Edges A1 to R5 are those of section 10.2 in the domain that is reset.
    |                          |                                                                                |
    |                          | The front end is reset at P3 and samples ``rp_req_i`` from Q3. The core domain |
    |                          | keeps its state: registers, ops, power states. ``rp_ack_o`` is 0 from P3 and   |
-   |                          | rises only for an access performed after the reset.                            |
+   |                          | rises only for a request taken after the reset.                                |
    |                          |                                                                                |
-   |                          | A request raised from Q3 on, also while the core still holds the done of an    |
-   |                          | access from before the reset, waits until ``clk`` runs and the core has seen   |
-   |                          | the earlier request fall. It is then performed once and acknowledged. A        |
-   |                          | request held high across the reset is performed after ``clk`` restarts; if the |
-   |                          | core had performed it before the reset, it is performed a second time. A       |
-   |                          | register write performed twice leaves the value of one write; a write of 1 to  |
+   |                          | The flush of section 10.5 comes first. A done that the core still holds from   |
+   |                          | before the reset keeps it waiting until ``clk`` runs and the core has seen the |
+   |                          | earlier request fall. A request that the core's synchroniser caught before     |
+   |                          | ``clk`` stopped is performed on the flush's fields, which stand from P3: a     |
+   |                          | read of address 0x00 that changes no register.                                 |
+   |                          |                                                                                |
+   |                          | A request acknowledged before the reset and still held high is not taken       |
+   |                          | again. It is not performed again and gets no new acknowledge. The front end    |
+   |                          | takes the next request once it has sampled ``rp_req_i`` low.                   |
+   |                          |                                                                                |
+   |                          | A request not acknowledged before the reset and held high across it, or raised |
+   |                          | from Q3 on, is taken after the flush's round trip. It is performed once after  |
+   |                          | ``clk`` restarts, at its own C3 = C1 + 2 (section 8.2) with C1 after the       |
+   |                          | flush, and acknowledged. A request held across the reset that the core had     |
+   |                          | performed before it is thus performed a second time. A register write          |
+   |                          | performed twice leaves the value of one write; a write of 1 to                 |
    |                          | ``ERR_STAT.no_queue`` performed twice also clears an error set between the     |
    |                          | two.                                                                           |
    +--------------------------+--------------------------------------------------------------------------------+
@@ -1139,7 +1194,7 @@ gives what a testbench may rely on.
    +-----------------------------------+-----------------------------------------------------------------------+
    | A reset in any power state        | Section 10.4.                                                         |
    +-----------------------------------+-----------------------------------------------------------------------+
-   | A register request across reset   | Section 10.5.                                                         |
+   | A register request across reset   | Sections 10.5 and 10.6.                                               |
    +-----------------------------------+-----------------------------------------------------------------------+
    | A second register request before  | Not allowed by the protocol. The block serves requests one at a time. |
    | ``rp_ack_o`` falls                |                                                                       |

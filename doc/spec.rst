@@ -61,8 +61,9 @@ kept in each file.
    | ``vagos_tag_reg``    | top   | core_clk   | VDD           | Result-tag register (E0 at the east edge, E1  |
    |                      |       |            |               | copy beside the dispatch pipeline)            |
    +----------------------+-------+------------+---------------+-----------------------------------------------+
-   | ``vagos_regs``       | top   | core_clk   | VDD           | Register file and the core side of the        |
-   |                      |       |            |               | register port                                 |
+   | ``vagos_regs``       | top   | core_clk   | VDD           | Register file, the core side of the register  |
+   |                      |       |            |               | port and the stall counter of STALL_CNT       |
+   |                      |       |            |               | (submodule ``vagos_stall_cnt``, section 17)   |
    +----------------------+-------+------------+---------------+-----------------------------------------------+
    | ``vagos_rp_front``   | top   | rp_clk     | VDD           | Register port front end                       |
    +----------------------+-------+------------+---------------+-----------------------------------------------+
@@ -348,8 +349,8 @@ assertions).
 4.3 Thresholds and the no-queue error
 -------------------------------------
 
-* THRESH[q] holds back THRESH[q] entries of queue q for the ops of classes
-  that have no other queue.
+* THRESH[q] holds back THRESH[q] entries of queue q from every slot (Ports
+  and Registers, section 8.4).
 * A queue is unreachable when it is masked or when THRESH[q] ≥
   ``QUEUE_ENTRIES``. D1 flags every valid lane, not yet done, whose allowed
   queues are all unreachable, with the class table, masks and thresholds of
@@ -362,9 +363,10 @@ assertions).
 * Such a slot never gets a port, so the in-order cut stops dispatch at it.
   Its group is matched again every 4 cycles (section 3.2), and each pass
   through D1 raises a new pulse.
-* ERR_STAT.no_queue keeps the class of the first error until it is cleared.
-  A pulse at the edge of a write 1 to clear wins, and the class then takes
-  the class of that pulse (Ports and Registers, section 8.6).
+* ERR_STAT.class holds the class of the error that set no_queue. It keeps
+  that class after the clear, until the next error sets no_queue. A pulse at
+  the edge of a write 1 to clear wins, and the class then takes the class of
+  that pulse (Ports and Registers, section 8.6).
 
 
 5 Wakeup
@@ -519,34 +521,60 @@ op's ready bits come from the issue valid flop, so the issue register holds
 7.1 Register port
 -----------------
 
-* The front end on ``rp_clk`` holds a request flop. It rises with
-  ``rp_req_i`` only while the synchronised done is low, and falls with
-  ``rp_req_i``. The front end loads ``rp_we_i``, ``rp_addr_i`` and
-  ``rp_wdata_i`` at the edge at which the flop rises. The fields stay stable
-  until the next request. In a handshake with both clocks running the done
-  is low whenever a new request can start, so the gate costs no cycle.
-* The request level crosses to ``core_clk`` by ``vagos_sync``. The core side
-  performs the access at the first edge at which the synchronised request is
-  high and its done flop is low, holds the read data in a register and sets
-  done. Done clears when the synchronised request falls.
+* The front end on ``rp_clk`` holds a request flop to the core. A round trip
+  starts only while the flop and the synchronised done are both low, so that
+  a done never answers a later request. It starts for a request on the pins
+  that has not been acknowledged, or for the flush after a reset of the
+  front end. The front end loads ``rp_we_i``, ``rp_addr_i`` and
+  ``rp_wdata_i`` at the edge at which the flop rises for a taken request,
+  and holds them until the next taken request. The flop falls at the edge
+  that sees the synchronised done high, which ends the round trip. In a
+  four-phase handshake with both clocks running the done is low before the
+  requester can raise its next request, so the gate costs no cycle.
+* The request level crosses to ``core_clk`` by ``vagos_sync``, reset by the
+  core reset. The core side performs the access at the first edge at which
+  the synchronised request is high and its done flop is low, loads the read
+  data into its held read-data register (0 for a write) and sets done. Done
+  clears when the synchronised request is low. The held read data is loaded
+  by an access alone and has no reset, so a core reset between an access
+  and its acknowledge keeps the data.
 * Done crosses back by ``vagos_sync``, whose reset input is tied high: it
   follows the core's done through a reset of the register port alone. The
-  acknowledge flop rises with the synchronised done while the request flop
-  is high, and falls with the synchronised done. So a done that the core
-  still holds from before a reset of the register port alone is never
-  acknowledged, and a new request waits until it falls (Ports and Registers,
-  section 10.6). ``rp_ack_o`` is that flop. ``rp_rdata_o`` is loaded from the
-  held read data at the edge at which the acknowledge rises, and is 0 while
-  the acknowledge is low.
-* The fields and the read data are qualified crossings. Each is stable for at
-  least two ``core_clk`` periods (fields) or one ``rp_clk`` period (read
-  data) before it is sampled, because the qualifying level arrives through
-  two synchroniser flops. The constraints bound each crossing by a maximum
-  delay (``set_max_delay -ignore_clock_latency`` with no hold check) of
-  833.3 ps in each direction, one ``core_clk`` period, which settles each
-  path a cycle before it is sampled. ``rst_n`` is bounded the same way into
-  the first stage of each reset synchroniser. No clock group or full false
-  path removes these bounds.
+  acknowledge flop rises at the edge that ends a taken request's round trip,
+  stays high while ``rp_req_i`` is high and falls at the first edge that
+  samples ``rp_req_i`` low. ``rp_ack_o`` is that flop. ``rp_rdata_o`` is
+  loaded from the held read data at the edge at which the acknowledge rises,
+  and is 0 while the acknowledge is low.
+* A flop with no reset marks an acknowledged request still on the pins. It
+  sets at the edge after the acknowledge while ``rp_req_i`` is high and
+  clears at the first edge that samples ``rp_req_i`` low. A request is taken
+  only while neither this flop nor the acknowledge is set, so a request that
+  has been acknowledged is never taken again, through a reset of either
+  domain (Ports and Registers, sections 10.5 and 10.6).
+* After every reset of the front end its first round trip is a flush: the
+  request flop rises with the reset fields, a read of address 0x00, and the
+  round trip ends with no acknowledge. A done that the core still holds from
+  before a reset of the register port alone delays the flush until it falls.
+* The fields and the read data are qualified crossings. The fields are
+  stable for at least two ``core_clk`` periods before the core samples them,
+  because every request that the core performs reached the first stage of
+  its synchroniser after its fields were loaded: a taken request's fields
+  are loaded at the edge at which its request flop rises, and the core
+  samples them two edges after the first edge that sees the flop high. After
+  a reset of the register port alone, with ``clk`` stopped, the core's
+  synchroniser may still hold a request from before the reset. The flush
+  drains it: the core performs it on the reset fields, loaded at P3 while
+  ``clk`` was stopped, and the next request starts only once the core's done
+  of the flush has fallen, when both synchroniser stages hold 0. The read
+  data is stable for at least one ``rp_clk`` period before the front end
+  samples it, because it is loaded with the access and done arrives through
+  two synchroniser flops.
+* The constraints bound each crossing by a maximum delay
+  (``set_max_delay -ignore_clock_latency`` with no hold check) of 833.3 ps in
+  each direction, one ``core_clk`` period, which settles each path a cycle
+  before it is sampled. ``rst_n`` is bounded the same way into the first
+  stage of each reset synchroniser. No clock group or full false path
+  removes these bounds.
 
 7.2 Reset distribution
 ----------------------
@@ -554,10 +582,13 @@ op's ready bits come from the issue valid flop, so the issue register holds
 * ``rst_n`` feeds two ``vagos_reset_sync``, one in each clock domain. With
   ``test_mode`` = 1 each takes ``rst_n`` straight through.
 * Every flop resets synchronously (``if (!rst_ni)``), because the ASAP7 scan
-  flops have no reset pin. The reset synchronisers have no reset, nor has
-  the front end's done synchroniser (section 7.1). After a reset of both
-  domains the core's done is 0 from A3, before the front end leaves reset,
-  so that synchroniser holds 0 when the front end first samples a request.
+  flops have no reset pin. The reset synchronisers have no reset, nor have
+  the front end's done synchroniser, the front end's flop that marks an
+  acknowledged request still on the pins, the core's held read data (section
+  7.1) and the stall counter's arming and retiming flops (section 17.1).
+  After a reset of both domains the core's done is 0 from A3, before the
+  front end leaves reset, so the done synchroniser holds 0 when the front
+  end first samples a request.
 * The core reset goes straight to the register file, the sequencers, the tag
   registers, the tiles' reset flops and the stall flops of
   ``vagos_dispatch``.
@@ -749,8 +780,11 @@ following table.
    |                          | shift           | shift           | 10 ns period outside the tile, of which    |
    |                          |                 |                 | the top's own share is 2.0 ns.             |
    +--------------------------+-----------------+-----------------+--------------------------------------------+
-   | ``scan_en``              | none            | none            | Constant in each mode (0 in ``func``, 1 in |
-   |                          |                 |                 | ``shift``).                                |
+   | ``scan_en``              | 0 / 300 ps in   | none            | Held at 0 by case analysis in ``func``.    |
+   |                          | ``shift``       |                 | Free in ``shift``, where it is the entry   |
+   |                          |                 |                 | clock gates' test enable and the case      |
+   |                          |                 |                 | analysis holds the scan flops' SE pins at  |
+   |                          |                 |                 | 1 instead (section 10).                    |
    +--------------------------+-----------------+-----------------+--------------------------------------------+
 
 Every tile port except ``clk`` is driven by BUFx2_ASAP7_75t_R and loaded with
@@ -791,14 +825,22 @@ The timing modes are given in the following table.
    |                |        | enables at 0 and the iso flop at 1. The east tile clocks are then constant and  |
    |                |        | the clamp outputs are 0, so nothing is timed from the switched domain.          |
    +----------------+--------+---------------------------------------------------------------------------------+
-   | ``shift``      | both   | ``scan_en`` = 1 and ``test_mode`` = 1. Both clock pins carry a 10 ns clock.     |
-   |                |        | Every port of the top 0 / 2.0 ns in and out, the tile's scan ports 0 / 3.0 ns.  |
+   | ``shift``      | both   | Case analysis holds the scan flops' own SE pins at 1 and, at the top,           |
+   |                |        | ``test_mode`` at 1. ``scan_en`` is left free (0 / 300 ps in), so that the clock |
+   |                |        | gates, whose test enable it is, pass the clock: every scan flop and every chain |
+   |                |        | link is timed, into, inside and out of every tile. Both clock pins carry a 10   |
+   |                |        | ns clock. Every port of the top 0 / 2.0 ns in and out, the tile's scan ports 0  |
+   |                |        | / 3.0 ns.                                                                       |
    +----------------+--------+---------------------------------------------------------------------------------+
 
 The flow's own SDC for each level leaves ``scan_en`` and ``test_mode`` free,
 so that the flow times and repairs the paths through the clock gates' test
 enables and the shift paths in one pass. The sign-off SDCs set the case
-analysis of the table.
+analysis of the table. In the timer a case of 1 on ``scan_en`` gives every
+clock gate no clock at its output and leaves the flops behind the gates
+untimed, so ``shift`` holds the scan flops' SE pins instead. The chip's shift
+SDC of the hand-off is written from the top's sign-off SDC and holds the same
+case analysis (Integration Notes, section 8).
 
 
 11 Scan plan
@@ -845,8 +887,10 @@ from the scan reports of the placement of the tile and of the top.
    |                | port front end)              |                |               |                               |
    +----------------+------------------------------+----------------+---------------+-------------------------------+
 
-Release 1.1 adds the 38 flops of STALL_CNT to chain 30, which then holds
-1,246 flops (section 17.2).
+The counts are those of the placement of the release 1.0 top, whose RTL
+held neither the 38 flops of the stall counter (section 17) nor the register
+port front end's flops of an acknowledged request and of the flush (section
+7.1). No placement of the present RTL has been reported.
 
 At 28 entries the tile holds 3,504 flops (section 6.7). Two chains would
 hold 1,752 each, over the limit, so the tile has three, of 1,168 each. Three
@@ -1306,135 +1350,46 @@ given in the following table.
   hardened tile is instantiated with no parameter override.
 
 
-17 Release 1.1: stall counter by ECO
-====================================
+17 Stall counter
+================
 
-Release 1.1 adds one register, STALL_CNT (Ports and Registers, section 8.7),
-as a functional ECO on the routed top database of release 1.0. The 1.0 RTL,
-scripts and sign-off configurations stay as they are, so make rebuilds the
-1.0 database. ``make signoff`` signs off 1.0 at both levels and then the
-ECO on that build. The tile and its views are those of 1.0.
+The counter behind the register STALL_CNT (Ports and Registers, section 8.7)
+is the module ``vagos_stall_cnt``, inside the register file as
+``u_regs.u_stall_cnt``. It is part of the top's RTL and is built with the
+rest of the top.
 
 17.1 Logic
 ----------
 
-* The counter is the module ``vagos_stall_cnt`` with parameters ``WIDTH``
-  (32) and ``SEGMENT_W`` (8). It sits inside the register file as
-  ``u_regs.u_stall_cnt``.
+* ``vagos_stall_cnt`` has the parameters ``WIDTH`` (32) and ``SEGMENT_W``
+  (8).
 * ``armed_q`` loads the pipeline's reset flop, so it is 1 from after R4. It
   holds the stall of the reset sequence out of the count (Design Review,
-  DR-32).
-* ``stall_q`` is a retiming flop beside the counter. It loads ``disp_stall_o[0]``
-  AND ``armed_q``, and the count increments when it is 1. The stall flop at
-  the west edge reaches it flop to flop, over about 100 um, so the wire has a
-  whole cycle and the increment starts from a local flop (DR-31). A stall
-  cycle is therefore counted one edge after it ends.
+  DR-32). It has no reset of its own: it is 0 after every edge from A4 to
+  R3, and the count is in reset up to R2.
+* ``stall_q`` is a retiming flop beside the counter. It loads
+  ``disp_stall_o[0]`` AND ``armed_q``, and the count increments when it is 1.
+  The stall flop at the west edge reaches it flop to flop, over about
+  100 um, so the wire has a whole cycle and the increment starts from a local
+  flop (DR-31). A stall cycle is therefore counted one edge after it ends.
 * The count is four 8-bit segments. Each segment has a flag that is 1 while
   the segment holds all ones. The carry into a segment is the count enable
   ANDed with the flags below it, and the hold at 0xFFFF_FFFF is the AND of
-  the four flags. No path runs through all 32 bits. A plain 32-bit
-  incrementer synthesised with the 1.0 settings missed setup by 299 ps after
-  placement, and two 16-bit halves met it by 6 ps in the flow.
-* A write of any value to 0x4B clears all segments and flags. The read data
-  takes the count at 0x4B through one OR gate at each ``rdata_q`` data
-  input, since every 1.0 field decodes to another address. The OR's second
-  input is the count bit ANDed with a read of 0x4B outside the core reset.
-  The reset term comes from the 1.0 reset net, which the pipeline's reset
-  flop takes; a copy of the synchroniser's ``test_mode`` mux from the
-  patched synthesis carried a redundant term that let ``rst_n`` past the
-  case analysis of the crossings check.
-* The ECO adds 38 flops: 32 count bits, 4 segment flags, ``armed_q`` and
-  ``stall_q``.
+  the four flags. No path runs through all 32 bits.
+* A write of any value to 0x4B clears all segments and flags. A clear wins
+  over a count at the same edge. The write data is not read.
+* A read of 0x4B returns the count through the register file's read mux,
+  like every other register.
+* The counter holds 38 flops: 32 count bits, 4 segment flags, ``armed_q``
+  and ``stall_q``.
 
-17.2 ECO stages
----------------
-
-The ECO runs in two stages on the 1.0 final top database, which make
-rebuilds from the 1.0 scripts and never copies.
-
-1. Patch. The patched RTL is synthesised with the 1.0 command and settings.
-   The fan-in cones of the new registers are copied from that netlist into
-   the database, their inputs joined to the 1.0 registers and ports of the
-   same names. The read gates are added at each ``rdata_q`` data input. The
-   new cells are placed in free sites around the register file's read-data
-   flops, with every 1.0 cell locked, and fill is taken out only in those
-   windows. The new flops join the four small ``core_clk`` leaves next to
-   the register file, at most 12 on each, and the leaves' buffers stay. They
-   are stitched into chain 30 next to ``u_regs.rdata_q[4]``. New nets and
-   nets whose pins changed lose their wires and are routed again,
-   incrementally.
-2. Repair. Every 1.0 cell and every untouched net is held dont_touch. Touched
-   nets are the nets whose pins changed and every data net of the sinks of a
-   leaf that gained a load (DR-33). Repair adds buffers on touched nets and
-   resizes new cells only, with setup aimed 10 ps past zero, hold at 10 ps
-   on the touched registers' ends, and slew and capacitance with a margin
-   of 20%, since sign-off read five pins of new nets up to 5.7 ps over its
-   320 ps slew limit where the flow read them under it.
-
-1.0's final stage then writes DEF, netlist, stream, SPEF and SDC of the ECO
-database, and the tile's stream is merged as for 1.0.
-
-17.3 Bounds
------------
-
-The plan bounds the change as given in the following table. The ECO's
-sign-off configuration holds them as goals, and its frozen check keeps the
-pins, their order, the outline and the placement of every 1.0 cell. No 1.0
-cell is replaced, so the frozen table names no exception.
-
-.. table:: ECO bounds
-
-   +----------------+-------+--------------------------------------------------------------------------+
-   | Figure         | Bound | Derivation                                                               |
-   +================+=======+==========================================================================+
-   | cells_added    | 400   | 38 flops, about 170 gates of the counter's cones, 69 read gates and up   |
-   |                |       | to 120 buffers of repair                                                 |
-   +----------------+-------+--------------------------------------------------------------------------+
-   | cells_removed  | 0     | Logic is added only; no 1.0 cell is replaced                             |
-   +----------------+-------+--------------------------------------------------------------------------+
-   | cells_moved    | 0     | 1.0 cells are locked while the new ones are legalised                    |
-   +----------------+-------+--------------------------------------------------------------------------+
-   | nets_rerouted  | 800   | About 330 new nets and nets with new pins, the repair's nets, and        |
-   |                |       | neighbours that the router moves to clear its violations                 |
-   +----------------+-------+--------------------------------------------------------------------------+
-
-17.4 Results
-------------
-
-The ECO's figures of ECO run 15 are given in the following table (``make
-signoff-eco1`` on the build of runs 15).
-
-.. table:: ECO results
-
-   +--------------------------------+---------------------+-----------------------------------------------+
-   | Figure                         | Value               | Source                                        |
-   +================================+=====================+===============================================+
-   | Cells added, removed, moved    | 287, 0, 0           | Frozen check (bounds 400, 0, 0)               |
-   +--------------------------------+---------------------+-----------------------------------------------+
-   | Nets rerouted                  | 430                 | Frozen check (bound 800)                      |
-   +--------------------------------+---------------------+-----------------------------------------------+
-   | Cells placed by the patch      | 263                 | 1_patch log, at most 8.4 um from their start  |
-   +--------------------------------+---------------------+-----------------------------------------------+
-   | Cells added by repair          | 24                  | 2_repair log: 13 slew and 11 hold buffers     |
-   +--------------------------------+---------------------+-----------------------------------------------+
-   | Top setup, SS                  | +31.9 ps (func)     | Sign-off slack check                          |
-   +--------------------------------+---------------------+-----------------------------------------------+
-   | Top hold, FF                   | +11.4 ps (shift)    | Sign-off slack check                          |
-   +--------------------------------+---------------------+-----------------------------------------------+
-   | Chain 30                       | 1,246 flops         | ``build/eco1/final.scan``                     |
-   +--------------------------------+---------------------+-----------------------------------------------+
-   | Mutants, all and control       | 30 of 30, 19 of 20  | Sign-off mutant check; 99 survives (DR-27)    |
-   +--------------------------------+---------------------+-----------------------------------------------+
-   | Longest bench run              | 67,589 cycles       | stall_reset, with the long stall (17.5)       |
-   +--------------------------------+---------------------+-----------------------------------------------+
-
-17.5 Tests
+17.2 Tests
 ----------
 
-The patched top bench compares every STALL_CNT read with its own count of
-the cycles in which ``disp_stall_o[0]`` is 1. The read is exact where the
-bench places the core edge that performs the access, and bounded where a
-reset or a stopped clock meets it. The checks are the following.
+The top bench compares every STALL_CNT read with its own count of the
+cycles in which ``disp_stall_o[0]`` is 1. The read is exact where the bench
+places the core edge that performs the access, and bounded where a reset or
+a stopped clock meets it. The checks are the following.
 
 * Every run reads STALL_CNT at its end.
 * A clear and a counted cycle meet at one edge with the stall held, in the
