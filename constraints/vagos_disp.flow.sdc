@@ -117,7 +117,7 @@ set_false_path -hold -from [get_clocks rp_clk] -to [get_clocks core_clk] ;# asyn
 
 # Register port, core_clk to rp_clk: the done level passes a two-flop synchroniser and the read
 # data is loaded by each access and held to the next, through a core reset. The front end loads
-# the data two rp_clk edges after done arrives, so the same 833.3 ps bound leaves it settled long
-# before.
+# the data two rp_clk edges after done arrives, so the same 833.3 ps bound leaves the data
+# settled long before it is loaded.
 set_max_delay 833.3 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rp_clk] ;# synchronised done, held read data
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rp_clk] ;# asynchronous clocks

@@ -57,9 +57,12 @@ set_input_delay  {*}$rp -min 0    [get_ports {rp_req_i rp_we_i rp_addr_i[*] rp_w
 set_output_delay {*}$rp -max 2000 [get_ports {rp_ack_o rp_rdata_o[*]}]
 set_output_delay {*}$rp -min 0    [get_ports {rp_ack_o rp_rdata_o[*]}]
 
-# Test controls: scan_en reaches the clock gates and the clamp control, test_mode is held above
-set_input_delay  {*}$core -max 300 [get_ports {scan_en test_mode}]
-set_input_delay  {*}$core -min 0   [get_ports {scan_en test_mode}]
+# Test controls: scan_en, free here, reaches the clock gates and the clamp control at a fifth of
+# the shift period as the other ports; test_mode is held above
+set_input_delay  {*}$core -max 2000 [get_ports scan_en]
+set_input_delay  {*}$core -min 0    [get_ports scan_en]
+set_input_delay  {*}$core -max 300  [get_ports test_mode]
+set_input_delay  {*}$core -min 0    [get_ports test_mode]
 
 # Scan chains 0 to 30 on core_clk, 31 on rp_clk
 set_input_delay  {*}$core -max 2000 [get_ports {scan_in[0:30]}]
@@ -93,7 +96,7 @@ set_false_path -hold -from [all_registers -clock rp_clk] -to [all_registers -clo
 
 # Register port, core_clk to rp_clk: the done level passes a two-flop synchroniser and the read
 # data is loaded by each access and held to the next, through a core reset. The front end loads
-# the data two rp_clk edges after done arrives, so the same 833.3 ps bound leaves it settled long
-# before.
+# the data two rp_clk edges after done arrives, so the same 833.3 ps bound leaves the data
+# settled long before it is loaded.
 set_max_delay 833.3 -ignore_clock_latency -from [all_registers -clock core_clk] -to [all_registers -clock rp_clk] ;# synchronised done, held read data
 set_false_path -hold -from [all_registers -clock core_clk] -to [all_registers -clock rp_clk] ;# asynchronous clocks

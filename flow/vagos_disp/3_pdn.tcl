@@ -427,8 +427,13 @@ add_pdn_connect -grid top -layers {M5 M6}
 # M6 to the M7 mesh: cuts 78 nm apart, as V6 spacing needs on this kit
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 
-# Tile supply pins (M6) to the M7 mesh above them, each on its own net
-define_pdn_grid -macro -name tiles -cells {^vagos_tile$} -voltage_domains CORE -halo 0
+# Tile supply pins (M6) to the M7 mesh above them, each on its own net. The halo ends the top's
+# M5 and M6 straps 1 um from every tile, as the rows end (2_floorplan.tcl): with straps up to the
+# tile edge, an M5 strap ran 8 nm beside the tiles' M5 input pins (u_tile4/wr_slot_i[32] at x 11.57
+# um) and the router left 124 spacing and end-of-line markers at the north row's pins
+# (6_route.drc.rpt, y 141.6 um, all on M4 and M5). No cell sits within that 1 um, so nothing there
+# draws current from the straps.
+define_pdn_grid -macro -name tiles -cells {^vagos_tile$} -voltage_domains CORE -halo 1.0
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # The mesh pieces drawn above, joined layer to layer; M8 to M9 cuts 114 nm apart for the deck
