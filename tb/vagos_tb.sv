@@ -25,6 +25,7 @@ module vagos_tb;
   logic         clk = 1'b0;
   logic         rp_clk = 1'b0;
   bit           clk_run = 1'b1;      // 0 stops clk, for a reset of the register port alone
+  bit           clk_parked = 1'b0;   // 1 stops clk after its cycle; clearing it gives a rising edge at once
   bit           rp_clk_run = 1'b1;   // 0 stops rp_clk, for a reset of the core domain alone
   bit           port_alone = 1'b0;   // a reset of the register port alone is in progress
   logic         rst_n = 1'b0;
@@ -78,17 +79,26 @@ module vagos_tb;
   bit       rp_busy = 1'b0;
   int       watchdog_cycles = 60000;
 
+  // clk_run = 0 skips whole periods of clk and keeps its phase. clk_parked restarts clk at any
+  // moment the bench chooses, so that its first edge after a stop can be placed a few ps after an
+  // rp_clk edge; the period is kept and the phase moves. At 1 ps resolution clk runs at 0.834 ns,
+  // so its edges move 4 ps a rp_clk period against rp_clk's; a restart an odd number of ps after
+  // an rp_clk edge keeps the two clocks from ever sharing an edge, as the start-up phase does.
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.8333;
     end
     forever begin
-      #(period_ns / 2.0) clk = clk_run;
+      #(period_ns / 2.0);
+      if (clk_parked) begin
+        wait (!clk_parked);
+      end
+      clk = clk_run;
       #(period_ns - period_ns / 2.0) clk = 1'b0;
     end
   end
 
-  // A stopped clock skips whole periods, so its phase is kept
+  // A stopped rp_clk skips whole periods, so its phase is kept
   initial begin
     #(RP_PHASE_NS);
     forever begin
@@ -136,10 +146,54 @@ module vagos_tb;
   bit rp_known = 1'b0;
   bit rp_q3_request = 1'b0;
 
+  // rp_clk edges are numbered from 1; rp_cycle_at[n] is the value of cycle at edge n, so the first
+  // clk edge after rp_clk edge n leaves cycle at rp_cycle_at[n] + 1. Edge numbers count running
+  // edges only, as the front end does.
+  localparam int RP_EDGES = 1 << 15;
+  int rp_edge = 0;
+  int rp_cycle_at [RP_EDGES];
+
+  // The bench's account of the front end (Ports and Registers, sections 8.2 and 10.2). A round
+  // trip whose acknowledge rises at edge A leaves the core's done low after A + 2, so the next
+  // request is taken at A + 3 at the earliest; a reset of the front end is followed by the flush,
+  // taken at Q3, so the first request is taken at Q3 + 6 and acknowledged at Q3 + 9. rp_free_edge
+  // is that earliest edge. rp_pred is 0 while it is unknown: from a clock stop, or a reset of the
+  // register port alone, to the next acknowledge with both clocks running.
+  int rp_q3_edge = -1000;
+  bit rp_q3_seen = 1'b0;     // Q3 of the last reset of the front end has passed
+  int rp_free_edge = 0;
+  bit rp_pred = 1'b0;
+  int rp_ack_edge = -1;      // edge of the last rise of rp_ack_o
+  int rp_fall_edge = -1;     // edge of the last fall of rp_ack_o
+  bit rp_req_sampled = 1'b0; // rp_req_i at the last rp_clk edge
+  bit rp_ack_seen = 1'b0;    // rp_ack_o at the last falling edge of rp_clk
+  int rp_acks = 0;           // acknowledges of the request on the pins, since rp_req_i was sampled low
+
+  function automatic bit clocks_running();
+    return clk_run && !clk_parked && rp_clk_run;
+  endfunction
+
   // Q3, the first edge that takes a request after reset
   always @(posedge rp_clk) begin
+    rp_edge++;
+    if (rp_edge < RP_EDGES) begin
+      rp_cycle_at[rp_edge] = cycle;
+    end else if (env != null) begin
+      env.error($sformatf("bench: more than %0d rp_clk edges", RP_EDGES));
+    end
+    if (!clocks_running()) begin
+      rp_pred = 1'b0;
+    end
     if (rst_n && rp_high_edges == 2) begin
       rp_q3_request <= rp_req_i;
+      rp_q3_edge = rp_edge;
+      rp_q3_seen = 1'b1;
+      rp_free_edge = rp_edge + 6;
+      rp_pred = !port_alone && clocks_running();
+    end
+    rp_req_sampled = rp_req_i;
+    if (!rp_req_i) begin
+      rp_acks = 0;
     end
     if (!rst_n) begin
       rp_low_edges <= rp_low_edges + 1;
@@ -150,12 +204,14 @@ module vagos_tb;
     end
   end
 
+  // From P3 to the first acknowledge after the flush, Q3 + 9, rp_ack_o stays 0
   always @(negedge rp_clk) begin
     if (rp_low_edges >= 3) begin
       rp_known = 1'b1;
       rp_after_reset = 1'b1;
+      rp_q3_seen = 1'b0;
     end
-    if (rp_high_edges > 5) begin
+    if (rp_q3_seen && rp_edge >= rp_q3_edge + 9) begin
       rp_after_reset = 1'b0;
     end
     if (env != null && rp_known) begin
@@ -165,9 +221,27 @@ module vagos_tb;
         env.error($sformatf("rp_rdata_o %h while rp_ack_o is 0", rp_rdata_o));
       end
       if (rp_after_reset && rp_ack_o) begin
-        env.error("rp_ack_o high between P3 and the first access after reset");
+        env.error("rp_ack_o high between P3 and Q3 + 9 of a reset, before the flush and one round trip could end");
+      end
+
+      // One acknowledge per request, each at an edge that samples rp_req_i high (section 8.1)
+      if (rp_ack_o === 1'b1 && !rp_ack_seen) begin
+        if (!rp_req_sampled) begin
+          env.error($sformatf("rp_ack_o rose at rp_clk edge %0d, which sampled rp_req_i low", rp_edge));
+        end else if (rp_acks > 0) begin
+          env.error($sformatf("rp_ack_o rose again at rp_clk edge %0d for a request acknowledged at edge %0d and held since",
+                              rp_edge, rp_ack_edge));
+        end
+        rp_acks++;
+        rp_ack_edge = rp_edge;
+        rp_free_edge = rp_edge + 3;
+        rp_pred = clocks_running();
+      end
+      if (rp_ack_o === 1'b0 && rp_ack_seen) begin
+        rp_fall_edge = rp_edge;
       end
     end
+    rp_ack_seen = rp_ack_o === 1'b1;
   end
 
   // ==========================================================================
@@ -355,15 +429,27 @@ module vagos_tb;
   // Register port master
   // ==========================================================================
 
-  // acked_in_reset: the acknowledge came before the reset reached the front end,
-  // so the access was performed on the state before reset
+  // rp_acked_in_reset: the acknowledge came while rst_n was low, before the reset reached the front
+  // end at P3, so the access was performed on the state before the reset.
+  // rp_last_raise and rp_last_ack: rp_clk edges before the request rose and at its acknowledge.
+  // rp_last_plain: no clock stop met the access, and no reset, or one before which it was not
+  // acknowledged and after which it was acknowledged at Q3 + 9, so it was taken at rp_last_ack - 3.
   bit rp_acked_in_reset = 1'b0;
+  int rp_last_raise = -1;
+  int rp_last_ack = -1;
+  bit rp_last_plain = 1'b0;
+
+  // The edge at which the front end takes a request raised after edge raise_edge
+  function automatic int rp_take_edge(int raise_edge);
+    return raise_edge + 1 > rp_free_edge ? raise_edge + 1 : rp_free_edge;
+  endfunction
 
   task automatic rp_access(input bit we, input logic [7:0] addr, input logic [31:0] wdata,
                            output logic [31:0] rdata);
     int waited;
     int resets;
-    bit disturbed;
+    int expected;
+    bit plain;
 
     if (rp_busy) begin
       env.error("two register accesses at once in the bench");
@@ -374,7 +460,8 @@ module vagos_tb;
       @(negedge rp_clk);
     end
     resets = reset_count;
-    disturbed = !rst_n || rp_after_reset;
+    plain = rst_n && rp_high_edges >= 3 && rp_pred && !port_alone;
+    expected = rp_take_edge(rp_edge) + 3;
     rp_q3_request = 1'b0;
     if (we) begin
       env.write_begin(addr, wdata);
@@ -383,25 +470,30 @@ module vagos_tb;
     rp_addr_i = addr;
     rp_wdata_i = wdata;
     rp_req_i = 1'b1;
+    rp_last_raise = rp_edge;
 
-    // Acknowledge four rp_clk edges after the request
+    // Acknowledge at P0 + 3 (Ports and Registers, section 8.2)
     waited = 0;
     do begin
       @(negedge rp_clk);
       waited++;
-      disturbed = disturbed || !rst_n || rp_after_reset;
+      plain = plain && rst_n && rp_pred;
     end while (rp_ack_o !== 1'b1 && waited < RP_TIMEOUT);
     rdata = rp_rdata_o;
     rp_acked_in_reset = !rst_n;
-    disturbed = disturbed || reset_count != resets;
+    plain = plain && reset_count == resets;
+    rp_last_ack = rp_edge;
+    rp_last_plain = rp_ack_o === 1'b1 && rp_pred && rst_n && !port_alone &&
+                    (plain || (rp_q3_request && rp_edge == rp_q3_edge + 9));
     if (rp_ack_o !== 1'b1) begin
       env.error($sformatf("register access %s %h: no rp_ack_o after %0d rp_clk cycles", we ? "write" : "read",
                           addr, RP_TIMEOUT));
-    end else if (!disturbed && waited != 4) begin
-      env.error($sformatf("register access %h: rp_ack_o after %0d rp_clk edges, expected 4", addr, waited));
-    end else if (rst_n && rp_q3_request && rp_high_edges != 6 && !port_alone) begin
-      env.error($sformatf("register access %h held into reset release: rp_ack_o %0d edges after Q3, expected 3",
-                          addr, rp_high_edges - 3));
+    end else if (plain && rp_edge != expected) begin
+      env.error($sformatf("register access %h: rp_ack_o at rp_clk edge %0d, expected %0d (raised after edge %0d, front end free from %0d)",
+                          addr, rp_edge, expected, rp_last_raise, expected - 3));
+    end else if (rst_n && rp_q3_request && rp_edge != rp_q3_edge + 9 && !port_alone) begin
+      env.error($sformatf("register access %h held into reset release: rp_ack_o %0d edges after Q3, expected 9",
+                          addr, rp_edge - rp_q3_edge));
     end
     if (we && rdata !== 32'h0) begin
       env.error($sformatf("register write %h: rp_rdata_o %h, expected 0", addr, rdata));
@@ -410,7 +502,8 @@ module vagos_tb;
       env.write_end(addr, wdata, rp_acked_in_reset);
     end
 
-    // Release; the fields are free once the acknowledge is seen
+    // Release; the fields are free once the acknowledge is seen. The acknowledge falls at Q0, the
+    // first edge that samples rp_req_i low, whether or not a reset or a stopped clock met the access
     rp_req_i = 1'b0;
     rp_we_i = env.rng.chance(50);
     rp_addr_i = env.rng.word();
@@ -419,18 +512,44 @@ module vagos_tb;
     do begin
       @(negedge rp_clk);
       waited++;
-      disturbed = disturbed || !rst_n || rp_after_reset;
       if (rp_ack_o === 1'b1 && rp_rdata_o !== rdata) begin
         env.error($sformatf("register access %h: rp_rdata_o changed to %h while rp_ack_o is 1", addr, rp_rdata_o));
       end
     end while (rp_ack_o !== 1'b0 && waited < RP_TIMEOUT);
-    disturbed = disturbed || reset_count != resets;
     if (rp_ack_o !== 1'b0) begin
       env.error($sformatf("register access %h: rp_ack_o stays high", addr));
-    end else if (!disturbed && waited != 4) begin
-      env.error($sformatf("register access %h: rp_ack_o fell after %0d rp_clk edges, expected 4", addr, waited));
+    end else if (waited != 1) begin
+      env.error($sformatf("register access %h: rp_ack_o fell %0d rp_clk edges after rp_req_i fell, expected 1 (Q0)",
+                          addr, waited));
     end
     rp_busy = 1'b0;
+  endtask
+
+  // C1 of the register access now starting: the first clk edge after P0, the rp_clk edge that
+  // takes the request by the front end's account. The core performs the access at C3, two clk
+  // edges later. Returns just after C1, or -1 where the bench does not know P0.
+  task automatic wait_c1(output int c1);
+    int take;
+    @(posedge rp_req_i);
+    take = rp_take_edge(rp_edge);
+    if (!rp_pred || !rst_n || rp_high_edges < 3) begin
+      c1 = -1;
+      env.error("bench: C1 asked for with the front end's free edge unknown");
+      return;
+    end
+    wait_rp_edge(take);
+    @(posedge clk);
+    #0.05;
+    c1 = cycle;
+  endtask
+
+  // Returns at rp_clk edge n itself, so that the next clk edge, however close, is still ahead
+  task automatic wait_rp_edge(int n);
+    while (rp_edge < n - 1) begin
+      @(posedge rp_clk);
+      #0.001;
+    end
+    @(posedge rp_clk);
   endtask
 
   task automatic reg_write(logic [7:0] addr, logic [31:0] data);
@@ -507,14 +626,15 @@ module vagos_tb;
   // STALL_CNT accesses and checks (release 1.1)
   // ==========================================================================
 
-  // One access to STALL_CNT. The front end takes the request at P0, the first rp_clk edge after
-  // rp_req_i rises from Q3 on (section 10.2); C1 is the first clk edge after P0 and the core
-  // performs the access at C3 = C1 + 2 (Ports and Registers, section 8.2). clk and rp_clk never
-  // share an edge in this bench and no synchroniser stage misses one in a simulation without
-  // delays, so C3 is exact here: the one-edge uncertainty of section 8.2 arises in silicon only.
-  // c3 is -1 when the bench cannot place the access: a reset met it, a clock was stopped, or the
-  // core was not yet out of reset at C1. rise and ack are the cycles of the request's rise and of
-  // the acknowledge's fall.
+  // One access to STALL_CNT. The front end takes the request at P0, the acknowledge rises at
+  // P0 + 3, C1 is the first clk edge after P0 and the core performs the access at C3 = C1 + 2
+  // (Ports and Registers, section 8.2). The bench places P0 from the acknowledge, which holds for
+  // every access that no reset or clock stop met (rp_last_plain); rp_access checks the acknowledge
+  // against the front end's account. clk and rp_clk never share an edge in this bench and no
+  // synchroniser stage misses one in a simulation without delays, so C3 is exact here: the
+  // one-edge uncertainty of section 8.2 arises in silicon only. c3 is -1 when the bench cannot
+  // place the access: a reset met it, a clock was stopped, or the core was not yet out of reset at
+  // C1. rise and ack are the cycles of the request's rise and of the acknowledge's fall.
   task automatic sc_access(input bit we, input logic [31:0] wdata, output logic [31:0] rdata,
                            output int c3, output int rise, output int ack);
     int c1;
@@ -529,19 +649,15 @@ module vagos_tb;
       begin
         @(posedge rp_req_i);
         rise = cycle;
-        calm = rst_n && !env.rst_low && !port_alone && clk_run && rp_clk_run;
-        while (!(rst_n && rp_high_edges >= 2)) begin
-          @(negedge rp_clk);
-        end
-        @(posedge rp_clk);
-        @(posedge clk);
-        #0.05;
-        c1 = cycle;
-        calm = calm && rst_n && !env.rst_low && !port_alone && clk_run && rp_clk_run;
+        calm = rst_n && !env.rst_low && !port_alone && clocks_running();
       end
     join
     ack = cycle;
-    calm = calm && reset_count == resets && c1 >= env.reset_rise + 3;
+    calm = calm && rp_last_plain && reset_count == resets;
+    if (calm) begin
+      c1 = rp_cycle_at[rp_last_ack - 3] + 1;
+      calm = c1 >= env.reset_rise + 3;
+    end
     c3 = calm ? c1 + 2 : -1;
     sc_c3 = c3;
     if (we && c3 >= 0) begin
@@ -1483,6 +1599,108 @@ module vagos_tb;
   // regport: every register and unlisted addresses during dispatch
   // ==========================================================================
 
+  // Edge figures of the handshake at the pins (Ports and Registers, section 8.2). A requester that
+  // samples the pins at each rp_clk edge and answers just after it raises rp_req_i after edge E:
+  // P0 = E + 1, the acknowledge rises at E + 4, the requester sees it at E + 5 and lowers rp_req_i,
+  // Q0 = E + 6 and the acknowledge falls there; it sees 0 at E + 7 and raises the next request,
+  // taken at E + 8 and acknowledged at E + 11. A requester that answers at falling edges raises the
+  // next request just after Q0 = P0 + 4, before the core's done of the round trip has crossed
+  // back: the front end holds it to P0 + 6 and acknowledges it at P0 + 9.
+  task automatic rp_edge_figures();
+    int e;
+    int raised [2];
+    int launch [2];
+    int fall [2];
+    int a;
+    int step;
+    int k;
+    bit sampled;
+    bit prev;
+
+    if (rp_busy) begin
+      env.error("two register accesses at once in the bench");
+    end
+    rp_busy = 1'b1;
+    @(negedge rp_clk);
+    while (rp_ack_o !== 1'b0 || rp_edge < rp_free_edge) begin
+      @(negedge rp_clk);
+    end
+    @(posedge rp_clk);
+    #0.1;
+    e = rp_edge;
+    rp_we_i = 1'b0;
+    rp_addr_i = ADDR_CLASS + 8'(3);
+    rp_wdata_i = '0;
+    rp_req_i = 1'b1;
+    raised = '{e, -1};
+    launch = '{-1, -1};
+    fall = '{-1, -1};
+    prev = rp_ack_o;
+    step = 0;
+    k = 0;
+    while (step < 4 && k < 40) begin
+      @(posedge rp_clk);
+      #0.1;
+      k++;
+      sampled = prev;
+      if (rp_ack_o && !prev) begin
+        launch[step / 2] = rp_edge;
+      end
+      if (!rp_ack_o && prev) begin
+        fall[step / 2] = rp_edge;
+      end
+      prev = rp_ack_o;
+      if ((step == 0 || step == 2) && sampled) begin
+        rp_req_i = 1'b0;
+        step++;
+      end else if (step == 1 && !sampled) begin
+        rp_req_i = 1'b1;
+        raised[1] = rp_edge;
+        step++;
+      end else if (step == 3 && !sampled) begin
+        step++;
+      end
+    end
+    if (launch[0] != e + 4 || fall[0] != e + 6 || raised[1] != e + 7 || launch[1] != e + 11 || fall[1] != e + 13) begin
+      env.error($sformatf("register port edges after E: acknowledge at E + %0d (4), fell at E + %0d (6), next raised after E + %0d (7), acknowledged at E + %0d (11), fell at E + %0d (13)",
+                          launch[0] - e, fall[0] - e, raised[1] - e, launch[1] - e, fall[1] - e));
+    end
+
+    // Falling-edge requester: the next request raised just after Q0
+    @(negedge rp_clk);
+    rp_req_i = 1'b1;
+    a = rp_edge + 4;
+    do begin
+      @(negedge rp_clk);
+    end while (rp_ack_o !== 1'b1 && rp_edge < a + 10);
+    if (rp_edge != a) begin
+      env.error($sformatf("register port: acknowledge at P0 + %0d, expected P0 + 3", rp_edge - a + 3));
+    end
+    a = rp_edge;
+    rp_req_i = 1'b0;
+    @(negedge rp_clk);
+    if (rp_ack_o !== 1'b0) begin
+      env.error("register port: rp_ack_o still high after Q0");
+    end
+    rp_req_i = 1'b1;
+    do begin
+      @(negedge rp_clk);
+    end while (rp_ack_o !== 1'b1 && rp_edge < a + 16);
+    if (rp_edge != a + 6) begin
+      env.error($sformatf("register port: a request raised just after Q0 = P0 + 4 acknowledged at P0 + %0d, expected P0 + 9",
+                          rp_edge - a + 3));
+    end
+    if (rp_rdata_o !== env.expected_read(ADDR_CLASS + 8'(3))) begin
+      env.error($sformatf("register port: CLASS[3] reads %h, expected %h", rp_rdata_o,
+                          env.expected_read(ADDR_CLASS + 8'(3))));
+    end
+    env.note($sformatf("register port edges: raised after E, acknowledged at E + %0d, lowered after E + 5, fell at E + %0d, next raised after E + %0d, acknowledged at E + %0d; raised just after Q0 = P0 + 4, acknowledged at P0 + %0d",
+                       launch[0] - e, fall[0] - e, raised[1] - e, launch[1] - e, rp_edge - a + 3));
+    rp_req_i = 1'b0;
+    @(negedge rp_clk);
+    rp_busy = 1'b0;
+  endtask
+
   task automatic test_regport();
     logic [31:0] value;
     logic [31:0] data;
@@ -1526,6 +1744,9 @@ module vagos_tb;
     if (int'(value[7:4]) != STATE_RUN) begin
       env.error($sformatf("PWR_STAT %h after a write to it, expected state RUN", value));
     end
+
+    // Edge figures of the handshake
+    rp_edge_figures();
 
     // ERR_STAT: write 0 and write 1 with no error
     reg_write(ADDR_ERR_STAT, 32'hFFFF_FFFE);
@@ -1888,6 +2109,12 @@ module vagos_tb;
     reg_write(ADDR_CLASS + 8'(2), 32'h30);
     reg_check(ADDR_CLASS + 8'(2));
     expect_pwr_stat_reset();
+
+    // Reads acknowledged between A3 and P3 carry their data: CLASS[9] at its reset value, and
+    // PWR_STAT with the east group OFF and every west queue running (Ports and Registers, section
+    // 8.5: ack 1, off 1, state 0, qrun 0x33)
+    read_acked_in_reset(ADDR_CLASS + 8'(9), 32'h0000_00FF, "CLASS[9]");
+    read_acked_in_reset(ADDR_PWR_STAT, 32'h0033_0003, "PWR_STAT");
     tick(200);
     power_up_east();
     tick(200);
@@ -1905,6 +2132,12 @@ module vagos_tb;
       reg_check(ADDR_CLASS + 8'(5));
       tick(60);
     end
+
+    // Requests held across a reset of both domains: one not acknowledged before it, one
+    // acknowledged with its fields changed after the acknowledge
+    unacked_held_across_reset(RESET_BOTH, 8'(34), 32'h5C);
+    acked_held_across_reset(RESET_BOTH, 1'b0, 0);
+    acked_held_across_reset(RESET_BOTH, 1'b0, 12);
 
     // A read held across reset returns the value after reset
     set_threshold(3, 9);
@@ -1947,9 +2180,19 @@ module vagos_tb;
     stall_hold_begin(61);
     stall_cnt_clear_race("before a reset of the core domain alone", env.rng.word() & ~32'h1);
     core_reset_alone();
+    acked_held_across_reset(RESET_CORE, 1'b0, 1);
+    acked_held_across_reset(RESET_CORE, 1'b0, 12);
+    acked_held_across_reset(RESET_CORE, 1'b1, 12);
     stall_hold_begin(62);
     check_stall_cnt("before a reset of the register port alone", held_count);
     port_reset_alone();
+    port_reset_caught(2, 0.005);
+    port_reset_caught(1, 0.005);
+    port_reset_caught(2, 0.417);
+    port_reset_caught(1, 0.417);
+    acked_held_across_reset(RESET_PORT, 1'b0, 0);
+    acked_held_across_reset(RESET_PORT, 1'b0, 12);
+    unacked_held_across_reset(RESET_PORT, 8'(35), 32'h3A);
     check_stall_cnt("after a reset of the register port alone", value);
     if (value <= held_count) begin
       env.error($sformatf("STALL_CNT reads %0d after a reset of the register port alone, %0d before it, with the stall held",
@@ -1965,14 +2208,17 @@ module vagos_tb;
   // One domain alone (Ports and Registers, section 10.1)
   // ==========================================================================
 
-  // Core domain alone: rp_clk stops with a PWR_CTRL write of 0x0000_0001 taken by the front end,
-  // and rst_n is low for 3 ns. The core performs the held write again at R5, on the reset values,
-  // so the west queues are masked from the D1 cycle after R6. Two ready ops held valid through
+  // Core domain alone: rp_clk stops just after C1 of a PWR_CTRL write of 0x0000_0001, taken by the
+  // front end and not yet acknowledged, and rst_n is low for 3 ns. The core performs the write at
+  // C3 and, as it was not acknowledged, again at R5 on the reset values; it is acknowledged once
+  // after rp_clk restarts (Ports and Registers, section 10.6). The second performance masks west queues
+  // from the D1 cycle after R6. Two ready ops held valid through
   // the reset transfer at R5; their D1 cycle comes before that mask, so both go to west queues
   // and the first issues at R13, contention-free. rp_clk restarts 12 clk cycles after rst_n rises.
   task automatic core_reset_alone();
     vagos_op op;
     int      waited;
+    int      c1;
 
     traffic_off();
     waited = 0;
@@ -1983,10 +2229,9 @@ module vagos_tb;
     fork
       reg_write(ADDR_PWR_CTRL, 32'h0000_0001);
       begin
-        @(posedge rp_req_i);
-        @(posedge rp_clk);
-        #0.5;
+        wait_c1(c1);
         rp_clk_run = 1'b0;
+        rp_pred = 1'b0;
         tick(4);
         reset_pulse(CORE_ALONE_NS);
         op = env.push_op(0);
@@ -2010,12 +2255,13 @@ module vagos_tb;
     tick(100);
   endtask
 
-  // Register port alone: a read of CLASS[6] is acknowledged and clk stops as the requester
-  // lowers rp_req_i, so the core still holds done. rst_n is low for 20 ns between rp_clk edges.
-  // A write raised for Q3 must wait for clk and be performed, not be acknowledged on the old done.
+  // Register port alone: a read of CLASS[6] is acknowledged and clk stops 50 ps after the
+  // acknowledge's edge, before any core edge sees the request flop fall, so the core holds done.
+  // The acknowledge falls at Q0 all the same. rst_n is low for 20 ns between rp_clk edges. The
+  // flush after the reset waits for the core's done to fall, and a write raised for Q3 waits behind
+  // it until clk runs; it is performed once and acknowledged, not acknowledged on the old done.
   task automatic port_reset_alone();
-    logic [31:0] value;
-    int          waited;
+    int waited;
 
     set_class(6, 8'h3C);
     set_class(7, 8'h5A);
@@ -2027,19 +2273,23 @@ module vagos_tb;
     rp_req_i = 1'b1;
     waited = 0;
     do begin
-      @(negedge rp_clk);
+      @(posedge rp_clk);
+      #0.05;
       waited++;
     end while (rp_ack_o !== 1'b1 && waited < RP_TIMEOUT);
+    clk_run = 1'b0;
+    rp_pred = 1'b0;
     if (rp_ack_o !== 1'b1 || rp_rdata_o !== 32'h3C) begin
       env.error($sformatf("CLASS[6] read before the port reset: ack %b rdata %h", rp_ack_o, rp_rdata_o));
     end
-    clk_run = 1'b0;
+    @(negedge rp_clk);
     rp_req_i = 1'b0;
-    repeat (4) begin
-      @(negedge rp_clk);
+    @(negedge rp_clk);
+    if (rp_ack_o !== 1'b0) begin
+      env.error("rp_ack_o still high at the edge after Q0 with clk stopped; it falls at Q0 whatever the core holds");
     end
-    if (rp_ack_o !== 1'b1) begin
-      env.error("rp_ack_o fell while clk was stopped, before the core could see the request fall");
+    repeat (2) begin
+      @(negedge rp_clk);
     end
     rp_busy = 1'b0;
 
@@ -2068,6 +2318,369 @@ module vagos_tb;
     tick(60);
   endtask
 
+  // ==========================================================================
+  // Register port across resets (Ports and Registers, sections 10.5 and 10.6)
+  // ==========================================================================
+
+  localparam int RESET_BOTH = 0;   // both domains, both clocks running
+  localparam int RESET_CORE = 1;   // the core domain alone, rp_clk stopped
+  localparam int RESET_PORT = 2;   // the register port alone, clk stopped
+
+  function automatic string reset_kind_name(int kind);
+    if (kind == RESET_BOTH) begin
+      return "both domains";
+    end
+    if (kind == RESET_CORE) begin
+      return "the core domain alone";
+    end
+    return "the register port alone";
+  endfunction
+
+  // A requester that keeps rp_req_i high after the acknowledge: raised at an rp_clk falling edge,
+  // returns at the falling edge after the acknowledge's edge with rp_req_i still high
+  task automatic rp_raise_hold(input bit we, input logic [7:0] addr, input logic [31:0] wdata,
+                               output logic [31:0] rdata);
+    int waited;
+    if (rp_busy) begin
+      env.error("two register accesses at once in the bench");
+    end
+    rp_busy = 1'b1;
+    @(negedge rp_clk);
+    while (rp_ack_o !== 1'b0) begin
+      @(negedge rp_clk);
+    end
+    rp_we_i = we;
+    rp_addr_i = addr;
+    rp_wdata_i = wdata;
+    rp_req_i = 1'b1;
+    rp_last_raise = rp_edge;
+    waited = 0;
+    do begin
+      @(negedge rp_clk);
+      waited++;
+    end while (rp_ack_o !== 1'b1 && waited < RP_TIMEOUT);
+    rdata = rp_rdata_o;
+    rp_last_ack = rp_edge;
+    if (rp_ack_o !== 1'b1) begin
+      env.error($sformatf("register access %h held by the requester: no rp_ack_o after %0d rp_clk cycles", addr,
+                          RP_TIMEOUT));
+    end
+  endtask
+
+  // Waits at rp_clk falling edges until the front end is out of reset, its free edge is known and a
+  // request raised now is taken at the next edge
+  task automatic rp_wait_idle();
+    while (!(rst_n && rp_high_edges >= 3 && rp_pred && rp_ack_o === 1'b0 && rp_edge + 1 >= rp_free_edge)) begin
+      @(negedge rp_clk);
+    end
+  endtask
+
+  // A read acknowledged between A3 and P3 of a reset of both domains: taken at P0 and performed at
+  // C3 before P0 + 1; rst_n falls in the first clk cycle after P0 + 1 and stays low 20 ns, so the
+  // core is reset at A3 before P0 + 2 and the front end at P3 = P0 + 4. The acknowledge rises at
+  // P0 + 3 with the data read at C3, which the core's reset must not clear (Ports and Registers,
+  // section 10.5).
+  task automatic read_acked_in_reset(logic [7:0] addr, logic [31:0] expected, string name);
+    int          errors;
+    logic [31:0] value;
+    int          c1;
+    int          p0;
+    errors = env.errors;
+    rp_wait_idle();
+    fork
+      reg_read(addr, value);
+      begin
+        wait_c1(c1);
+        p0 = rp_edge;
+        @(posedge rp_clk);
+        @(posedge clk);
+        #0.05;
+        reset_pulse_now(20.0);
+      end
+    join
+    if (!rp_acked_in_reset || rp_last_ack != p0 + 3) begin
+      env.error($sformatf("bench: the read of %s was acknowledged at rp_clk edge %0d (P0 = %0d), %s rst_n low",
+                          name, rp_last_ack, p0, rp_acked_in_reset ? "with" : "without"));
+    end else if (value !== expected) begin
+      env.error($sformatf("read of %s acknowledged between A3 and P3 of a reset: rp_rdata_o %h, expected %h", name,
+                          value, expected));
+    end
+    if (env.errors == errors) begin
+      env.note($sformatf("read of %s acknowledged at P0 + %0d between A3 and P3 of a reset, data %h", name,
+                         rp_last_ack - p0, value));
+    end
+  endtask
+
+  // An acknowledged request held across a reset of each kind, its fields changed after the
+  // acknowledge (Ports and Registers, sections 10.5 and 10.6). A write of 0x43 to CLASS[16] (or, for
+  // read = 1, a read of CLASS[16] holding 0x43) is acknowledged; the fields then change to a write
+  // of 0x16 to CLASS[33] while rp_req_i stays high through the reset and for hold more rp_clk
+  // falling edges after Q3 (after the restart of rp_clk for the core domain alone). With clk stopped
+  // for the register port alone, clk restarts between Q1 and Q3, so that a request taken again at
+  // Q3 would be performed at once. No second access may be performed and no second acknowledge
+  // given: CLASS[33] keeps its value, CLASS[16] reads its reset value after a reset of the core
+  // domain (the write is not performed again) and 0x43 after a reset of the register port alone.
+  // After a reset of the core domain alone the acknowledge and the read data stay on the pins
+  // while rp_req_i is held, and fall at Q0. rp_req_i then falls and a read of CLASS[16] follows at
+  // the next falling edge, then one of CLASS[33]; each acknowledge carries its read's data.
+  task automatic acked_held_across_reset(int kind, bit read, int hold);
+    logic [31:0] value;
+    logic [31:0] held;
+    logic [31:0] expected;
+    string       what;
+    int          first_ack;
+    int          errors;
+
+    errors = env.errors;
+    what = $sformatf("write of CLASS[16] acknowledged and held across a reset of %s to %0d edges after it",
+                     reset_kind_name(kind), hold);
+    if (read) begin
+      what = $sformatf("read of CLASS[16] acknowledged and held across a reset of %s to %0d edges after it",
+                       reset_kind_name(kind), hold);
+    end
+    set_class(33, 8'hA5);
+    if (read) begin
+      set_class(16, 8'h43);
+      rp_raise_hold(1'b0, ADDR_CLASS + 8'(16), 32'h0, held);
+      if (held !== 32'h43) begin
+        env.error($sformatf("%s: rp_rdata_o %h at the acknowledge, expected 43", what, held));
+      end
+    end else begin
+      env.write_begin(ADDR_CLASS + 8'(16), 32'h43);
+      rp_raise_hold(1'b1, ADDR_CLASS + 8'(16), 32'h43, held);
+      env.write_end(ADDR_CLASS + 8'(16), 32'h43, 1'b0);
+    end
+    first_ack = rp_last_ack;
+
+    // Fields changed at the next falling edge, rp_req_i high
+    @(negedge rp_clk);
+    rp_we_i = 1'b1;
+    rp_addr_i = ADDR_CLASS + 8'(33);
+    rp_wdata_i = 32'h16;
+    repeat (2) begin
+      @(negedge rp_clk);
+    end
+    case (kind)
+      RESET_BOTH: begin
+        reset_pulse(RESET_NS);
+      end
+      RESET_CORE: begin
+        rp_clk_run = 1'b0;
+        rp_pred = 1'b0;
+        tick(4);
+        reset_pulse(CORE_ALONE_NS);
+        tick(12);
+        rp_clk_run = 1'b1;
+      end
+      default: begin
+        clk_run = 1'b0;
+        rp_pred = 1'b0;
+        @(negedge rp_clk);
+        port_alone = 1'b1;
+        rst_n = 1'b0;
+        #(PORT_ALONE_NS);
+        rst_n = 1'b1;
+        @(negedge rp_clk);
+        clk_run = 1'b1;
+      end
+    endcase
+    if (kind != RESET_CORE) begin
+      while (!rp_q3_seen) begin
+        @(negedge rp_clk);
+      end
+    end
+
+    // Held hold more rp_clk edges
+    for (int edge_count = 0; edge_count < hold; edge_count++) begin
+      @(negedge rp_clk);
+      if (kind == RESET_CORE && (rp_ack_o !== 1'b1 || rp_rdata_o !== held)) begin
+        env.error($sformatf("%s: rp_ack_o %b rp_rdata_o %h at rp_clk edge %0d with rp_req_i held, expected 1 and %h",
+                            what, rp_ack_o, rp_rdata_o, rp_edge, held));
+        break;
+      end
+      if (kind != RESET_CORE && rp_ack_o !== 1'b0) begin
+        env.error($sformatf("%s: rp_ack_o %b rp_rdata_o %h at rp_clk edge %0d with rp_req_i held, expected 0 (no second acknowledge)",
+                            what, rp_ack_o, rp_rdata_o, rp_edge));
+        break;
+      end
+    end
+    rp_req_i = 1'b0;
+    rp_we_i = 1'b0;
+    rp_addr_i = '0;
+    rp_wdata_i = '0;
+    if (kind == RESET_CORE) begin
+      @(negedge rp_clk);
+      if (rp_ack_o !== 1'b0) begin
+        env.error($sformatf("%s: rp_ack_o still high at the edge after Q0", what));
+      end
+    end
+    rp_busy = 1'b0;
+
+    // A read of each register at once: rp_access raises its request at the next falling edge and
+    // checks that the acknowledge falls at Q0
+    expected = kind == RESET_PORT ? 32'h43 : 32'hFF;
+    reg_read(ADDR_CLASS + 8'(16), value);
+    if (value !== expected || value !== env.expected_read(ADDR_CLASS + 8'(16))) begin
+      env.error($sformatf("%s: CLASS[16] reads %h after it, expected %h", what, value, expected));
+    end
+    expected = kind == RESET_PORT ? 32'hA5 : 32'hFF;
+    reg_read(ADDR_CLASS + 8'(33), value);
+    port_alone = 1'b0;
+    if (value !== expected || value !== env.expected_read(ADDR_CLASS + 8'(33))) begin
+      env.error($sformatf("%s: CLASS[33] reads %h after it, expected %h (the fields changed after the acknowledge were written)",
+                          what, value, expected));
+    end
+    if (env.errors == errors) begin
+      env.note($sformatf("%s: acknowledged once at rp_clk edge %0d, no access performed for the held request",
+                         what, first_ack));
+    end
+  endtask
+
+  // A write not acknowledged before a reset, held across it, is performed once after it and
+  // acknowledged once (Ports and Registers, sections 10.5 and 10.6).
+  // Both domains: rst_n falls in the first clk cycle after C1, so the core performs the write at C3
+  // before its reset at A3, and the front end is reset at P3 = P0 + 3, the edge of the acknowledge,
+  // so no acknowledge is given. The write is performed again on the reset values after the flush
+  // and acknowledged at Q3 + 9 (rp_access).
+  // Register port alone: clk stops just after C3, with the write performed and the core's done
+  // high, and rst_n falls 0.1 ns later, before P0 + 1, so P3 = P0 + 3 again. The flush waits for
+  // clk and the core's done to fall; the write is then performed a second time and acknowledged.
+  task automatic unacked_held_across_reset(int kind, logic [7:0] cls, logic [31:0] data);
+    int c1;
+    int errors;
+    errors = env.errors;
+    rp_wait_idle();
+    fork
+      reg_write(ADDR_CLASS + cls, data);
+      begin
+        wait_c1(c1);
+        if (kind == RESET_BOTH) begin
+          reset_pulse_now(RESET_NS);
+        end else begin
+          tick(2);
+          clk_run = 1'b0;
+          rp_pred = 1'b0;
+          #0.1;
+          port_alone = 1'b1;
+          rst_n = 1'b0;
+          #(PORT_ALONE_NS);
+          rst_n = 1'b1;
+          repeat (8) begin
+            @(negedge rp_clk);
+          end
+          clk_run = 1'b1;
+        end
+      end
+    join
+    port_alone = 1'b0;
+    if (rp_acked_in_reset || rp_last_ack < rp_q3_edge) begin
+      env.error($sformatf("bench: the write to CLASS[%0d] was acknowledged before the reset of %s", cls,
+                          reset_kind_name(kind)));
+    end
+    reg_check(ADDR_CLASS + cls);
+    if (env.errors == errors) begin
+      env.note($sformatf("write to CLASS[%0d] held across a reset of %s, not acknowledged before it: performed after it and acknowledged once",
+                         cls, reset_kind_name(kind)));
+    end
+  endtask
+
+  // A STALL_CNT read caught by the core's request synchroniser before clk stops (stages = 1: the
+  // first stage high; stages = 2: both), held across a reset of the register port alone, with clk
+  // back restart_ns after Q3 (an odd number of ps, see the clocks) and the block stalling every
+  // cycle. The flush drains the stale synchroniser on the reset fields; the read is taken at
+  // Q3 + 6, performed at its own C3 = C1 + 2 and acknowledged at Q3 + 9, with the count after
+  // C3 - 1 by the bench's reference (Ports and Registers, sections 8.7 and 10.6). The count at the
+  // first core edge after the restart differs.
+  task automatic port_reset_caught(int stages, real restart_ns);
+    logic [31:0] value;
+    string       what;
+    int          take;
+    int          q3;
+    int          c1;
+    int          c3;
+    int          count;
+    int          waited;
+    int          errors;
+
+    what = $sformatf("STALL_CNT read caught by both stages of the core's synchroniser, clk back %0.3f ns after Q3 of a reset of the register port alone",
+                     restart_ns);
+    if (stages == 1) begin
+      what = $sformatf("STALL_CNT read caught by the first stage of the core's synchroniser, clk back %0.3f ns after Q3 of a reset of the register port alone",
+                       restart_ns);
+    end
+    if (rp_busy) begin
+      env.error("two register accesses at once in the bench");
+    end
+    errors = env.errors;
+    rp_busy = 1'b1;
+    @(negedge rp_clk);
+    rp_wait_idle();
+    take = rp_edge + 1;
+    rp_we_i = 1'b0;
+    rp_addr_i = ADDR_STALL_CNT;
+    rp_wdata_i = '0;
+    rp_req_i = 1'b1;
+    wait_rp_edge(take);
+    repeat (stages) begin
+      @(posedge clk);
+    end
+    #0.05;
+    clk_parked = 1'b1;
+    rp_pred = 1'b0;
+
+    @(negedge rp_clk);
+    port_alone = 1'b1;
+    rst_n = 1'b0;
+    #(PORT_ALONE_NS);
+    rst_n = 1'b1;
+    do begin
+      @(posedge rp_clk);
+    end while (!(rst_n && rp_high_edges == 2));
+    #(restart_ns);
+    q3 = rp_edge;
+    clk_parked = 1'b0;
+
+    waited = 0;
+    do begin
+      @(negedge rp_clk);
+      waited++;
+    end while (rp_ack_o !== 1'b1 && waited < RP_TIMEOUT);
+    value = rp_rdata_o;
+    rp_last_ack = rp_edge;
+    rp_req_i = 1'b0;
+    @(negedge rp_clk);
+    if (rp_ack_o !== 1'b0) begin
+      env.error($sformatf("%s: rp_ack_o still high at the edge after Q0", what));
+    end
+    port_alone = 1'b0;
+    rp_busy = 1'b0;
+
+    if (rp_last_ack != q3 + 9) begin
+      env.error($sformatf("%s: rp_ack_o %0d edges after Q3, expected 9", what, rp_last_ack - q3));
+    end
+    while (rp_edge < q3 + 7) begin
+      @(posedge rp_clk);
+      #0.01;
+    end
+    c1 = rp_cycle_at[q3 + 6] + 1;
+    c3 = c1 + 2;
+    count = sc_count_after(c3 - 1);
+    if (sc_stalls_between(rp_cycle_at[take] - 3, c3 - 3) != c3 - rp_cycle_at[take] + 1) begin
+      env.error($sformatf("bench: the stall was not held from cycle %0d to %0d %s", rp_cycle_at[take] - 3, c3 - 3,
+                          what));
+    end
+    if (value !== 32'(count)) begin
+      env.error($sformatf("%s: STALL_CNT reads %0d, expected %0d, the count at C3 = %0d of the request taken at Q3 + 6 (%0d at the first core edge after the restart)",
+                          what, value, count, c3, sc_count_after(rp_cycle_at[q3])));
+    end
+    sc_last_value = value;
+    sc_last_events = sc_zero_edge.size();
+    if (env.errors == errors) begin
+      env.note($sformatf("%s: acknowledged at Q3 + %0d, STALL_CNT %0d, the count at C3 = %0d", what,
+                         rp_last_ack - q3, value, c3));
+    end
+  endtask
+
   // East tiles' reset at power-up, the east group alone: an op of an east-only class waits at
   // the FIFO head while west ops issue. The PWR_CTRL write is performed at C3, two clk edges
   // after C1, the first clk edge after the rp_clk edge that takes the request. RUN follows at
@@ -2091,13 +2704,7 @@ module vagos_tb;
     c1 = -1;
     fork
       power_up_east();
-      begin
-        @(posedge rp_req_i);
-        @(posedge rp_clk);
-        @(posedge clk);
-        #0.05;
-        c1 = cycle;
-      end
+      wait_c1(c1);
     join
     tick(10);
     if (op.issued_at < c1 + 20 || op.issued_at > c1 + 23) begin
@@ -2191,16 +2798,6 @@ module vagos_tb;
     if (value[16 + queue] != running) begin
       env.error($sformatf("q%0d clock %s after %0d reads", queue, running ? "stopped" : "running", count));
     end
-  endtask
-
-  // C1 of the register access now starting: the first clk edge after the rp_clk edge that takes
-  // the request. The core performs the access at C3, two clk edges later.
-  task automatic wait_c1(output int c1);
-    @(posedge rp_req_i);
-    @(posedge rp_clk);
-    @(posedge clk);
-    #0.05;
-    c1 = cycle;
   endtask
 
   // A drain request repeated on q0: qen cleared with three waiting ops in q0, set again during
@@ -2328,10 +2925,12 @@ module vagos_tb;
   // stopped, one PWR_CTRL write clears qen0 and sets qen1, and rst_n falls k = 0 to 9 cycles
   // after C1. A3 then meets q0 from the edge that enters WDRAIN, through each of its 8 cycles, to
   // the first cycle of WSTOP, and q1 in each of the 3 cycles of WSTART. Every reset returns both
-  // to RUN (Ports and Registers, section 10.4). Up to k = 4 the request is still high at Q3 and
-  // the write is performed again on the reset values (section 10.5), so q0 drains again from RUN
-  // and must stop with q1 running; from k = 5 the acknowledge comes first and the write is lost
-  // with the reset. q1 then takes a ready op contention-free, q0 restarts and does the same, and
+  // to RUN (Ports and Registers, section 10.4). Up to k = 4 rst_n falls before P0 + 1, so the
+  // front end is reset at P3 = P0 + 3, the edge of the acknowledge; the request is still high at
+  // Q3, and after the flush the write is performed again on the reset values (section 10.5), so q0
+  // drains again from RUN and must stop with q1 running. From k = 5 the acknowledge comes first,
+  // the write is lost with the reset and not performed again. q1 then takes a ready op
+  // contention-free, q0 restarts and does the same, and
   // the next qen0 clear meets the op of the last D1 cycle before the mask, which must still be
   // placed in q0 and issue before its clock stops.
   task automatic west_reset_sweep();
