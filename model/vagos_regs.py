@@ -10,7 +10,15 @@ performed at core edge (post cycle + latency + 1) at the earliest, and only
 once the core domain is out of reset; a request posted during reset waits
 (nothing is lost). A read returns the registers as they are in the cycle
 that ends at the performing edge; a write takes effect at that edge, so
-the group that enters D1 in the next cycle sees it.
+the group that enters D1 in the next cycle sees it. The read data is the
+transaction's own: the core's held read data has no reset, so a reset
+after the access does not clear it (Ports and Registers, section 10.5).
+
+A transaction is done once performed. The pins, the flush after a reset of
+the front end, a second performance of a request that a reset meets between
+its performance and its acknowledge, and an acknowledged request held
+across a reset (never taken again) are modelled edge by edge in
+vagos_port_link.
 
 STALL_CNT (release 1.1) counts the cycles with disp_stall_o = 1, two edges
 late: a retiming flop beside the counter loads stall AND armed, armed loads
