@@ -18,23 +18,19 @@ module vagos_reset_sync (
     stage2_q <= stage1_q;
   end
 
-  // Scan takes the reset straight from the pin. The bypass is kit cells, so that it stays one gate:
-  // test_mode held at 0 then stops the raw pin here in the functional modes. Left to synthesis, the
-  // select was merged into the flops' reset logic, where the pin reached 851 core flops past the
+  // Scan takes the reset straight from the pin. The pin passes one kit AND2 cell, gated by
+  // test_mode, so that test_mode held at 0 stops the raw pin at that gate in the functional modes,
+  // whatever synthesis makes of the select behind it. With the whole select left to synthesis, it
+  // was merged into the flops' reset logic and the pin reached 851 core flops past the
   // synchroniser (sign-off crossing check, reset/rst_n)
-  logic test_mode_n;
+  logic pin_rst_n;
 
-  INVx1_ASAP7_75t_R u_test_mode_n (
-    .A (test_mode_i),
-    .Y (test_mode_n)
+  AND2x2_ASAP7_75t_R u_pin_gate (
+    .A (rst_ni),
+    .B (test_mode_i),
+    .Y (pin_rst_n)
   );
 
-  AO22x1_ASAP7_75t_R u_bypass (
-    .A1 (test_mode_i),
-    .A2 (rst_ni),
-    .B1 (test_mode_n),
-    .B2 (stage2_q),
-    .Y  (rst_no)
-  );
+  assign rst_no = pin_rst_n | (~test_mode_i & stage2_q);
 
 endmodule

@@ -428,12 +428,14 @@ add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 
 # Tile supply pins (M6) to the M7 mesh above them, each on its own net. The halo ends the top's
-# M5 and M6 straps 1 um from every tile, as the rows end (2_floorplan.tcl): with straps up to the
-# tile edge, an M5 strap ran 8 nm beside the tiles' M5 input pins (u_tile4/wr_slot_i[32] at x 11.57
-# um) and the router left 124 spacing and end-of-line markers at the north row's pins
-# (6_route.drc.rpt, y 141.6 um, all on M4 and M5). No cell sits within that 1 um, so nothing there
-# draws current from the straps.
-define_pdn_grid -macro -name tiles -cells {^vagos_tile$} -voltage_domains CORE -halo 1.0
+# M5 and M6 straps 1 um short of each tile's north and south edges, where all its signal pins sit
+# and where the rows end too (2_floorplan.tcl): with straps up to the edge, an M5 strap ran 8 nm
+# beside the tiles' M5 input pins (u_tile4/wr_slot_i[32] at x 11.57 um) and the router left 124
+# spacing and end-of-line markers at the north row's pins (6_route.drc.rpt, y 141.6 um, all on M4
+# and M5). No halo on the west and east edges, which hold no pin: there it left M6 stubs whose
+# ends an M7 strap overlapped by 10 nm, and 22 M6 to M7 vias could not be built (3_pdn.failed_vias.rpt,
+# x 197.36 um). No cell sits within 1 um of a tile, so nothing there draws current from the straps.
+define_pdn_grid -macro -name tiles -cells {^vagos_tile$} -voltage_domains CORE -halo {0 1.0 0 1.0}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # The mesh pieces drawn above, joined layer to layer; M8 to M9 cuts 114 nm apart for the deck
