@@ -968,23 +968,25 @@ The top floorplan report gives the figures in the following table.
    +--------------------------+--------------------------+----------------------------------------------------------+
    | Item                     | Value                    | Note                                                     |
    +==========================+==========================+==========================================================+
-   | Die                      | 403.488 x 201.744 um,    | 2:1. Locked goal: at most 81,700 um².                    |
-   |                          | 81,401.3 um²             |                                                          |
+   | Die                      | 402.192 x 201.096 um,    | 2:1. Locked goal: at most 81,700 um².                    |
+   |                          | 80,879.2 um²             |                                                          |
    +--------------------------+--------------------------+----------------------------------------------------------+
    | Tile                     | 89.154 x 54.540 um       | The routed tile's abstract                               |
    +--------------------------+--------------------------+----------------------------------------------------------+
-   | Spine                    | 80.2 um                  | 79.5 um needed by the wires (section 12.3)               |
+   | Spine                    | 79.7 um                  | 73.2 um needed by the wires (section 12.3)               |
    +--------------------------+--------------------------+----------------------------------------------------------+
-   | Channels                 | 10.21 um                 | Widened from the plan's 10 um so that the spine meets    |
-   |                          |                          | its wires; specification limit 12 um                     |
+   | Channels                 | 9.774 um                 | The plan's 10 um on the 0.432 um column grid, rounded    |
+   |                          |                          | down; the spine meets its wires; limit 12 um             |
    +--------------------------+--------------------------+----------------------------------------------------------+
    | Strips                   | 8 um west and east, 6 um | North and south hold the clamps and issue output         |
    |                          | north and south          | buffers, west and east the input buffers and pins.       |
    +--------------------------+--------------------------+----------------------------------------------------------+
 
-The figures are those of the top floorplan report of runs 12. The channel
-width adds 0.8 um to the one the spine needs, for the up to 1.2 um of spine
-that the 0.432 um column grid and the row grid take.
+The figures are those of the top floorplan report of runs 16. Where the
+spine that the wires need is longer than the plan's channels give, the
+channels widen, with 0.8 um added for the up to 1.2 um of spine that the
+0.432 um column grid and the row grid take; at runs 16 the plan's channels
+give more spine than the wires need.
 
 12.3 Spine
 ----------
@@ -993,18 +995,18 @@ The spine's height is set by its east-west wires, not by its cells. The
 wires crossing each column boundary are counted in the synthesised netlist of
 the top, with the tiles, pins and placed registers at their planned x and the
 other cells at the x of a one-dimensional placement. The top's spine wire
-report of runs 12 gives the counts in the following table.
+report of runs 16 gives the counts in the following table.
 
 .. table:: Wires across column boundaries
 
    +--------------------------+----------------+------------+
    | Boundary                 | x              | Wires      |
    +==========================+================+============+
-   | Columns 0 and 1          | 102.2 um       | 1,450      |
+   | Columns 0 and 1          | 102.2 um       | 1,335      |
    +--------------------------+----------------+------------+
-   | Columns 1 and 2          | 201.3 um       | 1,116      |
+   | Columns 1 and 2          | 201.3 um       | 1,130      |
    +--------------------------+----------------+------------+
-   | Columns 2 and 3          | 300.5 um       | 1,066      |
+   | Columns 2 and 3          | 300.5 um       | 1,107      |
    +--------------------------+----------------+------------+
 
 * East-west wires use M4 (48 nm pitch, 20.8 tracks/um) and M6 (64 nm pitch,
@@ -1012,14 +1014,14 @@ report of runs 12 gives the counts in the following table.
   spine's cells.
 * The crossing wires may take at most half of those tracks, which leaves the
   rest for the spine's own logic and the power straps. The worst boundary
-  then needs 1,450 / (36.46 x 0.5) = 79.5 um. The spine's cells alone would
-  need 32.2 um at 68%.
+  then needs 1,335 / (36.46 x 0.5) = 73.2 um. The spine's cells alone would
+  need 32.3 um at 68%.
 * The class table and threshold flops sit beside D1 at the west end, so
   their 552 outputs never cross a column boundary. Only the register port's
   write fields and read data cross the spine.
 * The check is zero global-route overflow in the spine. The top's global
   route in the flow shows none, and the routing check of the top's sign-off
-  run passes (runs 12).
+  run passes (runs 16).
 
 12.4 Placement of the top's logic
 ---------------------------------
