@@ -19,9 +19,9 @@ FAR_COLUMN = ("u_tile3", "u_tile7")
 # func_swoff. In shift every tile is timed across its edge by its chain links.
 UNTIMED = {"func_swoff": ("u_tile2", "u_tile3", "u_tile6", "u_tile7")}
 
-# Free counts with no path by the mode's case analysis: the east clocks stop in func_swoff, and shift
-# holds the functional input of every scan flop off, the credit registers' included
-FREE_UNTIMED = {"func_swoff": ("u_tile2", "u_tile3", "u_tile6", "u_tile7"), "shift": FAR_COLUMN}
+# Free counts with no path by the mode's case analysis: the east clocks stop in func_swoff. In shift
+# the kit's scan flops keep their D arcs with SE held, so the free counts are timed there too.
+FREE_UNTIMED = {"func_swoff": ("u_tile2", "u_tile3", "u_tile6", "u_tile7")}
 
 
 def boundary(path, mode):
