@@ -28,3 +28,5 @@ vagos_disp_eco1_14_signoff,2026-12-23,vagos_disp_eco1,bcd8949,signoff,31.9,0.0,1
 vagos_tile_15_signoff,2026-12-23,vagos_tile,d2231cc,signoff,32.4,0.0,6.6,0,0,3084.2,SIGNOFF PASS; make signoff-1.0 on a clean checkout; repeats runs 12 value for value (sign-off 1.6d)
 vagos_disp_15_signoff,2026-12-23,vagos_disp,d2231cc,signoff,32.3,0.0,11.0,0,0,10751.0,SIGNOFF PASS in func func_swoff and shift; make signoff-1.0 on a clean checkout exit 0 in 84 min at -j 8; repeats runs 12
 vagos_disp_eco1_15_signoff,2026-12-23,vagos_disp_eco1,2c17931,signoff,31.9,0.0,11.4,0,0,10787.1,release 1.1 ECO on the runs 15 build: SIGNOFF PASS in func func_swoff and shift and under --release; same netlist DEF SPEF and scan order as runs 14; stall_reset holds a stall past 2^16 and catches mutants 18 and 109
+vagos_tile_16_signoff,2026-12-24,vagos_tile,fe436c4,signoff,32.4,0.0,6.6,0,0,3084.2,SIGNOFF PASS in func and shift with the shift case on the scan flops' SE pins (3504 flops clocked in shift); make signoff on a clean checkout
+vagos_disp_16_signoff,2026-12-24,vagos_disp,fe436c4,signoff,39.6,0.0,10.0,0,0,9752.2,release 1.2 from the RTL: SIGNOFF PASS in func func_swoff and shift; die 80879.2 um2; make signoff exit 0 in 5548 s at -j 8 with every own check and the hand-off passing
