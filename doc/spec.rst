@@ -869,7 +869,7 @@ case analysis (Integration Notes, section 8).
   checks all 32 bits in every phase after the first reset.
 
 The chains are numbered as given in the following table. The flop counts come
-from the scan reports of the placement of the tile and of the top.
+from the scan reports of the placement of the tile and of the top, runs 16.
 
 .. table:: Scan chains
 
@@ -880,17 +880,17 @@ from the scan reports of the placement of the tile and of the top.
    | to 7, j = 0 to |                              |                |               |                               |
    | 2)             |                              |                |               |                               |
    +----------------+------------------------------+----------------+---------------+-------------------------------+
-   | 24 to 30       | top core_clk flops           | core_clk       | VDD           | 1,207 or 1,208 each, 8,451 in |
+   | 24 to 30       | top core_clk flops           | core_clk       | VDD           | 1,212 or 1,213 each, 8,489 in |
    |                |                              |                |               | all                           |
    +----------------+------------------------------+----------------+---------------+-------------------------------+
-   | 31             | top rp_clk flops (register   | rp_clk         | VDD           | 55                            |
+   | 31             | top rp_clk flops (register   | rp_clk         | VDD           | 57                            |
    |                | port front end)              |                |               |                               |
    +----------------+------------------------------+----------------+---------------+-------------------------------+
 
-The counts are those of the placement of the release 1.0 top, whose RTL
-held neither the 38 flops of the stall counter (section 17) nor the register
-port front end's flops of an acknowledged request and of the flush (section
-7.1). No placement of the present RTL has been reported.
+* The top's chains hold 8,546 scan flops, each on one chain. Chain 30
+  holds the 38 flops of the stall counter (section 17).
+* Chain 31 holds the front end's ``seen_q`` and ``flush_q``, the flops of
+  an acknowledged request and of the flush (section 7.1).
 
 At 28 entries the tile holds 3,504 flops (section 6.7). Two chains would
 hold 1,752 each, over the limit, so the tile has three, of 1,168 each. Three
@@ -927,10 +927,10 @@ the following table.
    | Shape                    | 1.66 : 1, long side      | Sets the die at 2:1 around the spine of section 12.3     |
    |                          | along the spine          | with channels of about 10 um                             |
    +--------------------------+--------------------------+----------------------------------------------------------+
-   | Utilisation at placement | 64.46%, 18,181 cells     | Tile placement size report                               |
+   | Utilisation at placement | 64.46%, 18,181 cells     | Tile placement size report, runs 16                      |
    |                          | (18,863 with taps)       |                                                          |
    +--------------------------+--------------------------+----------------------------------------------------------+
-   | Utilisation routed       | 67.68%, 18,828 cells     | Tile final size report, runs 12. The requirements' 68%,  |
+   | Utilisation routed       | 67.68%, 18,828 cells     | Tile final size report, runs 16. The requirements' 68%,  |
    |                          | (19,510 with taps),      | held to 68 +- 1.5% by the floorplan check and to at      |
    |                          | 3,084.2 um² with taps    | most 68% by the utilisation script.                      |
    +--------------------------+--------------------------+----------------------------------------------------------+
@@ -944,8 +944,10 @@ the following table.
   straps.
 * Tap cells stand 25 um apart, under the kit's 30 um.
 
-The routed tile of runs 12 is shown in the following figure (``make
-doc-pictures``).
+The routed tile is shown in the following figure (``make doc-pictures``).
+The picture was drawn from the build of runs 12, which predates release 1.2.
+The tile of runs 16 has the same cell count, wire length and slacks (tile
+run 16).
 
 .. figure:: images/vagos_tile.png
 
@@ -1105,7 +1107,7 @@ The clock budgets are given in the following table.
    | Trunk and H-tree                            | 350 ps         | Plan                                       |
    +---------------------------------------------+----------------+--------------------------------------------+
    | Tile tree, pin to registers                 | 220 ps         | Plan. 157.5 ps mean at SS in the routed    |
-   |                                             |                | tile (runs 12).                            |
+   |                                             |                | tile (runs 16).                            |
    +---------------------------------------------+----------------+--------------------------------------------+
    | Spare                                       | 70 ps          | Plan                                       |
    +---------------------------------------------+----------------+--------------------------------------------+
@@ -1135,8 +1137,8 @@ The clock budgets are given in the following table.
 * Clock-tree cells serve no data path. The trees use BUF cells alone, and the
   flow bars the kit's CKINVDC inverters from synthesis and every repair.
 
-The routed top of runs 12 gives the figures in the following table in its
-flow. They are flow figures; the record of runs 12 gives the sign-off
+The routed top of runs 16 gives the figures in the following table in its
+flow. They are flow figures; the record of runs 16 gives the sign-off
 clocks check and the flat clock budget of the same build.
 
 .. table:: Clock figures of the routed top, flow
@@ -1144,20 +1146,20 @@ clocks check and the flat clock budget of the same build.
    +----------------------------------------------+--------------------+--------------------+--------------------------------+
    | Item                                         | SS                 | FF                 | Source                         |
    +==============================================+====================+====================+================================+
-   | Corner pin to the tile clock pins (trunk,    | 270.6 to 279.2 ps  | 171.3 to 177.2 ps  | Top final tile-pin report      |
+   | Corner pin to the tile clock pins (trunk,    | 271.1 to 281.3 ps  | 171.3 to 178.3 ps  | Top final tile-pin report      |
    | H-tree, tile clock gates)                    |                    |                    |                                |
    +----------------------------------------------+--------------------+--------------------+--------------------------------+
    | Tile tree, pin to registers, mean            | 157.5 ps           | 92.1 ps            | Tile final latency report      |
    +----------------------------------------------+--------------------+--------------------+--------------------------------+
-   | Insertion, flat, latest register             | 474.1 ps           | 294.4 ps           | Top flat clock report          |
+   | Insertion, flat, latest register             | 476.0 ps           | 295.5 ps           | Top flat clock report          |
    +----------------------------------------------+--------------------+--------------------+--------------------------------+
-   | Skew, flat, 36,487 registers of the top and  | 23.7 ps            | 19.5 ps            | Top flat clock report          |
+   | Skew, flat, 36,525 registers of the top and  | 27.2 ps            | 20.5 ps            | Top flat clock report          |
    | the eight tiles                              |                    |                    |                                |
    +----------------------------------------------+--------------------+--------------------+--------------------------------+
-   | Top port registers (D0, FIFO valid, stall,   | within 10.8 ps     | within 6.9 ps      | Top final latency report       |
+   | Top port registers (D0, FIFO valid, stall,   | within 14.1 ps     | within 7.2 ps      | Top final latency report       |
    | E0, free count) against the top's mean       |                    |                    |                                |
    +----------------------------------------------+--------------------+--------------------+--------------------------------+
-   | Register port registers against their mean   | within 2.5 ps      | within 2.3 ps      | Top final latency report       |
+   | Register port registers against their mean   | within 3.6 ps      | within 1.1 ps      | Top final latency report       |
    +----------------------------------------------+--------------------+--------------------+--------------------------------+
 
 
@@ -1208,9 +1210,9 @@ The routed tile shows 0.46% against its 0.5% (tile run 12), and the top
 14.3 Bump lattice
 -----------------
 
-* Bumps sit at 50 um pitch over the whole outline. On the die of 403.488 x
-  201.744 um the lattice has 8 columns (x = 26.5 to 376.5 um) and 4 rows
-  (y = 26.0 to 176.0 um), 32 sites (top grid bump report, runs 12).
+* Bumps sit at 50 um pitch over the whole outline. On the die of 402.192 x
+  201.096 um the lattice has 8 columns (x = 26.0 to 376.0 um) and 4 rows
+  (y = 25.5 to 175.5 um), 32 sites (top grid bump report, runs 16).
 * Power and ground alternate. Site (i, j), counted from the south-west, is
   a power site when i + j is even.
 * With this parity every east tile has exactly one power site and one
