@@ -298,23 +298,23 @@ Bench runs are named as in the testbench.
    |       |                                    |          | deposited state; the power run   |                                  | branches 97.487%. Mutant 17 caught |
    |       |                                    |          | stops them with grants set.      |                                  | since the register port change.    |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
-   | DR-28 | A reset meets the register port's  | Critical | A round trip starts only while   | reset run, each domain alone in  | Open: the fix is in the RTL at     |
-   |       | handshake. After a reset of the    |          | the request flop and the         | traffic with an access in the    | commit d784dbc. Neither the bench  |
-   |       | register port alone with clk       |          | synchronised done are low. The   | first cycle after it, checking   | nor the model has been run on it.  |
-   |       | stopped, the done synchroniser is  |          | acknowledge rises only at the    | each outcome of Ports and        |                                    |
-   |       | still high from an earlier access, |          | end of a taken request's round   | Registers, 10.5 and 10.6; model  |                                    |
-   |       | so the front end acknowledges a    |          | trip and falls at the first edge | tests of vagos_port_link         |                                    |
-   |       | new access that the core never     |          | that samples the request low.    |                                  |                                    |
-   |       | performs; a request acknowledged   |          | The done synchroniser and a flop |                                  |                                    |
-   |       | before the reset and still held is |          | that marks an acknowledged       |                                  |                                    |
-   |       | taken and performed again; a       |          | request still on the pins keep   |                                  |                                    |
-   |       | request that the core's            |          | no reset. A flush on the reset   |                                  |                                    |
-   |       | synchroniser caught before clk     |          | fields follows every reset of    |                                  |                                    |
-   |       | stopped is performed on fields     |          | the front end. The core's held   |                                  |                                    |
-   |       | loaded a few ps earlier. A core    |          | read data has no reset (7.1,     |                                  |                                    |
-   |       | reset alone performs again at R5 a |          | 7.2; Ports and Registers, 10.5,  |                                  |                                    |
-   |       | PWR_CTRL write acknowledged and    |          | 10.6).                           |                                  |                                    |
-   |       | still held. A core reset clears    |          |                                  |                                  |                                    |
+   | DR-28 | A reset meets the register port's  | Critical | A round trip starts only while   | reset run, each domain alone in  | Closed. The reset run tests each   |
+   |       | handshake. After a reset of the    |          | the request flop and the         | traffic with an access in the    | outcome of Ports and Registers,    |
+   |       | register port alone with clk       |          | synchronised done are low. The   | first cycle after it, checking   | 10.5 and 10.6, after a reset of    |
+   |       | stopped, the done synchroniser is  |          | acknowledge rises only at the    | each outcome of Ports and        | both domains, of the core domain   |
+   |       | still high from an earlier access, |          | end of a taken request's round   | Registers, 10.5 and 10.6; model  | alone and of the register port     |
+   |       | so the front end acknowledges a    |          | trip and falls at the first edge | tests of vagos_port_link         | alone. Its new tests fail on the   |
+   |       | new access that the core never     |          | that samples the request low.    |                                  | register port RTL of release 1.1   |
+   |       | performs; a request acknowledged   |          | The done synchroniser and a flop |                                  | and pass on that of release 1.2    |
+   |       | before the reset and still held is |          | that marks an acknowledged       |                                  | (commit 3302a58). The reset run    |
+   |       | taken and performed again; a       |          | request still on the pins keep   |                                  | passes in the bench check of top   |
+   |       | request that the core's            |          | no reset. A flush on the reset   |                                  | run 16 on the RTL and in its gate  |
+   |       | synchroniser caught before clk     |          | fields follows every reset of    |                                  | simulation check on both netlists. |
+   |       | stopped is performed on fields     |          | the front end. The core's held   |                                  | The model's tests of               |
+   |       | loaded a few ps earlier. A core    |          | read data has no reset (7.1,     |                                  | vagos_port_link pass, and all      |
+   |       | reset alone performs again at R5 a |          | 7.2; Ports and Registers, 10.5,  |                                  | eleven of the repaired front end   |
+   |       | PWR_CTRL write acknowledged and    |          | 10.6).                           |                                  | fail with the front end before the |
+   |       | still held. A core reset clears    |          |                                  |                                  | repair (commit 26a8bc0).           |
    |       | the data of a read performed and   |          |                                  |                                  |                                    |
    |       | not yet acknowledged.              |          |                                  |                                  |                                    |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
@@ -324,15 +324,17 @@ Bench runs are named as in the testbench.
    |       | range, with nothing padded, the    |          |                                  |                                  |                                    |
    |       | block measures 18% fewer.          |          |                                  |                                  |                                    |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
-   | DR-30 | A loadable 32-bit STALL_CNT needs  | Major    | A write of any value clears      | ECO equivalence against the      | Passes: ECO equivalence against    |
-   |       | write-data flops that 1.0 lacks:   |          | STALL_CNT; the front end, chain  | patched RTL; unit bench of       | the patched RTL (ECO run 14); unit |
-   |       | 1.0 registers only rp_wdata_i bits |          | 31 and the 20 unread pins stay   | vagos_stall_cnt; the top bench's | bench passes at 2 seeds and fails  |
-   |       | 0 to 9, 12 and 13, so a preload of |          | as in 1.0. The counter is its    | clear and read checks            | on a counter without its hold; top |
-   |       | 0xFFFF_FFF0 reaches the counter as |          | own module with width            |                                  | bench 12 of 12 runs with the clear |
-   |       | 0x0000_33F0, or 20 new rp_clk      |          | parameters, and its unit bench   |                                  | and read checks.                   |
-   |       | flops land on a longer chain 31.   |          | covers the hold at the top value |                                  |                                    |
-   |       |                                    |          | (17.1; Ports and Registers,      |                                  |                                    |
-   |       |                                    |          | 8.7).                            |                                  |                                    |
+   | DR-30 | A loadable 32-bit STALL_CNT needs  | Major    | A write of any value clears      | ECO equivalence against the      | Passes: the counter is in the      |
+   |       | write-data flops that 1.0 lacks:   |          | STALL_CNT; the front end, chain  | patched RTL; unit bench of       | top's RTL, and the equivalence     |
+   |       | 1.0 registers only rp_wdata_i bits |          | 31 and the 20 unread pins stay   | vagos_stall_cnt; the top bench's | check of top run 16 passes on it.  |
+   |       | 0 to 9, 12 and 13, so a preload of |          | as in 1.0. The counter is its    | clear and read checks            | The unit bench passes at 2 seeds   |
+   |       | 0xFFFF_FFF0 reaches the counter as |          | own module with width            |                                  | in the coverage check of top run   |
+   |       | 0x0000_33F0, or 20 new rp_clk      |          | parameters, and its unit bench   |                                  | 16 and fails on a counter without  |
+   |       | flops land on a longer chain 31.   |          | covers the hold at the top value |                                  | its hold. The top bench's twelve   |
+   |       |                                    |          | (17.1; Ports and Registers,      |                                  | runs pass with the clear and read  |
+   |       |                                    |          | 8.7).                            |                                  | checks (top run 16). The ECO       |
+   |       |                                    |          |                                  |                                  | equivalence concerned release 1.1, |
+   |       |                                    |          |                                  |                                  | which release 1.2 supersedes.      |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
    | DR-31 | A retiming flop beside the west    | Minor    | The stall crosses flop to flop   | ECO sign-off setup at SS in      | Passes: ECO setup +31.9 ps at SS,  |
    |       | stall flop does not shorten the    |          | to a retiming flop beside the    | every mode; flat timing          | flat setup +28.7 ps (ECO run 14).  |
@@ -342,14 +344,14 @@ Bench runs are named as in the testbench.
    |       | moves by one clock-to-output.      |          | ones flags, so no path runs      |                                  |                                    |
    |       |                                    |          | through 32 bits (17.1).          |                                  |                                    |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
-   | DR-32 | Nothing in 1.0 keeps the reset     | Minor    | One flop loaded from the         | reset run: STALL_CNT reads 0 at  | Passes: reset run reads 0 at the   |
-   |       | sequence's stall out of the count: |          | pipeline's reset flop is 1 from  | the first access after each      | first access after every reset, a  |
-   |       | the counter resets with the        |          | after R4, and the retiming flop  | reset, a core reset alone        | core reset alone included (ECO run |
-   |       | register file and counts from R3,  |          | loads the stall ANDed with it    | included                         | 14); the check fails with the      |
-   |       | while the stall falls only after   |          | (17.1; Ports and Registers,      |                                  | arming removed (reads 2).          |
-   |       | R4, so a read performed at R5      |          | 8.7).                            |                                  |                                    |
-   |       | after a core reset alone returns 1 |          |                                  |                                  |                                    |
-   |       | or 2, not 0.                       |          |                                  |                                  |                                    |
+   | DR-32 | Nothing in 1.0 keeps the reset     | Minor    | One flop loaded from the         | reset run: STALL_CNT reads 0 at  | Passes: the reset run reads 0 at   |
+   |       | sequence's stall out of the count: |          | pipeline's reset flop is 1 from  | the first access after each      | the first access after the         |
+   |       | the counter resets with the        |          | after R4, and the retiming flop  | reset, a core reset alone        | power-up reset and after a reset   |
+   |       | register file and counts from R3,  |          | loads the stall ANDed with it    | included                         | of the core domain alone (bench    |
+   |       | while the stall falls only after   |          | (17.1; Ports and Registers,      |                                  | check of top run 16). The check    |
+   |       | R4, so a read performed at R5      |          | 8.7).                            |                                  | failed with the arming removed     |
+   |       | after a core reset alone returns 1 |          |                                  |                                  | (reads 2) on the bench of release  |
+   |       | or 2, not 0.                       |          |                                  |                                  | 1.1.                               |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
    | DR-33 | Extending a clock leaf shifts the  | Minor    | The new flops spread over the    | ECO sign-off hold at FF in every | Passes on the ECO: hold +11.4 ps   |
    |       | sinks already on it:               |          | four small core_clk leaves next  | mode; flat hold; the clocks      | at FF, flat hold +7.1 ps, clocks   |
