@@ -23,7 +23,7 @@ what was checked and what was found.
 DR-21 to DR-29 come from the closure of the layout on its final outline:
 hold margins, utilisation, clamps, chain ends and the chain trace, flat hold,
 the surviving mutants, a reset of one domain alone and the instance count.
-Section 3.6 gives why the two surviving mutants of DR-27 show at no port.
+Section 3.6 gives why the surviving mutants of DR-27 show at no port.
 
 DR-30 to DR-33 come from the review of the release 1.1 plan, which added
 STALL_CNT as an ECO on the routed 1.0 top. The review covered the
@@ -161,13 +161,13 @@ Bench runs are named as in the testbench.
    |       |                                    |          |                                  |                                  | VDD 2.07%, VDD_SW 2.15%, VSS       |
    |       |                                    |          |                                  |                                  | 2.24%, against 3%.                 |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
-   | DR-10 | A pipeline spread over two columns | Major    | One-way data flow, spine sized   | Wire count per boundary from the | Closed. Count: 1,452 wires at the  |
-   |       | sends slot data both ways across   |          | from the wire count at each      | netlist; zero global-route       | worst boundary, 79.7 um of spine.  |
-   |       | one boundary, about 1,650 wires    |          | boundary (1.3, 12.3)             | overflow in the spine            | The floorplan has 79.4 um, 0.3 um  |
-   |       | against about 1,460 tracks in 40   |          |                                  |                                  | short (12.2). Global route of the  |
+   | DR-10 | A pipeline spread over two columns | Major    | One-way data flow, spine sized   | Wire count per boundary from the | Closed. Count: 1,335 wires at the  |
+   |       | sends slot data both ways across   |          | from the wire count at each      | netlist; zero global-route       | worst boundary, 73.2 um of spine   |
+   |       | one boundary, about 1,650 wires    |          | boundary (1.3, 12.3)             | overflow in the spine            | needed; the floorplan has 79.7 um  |
+   |       | against about 1,460 tracks in 40   |          |                                  |                                  | (12.2, 12.3). Global route of the  |
    |       | um.                                |          |                                  |                                  | top: no overflow, in the spine or  |
-   |       |                                    |          |                                  |                                  | elsewhere (flow report of the      |
-   |       |                                    |          |                                  |                                  | layout of top run 07).             |
+   |       |                                    |          |                                  |                                  | elsewhere (flow reports of runs    |
+   |       |                                    |          |                                  |                                  | 16).                               |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
    | DR-11 | East free-count flop, clamp, 250   | Major    | Free count registered beside its | Flat timing from the free counts | Closed. workload gives 8.0         |
    |       | um of spine, subtract, compare,    |          | column, credit registers, commit | of ``u_tile3`` and ``u_tile7``;  | dispatches and 8.0 issues a cycle. |
@@ -254,9 +254,9 @@ Bench runs are named as in the testbench.
    |       | utilisation against 68%.           |          | scan_in (9, 13.2)                |                                  |                                    |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
    | DR-22 | The tile core sized for 68% at     | Major    | Core sized from the routed       | Floorplan check; utilisation     | Passes: 67.68% at the final DEF,   |
-   |       | placement grows to 73.0% at the    |          | growth over the synthesised      | script; sign-off die_area_um2    | tile 4,862.5 um2, die 81,401.3     |
+   |       | placement grows to 73.0% at the    |          | growth over the synthesised      | script; sign-off die_area_um2    | tile 4,862.5 um2, die 80,879.2     |
    |       | final DEF through the clock tree,  |          | area, 1.24 (12.1); floorplan     | goals at both levels             | um2, SIGNOFF PASS with the goals   |
-   |       | port buffers and repair, above the |          | check on the routed DEF, 68 +-   |                                  | (runs 12).                         |
+   |       | port buffers and repair, above the |          | check on the routed DEF, 68 +-   |                                  | at both levels (runs 16).          |
    |       | requirements' 68%.                 |          | 1.5%; die_area_um2 goals of      |                                  |                                    |
    |       |                                    |          | 4,950 um2 and 81,700 um2         |                                  |                                    |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
@@ -318,8 +318,8 @@ Bench runs are named as in the testbench.
    |       | the data of a read performed and   |          |                                  |                                  |                                    |
    |       | not yet acknowledged.              |          |                                  |                                  |                                    |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
-   | DR-29 | The requirements estimate about    | Minor    | The measured size is the planned | Instance script; pending list    | Closed: 223,321 placed cells       |
-   |       | 275,000 placed instances; at       |          | one, a reported figure and not a |                                  | (236,255 with taps), runs 12; no   |
+   | DR-29 | The requirements estimate about    | Minor    | The measured size is the planned | Instance script; pending list    | Closed: 220,874 placed cells       |
+   |       | 275,000 placed instances; at       |          | one, a reported figure and not a |                                  | (233,778 with taps), runs 16; no   |
    |       | QUEUE_ENTRIES 28, the top of its   |          | target (16)                      |                                  | pending row.                       |
    |       | range, with nothing padded, the    |          |                                  |                                  |                                    |
    |       | block measures 18% fewer.          |          |                                  |                                  |                                    |
@@ -470,9 +470,14 @@ Bench runs are named as in the testbench.
   into the FIFO in reset). The stricter test of DR-14 stays as a listed
   expected failure.
 
-3.6 DR-27 Surviving mutants 98 and 108
---------------------------------------
+3.6 DR-27 Surviving mutants
+---------------------------
 
+* Drawn: the mutant check of top run 16 leaves one survivor, mutant 98. The
+  draw of runs 12 also left mutant 108, the lost reset of ``iss_valid_q`` in
+  ``u_tile2``. The draw of runs 16 does not hold that change; its mutant 108
+  is a carry of the stall counter, which the stall_reset run catches. Both
+  changes that survived are checked below.
 * Checked, mutant 98: the reset of ``west_count_q`` in ``vagos_pwr_seq`` is
   lost (the assignment in the reset branch stuck at 0). The count is read
   only in WDRAIN and WSTART. Every entry into either is a state change, at
@@ -480,8 +485,8 @@ Bench runs are named as in the testbench.
   into the state, and RUN is left only by a state change. So in every
   reachable cycle in WDRAIN or WSTART the count equals the design's, from a
   start of zeros and after every reset, and no output differs.
-* Checked, mutant 108: the reset of ``iss_valid_q`` in ``u_tile2`` is lost,
-  so the flop loads the OR of the grant flops at every tile edge. It differs
+* Checked, mutant 108 of runs 12: the reset of ``iss_valid_q`` in
+  ``u_tile2`` is lost, so the flop loads the OR of the grant flops at every tile edge. It differs
   from the design only after a tile edge in reset that finds a grant flop
   set, and only until the next tile edge, since that reset edge clears the
   grant flops. In a core reset the tile's clock enable falls at A3 with its
@@ -515,19 +520,23 @@ Bench runs are named as in the testbench.
   only a reset does, which the clock_enable run applies.
 * Covered by: the power run, with a reset in RUN while every east queue
   issues each cycle, at three phases, the east issue ports checked at 0 for
-  465 to 469 cycles from A3 to the first op after the power-up, and one
-  ready op per east queue issued contention-free after it. The clock_enable
-  run, with the drain of q0 cleared, set again in WDRAIN and cleared again;
-  a q0-only op raced against the mask from C1 + 0 to C1 + 11 (placed up to
-  C1 + 1); and a reset with q0 in each of the 8 cycles of WDRAIN and q1 in
-  each of the 3 of WSTART, the held write performed again after 5 resets and
-  lost with 5, each followed by contention-free ops in q0 and q1 and the
-  race at C1 + 1. Hand-made copies of both mutants (98 as the count holding
-  through reset, 108 in ``u_tile2`` alone) pass all twelve runs. A WDRAIN
-  without its 8-cycle minimum fails the race, and the east check fails when
-  armed before A3. The mutant check on commit deb42e9 (lock, design, bench,
-  coverage and mutants, -j 4, 539 s): all 100% (30 of 30), control 90% (18
-  of 20), 98 and 108 survive; lines 99.114% (671 of 677) and branches
-  97.487% (194 of 199), the same uncovered points as before; bench 12 of 12.
-  The tile's check on the same commit and bench (208 s): mutants all 100%
-  (30 of 30), control 100% (20 of 20), lines and branches 100%.
+  378 to 380 cycles from A3 to the first op after the power-up (bench check
+  of top run 16), and one ready op per east queue issued contention-free
+  after it. The clock_enable run, with the drain of q0 cleared, set again in
+  WDRAIN and cleared again; a q0-only op raced against the mask from C1 + 0
+  to C1 + 11 (placed up to C1 + 1); and a reset with q0 in each of the 8
+  cycles of WDRAIN and q1 in each of the 3 of WSTART, ten resets in all. The
+  PWR_CTRL write, not acknowledged before 5 of the resets, is performed
+  after each of them; acknowledged before the other 5, it is lost with the
+  reset and not performed again (the run's sweep note, top run 16). Each
+  reset is followed by contention-free ops in q0 and q1 and the race at
+  C1 + 1. Hand-made copies of both changes (98 as the count holding
+  through reset, the ``iss_valid_q`` reset lost in ``u_tile2`` alone) pass
+  all twelve runs. A WDRAIN without its 8-cycle minimum fails the race, and
+  the east check fails when armed before A3.
+* Mutant check of top run 16: all 100% (30 of 30 caught; 29 equivalent; 23
+  set aside by rule, as it changes only scan mode, and redrawn), control
+  95% (19 of 20), 98 survives; 17, the lost reset of the request
+  synchroniser's first stage, is caught by the reset run. Coverage by the
+  design's own bench: lines 99.1% and branches 98.1%. The tile's check of tile
+  run 16: mutants all 100%, control 100%, lines and branches 100%.

@@ -1203,9 +1203,9 @@ Peak power is the workload run of the testbench, with all queues dispatching
 and issuing at full rate and every result tag toggling. Its activity is used
 from the first placement on.
 
-The routed tile shows 0.46% against its 0.5% (tile run 12), and the top
-1.46% against its 1.9% (top run 12). Summed per rail at 1.25 x peak: VDD
-2.16%, VDD_SW 2.12%, VSS 2.40%, against 3% (runs 12).
+The routed tile shows 0.46% against its 0.5% (tile run 16), and the top
+1.27% against its 1.9% (top run 16). Summed per rail at 1.25 x peak: VDD
+2.03%, VDD_SW 1.97%, VSS 2.16%, against 3% (runs 16).
 
 14.3 Bump lattice
 -----------------
@@ -1315,20 +1315,20 @@ given in the following table.
    +--------------------------------------+----------------------------------+--------------------------------------+
    | Tile, flow synthesis at 28 entries   | 16,404 cells                     | 3,504 flops, 28 clock gates          |
    +--------------------------------------+----------------------------------+--------------------------------------+
-   | Tile, placement at 28 entries        | 18,181 cells, 18,863 with taps   | Tile placement size report, runs 12  |
+   | Tile, placement at 28 entries        | 18,181 cells, 18,863 with taps   | Tile placement size report, runs 16  |
    +--------------------------------------+----------------------------------+--------------------------------------+
-   | Tile, routed at 28 entries           | 18,828 cells, 19,510 with taps   | Tile final size report, runs 12.     |
+   | Tile, routed at 28 entries           | 18,828 cells, 19,510 with taps   | Tile final size report, runs 16.     |
    |                                      |                                  | Routed over synthesised area 1.24,   |
    |                                      |                                  | the growth the floorplan uses.       |
    +--------------------------------------+----------------------------------+--------------------------------------+
-   | Top, flow synthesis                  | 49,805 cells and the eight tiles | Top synthesis report, runs 12        |
+   | Top, flow synthesis                  | 49,889 cells and the eight tiles | Top synthesis report, runs 16        |
    +--------------------------------------+----------------------------------+--------------------------------------+
-   | Top, placement                       | 70,935 cells, 78,413 with taps   | Top placement size report, runs 12   |
+   | Top, placement                       | 70,557 cells, 78,005 with taps   | Top placement size report, runs 16   |
    +--------------------------------------+----------------------------------+--------------------------------------+
-   | Top, routed                          | 72,697 cells, 80,175 with taps   | Top final size report, runs 12       |
+   | Top, routed                          | 70,250 cells, 77,698 with taps   | Top final size report, runs 16       |
    +--------------------------------------+----------------------------------+--------------------------------------+
-   | Whole block at 28 entries            | 181,037 synthesised; 216,383     | 8 x tile + top, runs 12. With taps   |
-   |                                      | placed; 223,321 routed           | 229,317 placed and 236,255 routed.   |
+   | Whole block at 28 entries            | 181,121 synthesised; 216,005     | 8 x tile + top, runs 16. With taps   |
+   |                                      | placed; 220,874 routed           | 228,909 placed and 233,778 routed.   |
    +--------------------------------------+----------------------------------+--------------------------------------+
    | Requirement                          | About 275,000 placed instances   | Requirements                         |
    +--------------------------------------+----------------------------------+--------------------------------------+
@@ -1345,7 +1345,7 @@ given in the following table.
   added to reach it and no function is cut.
 * The requirements give the size as an estimate. With ``QUEUE_ENTRIES`` at
   the top of its range and nothing padded, the planned size is the measured
-  one: 223,321 placed cells at the final DEFs (runs 12), 19% below the
+  one: 220,874 placed cells at the final DEFs (runs 16), 19.7% below the
   estimate. It is a reported figure, not a missed target (Design Review,
   DR-29).
 * Three scan chains a tile (section 11) hold the tile at any value of the
@@ -1400,8 +1400,9 @@ a stopped clock meets it. The checks are the following.
   regport, power, reset and power_literal runs. Any written value clears.
 * The stall_reset run holds one stall from its start, clears the count and
   reads it exactly past 2^8 and past 2^16 and once more after (263, 65,544
-  and 65,598). A carry into segment 1 or 2 that is lost, or a segment flag
-  stuck at 1, gives a read off the count. The run takes 67,589 cycles.
+  and 65,580 in the bench check of top run 16). A carry into segment 1 or 2
+  that is lost, or a segment flag stuck at 1, gives a read off the count.
+  The run takes 67,373 cycles.
 * STALL_CNT reads 0 at the first access after each reset, a reset of the
   core domain alone included.
 * The count goes on with the east group off.
