@@ -50,8 +50,8 @@ The block has three supply nets, given in the following table.
   net the UPF names as ``-isolation_signal``, active low at the clamps; the
   net's name is taken from the netlist by the script that writes the UPF,
   since synthesis renamed the RTL's ``clamp_iso``.
-* In the netlist of the build of runs 13 (commit 421d4d8), 27 of the 420
-  east outputs pass one to eight buffers on VDD, added by timing repair, before
+* In the netlist of the build of runs 16 (commit fe436c4), 35 of the 420
+  east outputs pass one to six buffers on VDD, added by timing repair, before
   their clamp (``vagos_disp.upf`` lists them). The inputs of these buffers
   float while VDD_SW is off. The power-down run shows no unknown past the
   clamps (section 9), but it does not model the current such a floating input
@@ -158,7 +158,7 @@ Registers, section 8.1).
 * Both clocks run during a reset of both domains. A reset of one domain
   alone stops the other domain's clock (section 4).
 
-The insertion delays of the build of runs 13 (commit 421d4d8) are given in
+The insertion delays of the build of runs 16 (commit fe436c4) are given in
 the following table. Each corner was timed in a session of its own, with the
 hand-off netlists of both levels linked flat and their SPEF, in mode
 ``func``. An arrival is taken midway between its early and late values
@@ -171,21 +171,21 @@ is the latest late arrival. The figures are ``clock_insertion.tsv`` of
    +----------+--------+-----------+-----------+----------------+-----------+-------------+
    | Clock    | Corner | Registers | Mean (ps) | Range (ps)     | Skew (ps) | Latest (ps) |
    +==========+========+===========+===========+================+===========+=============+
-   | core_clk | SS     | 36487     | 433.2     | 420.7 to 445.2 | 24.5      | 477.2       |
+   | core_clk | SS     | 36525     | 435.3     | 420.1 to 448.7 | 28.6      | 480.8       |
    +----------+--------+-----------+-----------+----------------+-----------+-------------+
-   | core_clk | TT     | 36487     | 327.8     | 317.4 to 339.0 | 21.6      | 363.0       |
+   | core_clk | TT     | 36525     | 329.9     | 318.2 to 341.6 | 23.4      | 365.7       |
    +----------+--------+-----------+-----------+----------------+-----------+-------------+
-   | core_clk | FF     | 36487     | 268.6     | 259.1 to 279.0 | 19.9      | 298.5       |
+   | core_clk | FF     | 36525     | 270.6     | 259.9 to 281.2 | 21.3      | 300.7       |
    +----------+--------+-----------+-----------+----------------+-----------+-------------+
-   | rp_clk   | SS     | 59        | 420.4     | 418.9 to 422.3 | 3.4       | 448.1       |
+   | rp_clk   | SS     | 61        | 423.1     | 419.9 to 423.9 | 4.0       | 449.8       |
    +----------+--------+-----------+-----------+----------------+-----------+-------------+
-   | rp_clk   | TT     | 59        | 312.6     | 311.1 to 314.4 | 3.3       | 333.4       |
+   | rp_clk   | TT     | 61        | 313.9     | 312.4 to 314.9 | 2.5       | 333.9       |
    +----------+--------+-----------+-----------+----------------+-----------+-------------+
-   | rp_clk   | FF     | 59        | 249.0     | 247.3 to 250.9 | 3.6       | 265.8       |
+   | rp_clk   | FF     | 61        | 249.3     | 248.2 to 250.5 | 2.2       | 265.3       |
    +----------+--------+-----------+-----------+----------------+-----------+-------------+
 
-* The latest ``core_clk`` arrival, 477.2 ps at SS, is within the 640 ps
-  limit, and the skew over all 36,487 registers, 24.5 ps at SS, within the
+* The latest ``core_clk`` arrival, 480.8 ps at SS, is within the 640 ps
+  limit, and the skew over all 36,525 registers, 28.6 ps at SS, within the
   120 ps limit (Specification, section 13.2).
 
 
@@ -227,12 +227,12 @@ is the latest late arrival. The figures are ``clock_insertion.tsv`` of
 The block's supply pins are its bump pads on M9. The bump map and its picture
 are written by ``make handoff`` from the bump file of the top's grid stage,
 which sign-off's IR analysis reads as well. The figures of this section are
-those of the build of runs 13 (commit 421d4d8): ``vagos_disp_bumps.csv`` and
+those of the build of runs 16 (commit fe436c4): ``vagos_disp_bumps.csv`` and
 ``tiles.tsv`` of ``make handoff``, printed by ``make handoff-figures``.
 
-* The bumps sit at 50 um pitch over the whole outline of 403.488 x
-  201.744 um: 8 columns (x = 26.5 to 376.5 um) and 4 rows (y = 26.0 to
-  176.0 um), 32 sites.
+* The bumps sit at 50 um pitch over the whole outline of 402.192 x
+  201.096 um: 8 columns (x = 26.0 to 376.0 um) and 4 rows (y = 25.5 to
+  175.5 um), 32 sites.
 * Each pad is 16 um square on M9, centred on its site. The LEF abstract gives
   each of the supply pins VDD, VDD_SW and VSS as its pads, one port a pad.
 * Power and ground alternate. Site (i, j), counted from the south-west, is a
@@ -248,13 +248,13 @@ those of the build of runs 13 (commit 421d4d8): ``vagos_disp_bumps.csv`` and
    +--------+------+---------------------------------------------------------------+
    | Net    | Pads | Bumps (centre x, y in um)                                     |
    +========+======+===============================================================+
-   | VDD    | 12   | B00 (26.5, 26.0), B02 (26.5, 126.0), B05 (76.5, 76.0),        |
-   |        |      | B07 (76.5, 176.0), B08 (126.5, 26.0), B10 (126.5, 126.0),     |
-   |        |      | B13 (176.5, 76.0), B15 (176.5, 176.0), B18 (226.5, 126.0),    |
-   |        |      | B21 (276.5, 76.0), B26 (326.5, 126.0), B29 (376.5, 76.0)      |
+   | VDD    | 12   | B00 (26.0, 25.5), B02 (26.0, 125.5), B05 (76.0, 75.5),        |
+   |        |      | B07 (76.0, 175.5), B08 (126.0, 25.5), B10 (126.0, 125.5),     |
+   |        |      | B13 (176.0, 75.5), B15 (176.0, 175.5), B18 (226.0, 125.5),    |
+   |        |      | B21 (276.0, 75.5), B26 (326.0, 125.5), B29 (376.0, 75.5)      |
    +--------+------+---------------------------------------------------------------+
-   | VDD_SW | 4    | B16 (226.5, 26.0) over q2, B23 (276.5, 176.0) over q6,        |
-   |        |      | B24 (326.5, 26.0) over q3, B31 (376.5, 176.0) over q7         |
+   | VDD_SW | 4    | B16 (226.0, 25.5) over q2, B23 (276.0, 175.5) over q6,        |
+   |        |      | B24 (326.0, 25.5) over q3, B31 (376.0, 175.5) over q7         |
    +--------+------+---------------------------------------------------------------+
    | VSS    | 16   | Every other site: B01, B03, B04, B06, B09, B11, B12, B14,     |
    |        |      | B17, B19, B20, B22, B25, B27, B28, B30                        |
@@ -265,8 +265,10 @@ those of the build of runs 13 (commit 421d4d8): ``vagos_disp_bumps.csv`` and
 
    Bump map of vagos_disp: pads by net over the tiles, west tiles on VDD (grey)
    and east tiles on VDD_SW (orange). Drawn by ``scripts/handoff/bump_picture.py``
-   from ``vagos_disp_bumps.csv`` of the build of runs 13 (commit 421d4d8);
-   ``make handoff-doc-picture`` draws it again into ``doc/images``.
+   from ``vagos_disp_bumps.csv`` of the build of runs 13 (commit 421d4d8),
+   which predates release 1.2: its outline is 403.488 x 201.744 um and its
+   lattice lies 0.5 um east and north of the one given above. ``make
+   handoff-doc-picture`` draws it again into ``doc/images``.
 
 
 6 Hand-off views
@@ -435,8 +437,8 @@ mode with the reference register written in, so that they source nothing.
   clock pin.
 * The constraints name one reference register a clock, the top register
   nearest that mean at every corner:
-  ``u_dispatch.u_xbar.head_q[725]$_DFF_P_/CLK`` for ``core_clk`` and
-  ``u_rp_front.wdata_q[9]$_DFFE_PP_/CLK`` for ``rp_clk``.
+  ``u_dispatch.u_fifo.match_class_high_o[25]$_DFF_P_/CLK`` for ``core_clk``
+  and ``u_rp_front.rdata_q[4]$_DFFE_PP_/CLK`` for ``rp_clk``.
 * A chip that times the block flat with the hand-off netlists and SPEF uses
   that register's arrival at each corner, as sign-off does. A chip that
   budgets its neighbours from the clock pin adds the latency of the following
@@ -448,20 +450,20 @@ mode with the reference register written in, so that they source nothing.
    | Clock    | Corner | Top registers' mean | Reference register      | Reference against mean   |
    |          |        | (ps)                | (ps)                    | (ps)                     |
    +==========+========+=====================+=========================+==========================+
-   | core_clk | SS     | 436.5               | 436.5                   | -0.0                     |
+   | core_clk | SS     | 439.5               | 439.5                   | +0.0                     |
    +----------+--------+---------------------+-------------------------+--------------------------+
-   | core_clk | TT     | 331.3               | 331.3                   | +0.0                     |
+   | core_clk | TT     | 335.2               | 335.2                   | -0.0                     |
    +----------+--------+---------------------+-------------------------+--------------------------+
-   | core_clk | FF     | 271.9               | 271.9                   | -0.0                     |
+   | core_clk | FF     | 276.3               | 276.3                   | +0.0                     |
    +----------+--------+---------------------+-------------------------+--------------------------+
-   | rp_clk   | SS     | 420.4               | 420.5                   | +0.0                     |
+   | rp_clk   | SS     | 423.1               | 423.2                   | +0.1                     |
    +----------+--------+---------------------+-------------------------+--------------------------+
-   | rp_clk   | TT     | 312.6               | 312.5                   | -0.1                     |
+   | rp_clk   | TT     | 313.9               | 313.8                   | -0.1                     |
    +----------+--------+---------------------+-------------------------+--------------------------+
-   | rp_clk   | FF     | 249.0               | 248.9                   | -0.1                     |
+   | rp_clk   | FF     | 249.3               | 249.2                   | -0.1                     |
    +----------+--------+---------------------+-------------------------+--------------------------+
 
-The figures are those of the build of runs 13 (commit 421d4d8),
+The figures are those of the build of runs 16 (commit fe436c4),
 ``clock_reference.tsv`` of ``make handoff``, from the same sessions as
 section 3. Each constraints file states them in its header.
 
