@@ -28,8 +28,9 @@ Section 3.6 gives why the surviving mutants of DR-27 show at no port.
 DR-30 to DR-33 come from the review of the release 1.1 plan, which added
 STALL_CNT as an ECO on the routed 1.0 top. The review covered the
 requirements, the whole plan and the released 1.0 files, and worked through
-ordinary operation, limits, mode changes and budgets. The counter is part of
-the top's RTL (Specification, section 17); DR-33 concerns the ECO alone.
+ordinary operation, limits, mode changes and budgets. Release 1.2
+supersedes release 1.1: the counter is part of the top's RTL (Specification,
+section 17), and DR-33 concerns the ECO alone.
 
 
 1 Severity and state
@@ -44,28 +45,31 @@ the top's RTL (Specification, section 17); DR-33 concerns the ECO alone.
 * A finding is closed when every test or run of its row has passed on the
   final design. The state column says what has passed so far.
 
-The following has been run, all by one ``make signoff`` on a clean checkout
-of commit 9f5dff6 (runs 12), and ``signoff run --release`` at both levels on
-the same build.
+The following has been run, all by one ``make signoff THREADS=8`` on a
+clean checkout of commit fe436c4, release 1.2 (runs 16). ``signoff run
+--release`` was not run on this build.
 
 * Testbench: its twelve runs pass on the RTL and on both netlists, in the
-  bench and gate simulation checks of top run 12. Coverage at the top:
-  lines 99.1% and branches 97.5%; mutants 100% of all drawn (30 of 30, one
-  equivalent) and 90% of control (18 of 20; 98 and 108 survive).
-* Tile: tile run 12 gives SIGNOFF PASS. Setup +32.4 ps at SS, hold +6.6 ps
-  at FF, IR drop 0.46% against the tile's 0.5% share, port skew 8.7 ps,
-  utilisation 67.68% at the final DEF.
-* Top: top run 12 gives SIGNOFF PASS in func, func_swoff and shift. Setup
-  +32.3 ps at SS, hold +11.0 ps at FF, worst drop 1.46% against the top's
-  1.9% share, port skew 15.8 ps, no router violation and no DRC marker.
-* Release bars: SIGNOFF PASS at both levels (28 and 31 checks passed).
-* IR drop summed over both levels per rail at 1.25 x peak: VDD 2.16%,
-  VDD_SW 2.12%, VSS 2.40%, against 3%.
+  bench and gate simulation checks of top run 16. Coverage at the top by the
+  design's own bench: lines 99.1% and branches 98.1%; mutants 100% of all
+  drawn (30 of 30, one equivalent, one set aside by rule) and 95% of control
+  (19 of 20; 98 survives).
+* Tile: tile run 16 gives SIGNOFF PASS (27 checks passed). Setup +32.4 ps at
+  SS, hold +6.6 ps at FF, IR drop 0.46% against the tile's 0.5% share, port
+  skew 8.7 ps, utilisation 67.68% at the final DEF.
+* Top: top run 16 gives SIGNOFF PASS in func, func_swoff and shift (30
+  checks passed). Setup +39.6 ps at SS, hold +10.0 ps at FF, worst drop
+  1.27% against the top's 1.9% share, port skew 19.4 ps, no router
+  violation and no DRC violation.
+* IR drop summed over both levels per rail at 1.25 x peak: VDD 2.03%,
+  VDD_SW 1.97%, VSS 2.16%, against 3%.
 * Flat timing of the top and its eight tiles, nine mode and corner sessions:
-  worst setup +28.7 ps (func, SS), worst hold +6.0 ps (func, FF).
-* Scan flush of all 32 chains, the four-state power-off run with every
-  ``scan_out`` checked, its merged-clamp bad input and the endpoint check,
-  all on the routed netlists: pass.
+  worst setup +28.7 ps (func and func_swoff, SS), worst hold +4.1 ps (func
+  and shift, FF); insertion 444.3 ps and skew 27.2 ps at SS.
+* Scan flush of all 32 chains on the routed netlists, with the iso flop at
+  1, at 0 and moving: pass, 0 misses. The four-state power-off run with
+  every ``scan_out`` checked: pass. Its merged-clamp bad input fails the
+  netlist step, as required. The endpoint check at both levels: pass.
 
 
 2 Findings
@@ -121,18 +125,20 @@ Bench runs are named as in the testbench.
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
    | DR-6  | West tile gates with the enable    | Major    | Every gate enable from a flop,   | clock_enable; the flow's         | Closed. clock_enable passes on the |
    |       | tied to 1: the flow times and      |          | ``scan_en`` free in the flow's   | unconstrained endpoints; flow    | RTL. The constrained check passes  |
-   |       | repairs nothing behind them, and   |          | SDC (6.6, 8.3, 10)               | and sign-off endpoints in        | at both levels (tile run 07; top   |
-   |       | sign-off, which times them, fails. |          |                                  | ``func``                         | run 07). scripts/endpoints.py on   |
+   |       | repairs nothing behind them, and   |          | SDC (6.6, 8.3, 10)               | and sign-off endpoints in        | at both levels (tile run 16; top   |
+   |       | sign-off, which times them, fails. |          |                                  | ``func``                         | run 16). scripts/endpoints.py on   |
    |       |                                    |          |                                  |                                  | the routed netlists of the same    |
    |       |                                    |          |                                  |                                  | build: the flow's SDC times every  |
    |       |                                    |          |                                  |                                  | register pin and output (tile      |
-   |       |                                    |          |                                  |                                  | 10,617; top, flat, 110,471), so    |
+   |       |                                    |          |                                  |                                  | 10,617; top, flat, 110,591), so    |
    |       |                                    |          |                                  |                                  | every endpoint that the func SDC   |
-   |       |                                    |          |                                  |                                  | times (7,113; 73,933) is timed in  |
+   |       |                                    |          |                                  |                                  | times (7,113; 74,013) is timed in  |
    |       |                                    |          |                                  |                                  | the flow too. With scan_en tied to |
    |       |                                    |          |                                  |                                  | 1 after the flow's SDC, the check  |
    |       |                                    |          |                                  |                                  | fails: 5,837 func-timed endpoints  |
-   |       |                                    |          |                                  |                                  | of the tile lose their check.      |
+   |       |                                    |          |                                  |                                  | of the tile lose their check       |
+   |       |                                    |          |                                  |                                  | (build of runs 07, which predates  |
+   |       |                                    |          |                                  |                                  | release 1.2).                      |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
    | DR-7  | Randomised east outputs in a       | Major    | Four-state netlist run, issue op | Four-state power-down simulation | Closed. The assertion passes in    |
    |       | two-state simulator make a leak    |          | zero while not valid (6.4; Ports | on the final netlist (west       | the twelve runs on the RTL. The    |
@@ -146,20 +152,20 @@ Bench runs are named as in the testbench.
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
    | DR-8  | At SS, 11 waves, the cut and the   | Major    | Grants registered after the last | workload latency figure; the     | Closed. workload: 6 cycles slot    |
    |       | fan-out to about 3,100 hold        |          | wave, cut in D4, stationary      | top's timing at SS through D2 to | register to entry written (limit   |
-   |       | selects take about 840 ps in D3.   |          | payload, waves 12 and 11 (2.1,   | D4                               | 7). Top run 07: setup +58.5 ps at  |
-   |       |                                    |          | 2.3, 3.1)                        |                                  | SS over every path, D2 to D4       |
-   |       |                                    |          |                                  |                                  | included; flat timing +22.5 ps at  |
-   |       |                                    |          |                                  |                                  | SS.                                |
+   |       | selects take about 840 ps in D3.   |          | payload, waves 12 and 11 (2.1,   | D4                               | 7, top run 16). Top run 16: setup  |
+   |       |                                    |          | 2.3, 3.1)                        |                                  | +39.6 ps at SS over every path, D2 |
+   |       |                                    |          |                                  |                                  | to D4 included; flat timing +28.7  |
+   |       |                                    |          |                                  |                                  | ps at SS in func (runs 16).        |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
    | DR-9  | The bumps of one rail sit 71 to    | Major    | Pad-footprint sources, wide M8   | Sign-off power and IR at both    | Closed. Static drop at the         |
    |       | 100 um apart. Point sources give   |          | and M9 straps, full via arrays,  | levels; own script summing the   | workload run's power, the peak:    |
-   |       | about 4% of drop and pad           |          | VDD_SW lattice parity, targets   | levels per rail at 1.25 x peak   | tile 0.34% (0.42% at 1.25 x; share |
-   |       | footprints about 2%, against 1.9%, |          | 1.6% and 0.4% (14)               |                                  | 0.5%, tile run 07), top 1.46%      |
-   |       | and the split has no margin.       |          |                                  |                                  | (1.83% at 1.25 x; share 1.9%, top  |
-   |       |                                    |          |                                  |                                  | run 07). Summed per rail by        |
+   |       | about 4% of drop and pad           |          | VDD_SW lattice parity, targets   | levels per rail at 1.25 x peak   | tile 0.46% (0.57% at 1.25 x; share |
+   |       | footprints about 2%, against 1.9%, |          | 1.6% and 0.4% (14)               |                                  | 0.5%, tile run 16), top 1.27%      |
+   |       | and the split has no margin.       |          |                                  |                                  | (1.59% at 1.25 x; share 1.9%, top  |
+   |       |                                    |          |                                  |                                  | run 16). Summed per rail by        |
    |       |                                    |          |                                  |                                  | scripts/budgets/ir.py at 1.25 x:   |
-   |       |                                    |          |                                  |                                  | VDD 2.07%, VDD_SW 2.15%, VSS       |
-   |       |                                    |          |                                  |                                  | 2.24%, against 3%.                 |
+   |       |                                    |          |                                  |                                  | VDD 2.03%, VDD_SW 1.97%, VSS       |
+   |       |                                    |          |                                  |                                  | 2.16%, against 3% (runs 16).       |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
    | DR-10 | A pipeline spread over two columns | Major    | One-way data flow, spine sized   | Wire count per boundary from the | Closed. Count: 1,335 wires at the  |
    |       | sends slot data both ways across   |          | from the wire count at each      | netlist; zero global-route       | worst boundary, 73.2 um of spine   |
@@ -170,19 +176,20 @@ Bench runs are named as in the testbench.
    |       |                                    |          |                                  |                                  | 16).                               |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
    | DR-11 | East free-count flop, clamp, 250   | Major    | Free count registered beside its | Flat timing from the free counts | Closed. workload gives 8.0         |
-   |       | um of spine, subtract, compare,    |          | column, credit registers, commit | of ``u_tile3`` and ``u_tile7``;  | dispatches and 8.0 issues a cycle. |
-   |       | rank and request take about 950 ps |          | delay line (4.1)                 | workload at 8.0 dispatches a     | Flat timing at SS: free count of   |
-   |       | in D1.                             |          |                                  | cycle                            | u_tile7 to the credit registers    |
-   |       |                                    |          |                                  |                                  | +132.0 ps, of u_tile3 +164.2 ps.   |
+   |       | um of spine, subtract, compare,    |          | column, credit registers, commit | of ``u_tile3`` and ``u_tile7``;  | dispatches and 8.0 issues a cycle  |
+   |       | rank and request take about 950 ps |          | delay line (4.1)                 | workload at 8.0 dispatches a     | (top run 16). Flat timing at SS in |
+   |       | in D1.                             |          |                                  | cycle                            | func: free count of u_tile7 to the |
+   |       |                                    |          |                                  |                                  | credit registers +122.4 ps, of     |
+   |       |                                    |          |                                  |                                  | u_tile3 +118.8 ps (runs 16).       |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
-   | DR-12 | A tree within 120 ps of skew can   | Major    | Port registers within 30 ps of   | Sign-off clocks check and port   | Closed. Tile: port skew 6.9 ps,    |
-   |       | put D0 at +60 ps and E0 at −60 ps. |          | the mean at SS and FF, mirrored  | skew at both levels; flat script | clocks check passes (tile run 07). |
-   |       | In the tile, gated entries arrive  |          | branches, tile tree balanced     | of port register latency         | Top run 07: port skew 22.9 ps,     |
+   | DR-12 | A tree within 120 ps of skew can   | Major    | Port registers within 30 ps of   | Sign-off clocks check and port   | Closed. Tile: port skew 8.7 ps,    |
+   |       | put D0 at +60 ps and E0 at −60 ps. |          | the mean at SS and FF, mirrored  | skew at both levels; flat script | clocks check passes (tile run 16). |
+   |       | In the tile, gated entries arrive  |          | branches, tile tree balanced     | of port register latency         | Top run 16: port skew 19.4 ps,     |
    |       | 40 to 60 ps after the ungated port |          | across the entry gates (13)      |                                  | clocks check passes. Flat at SS:   |
-   |       | registers.                         |          |                                  |                                  | insertion 453.1 ps (limit 640),    |
-   |       |                                    |          |                                  |                                  | skew 35.7 ps (limit 120), port     |
-   |       |                                    |          |                                  |                                  | registers within 18.8 ps of the    |
-   |       |                                    |          |                                  |                                  | mean.                              |
+   |       | registers.                         |          |                                  |                                  | insertion 444.3 ps (limit 640),    |
+   |       |                                    |          |                                  |                                  | skew 27.2 ps (limit 120), port     |
+   |       |                                    |          |                                  |                                  | registers within 13.8 ps of the    |
+   |       |                                    |          |                                  |                                  | mean (runs 16).                    |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
    | DR-13 | Tags arriving while a slot is      | Critical | Ready-bit rule by transfer cycle | inflight (tags at every offset,  | Passes on the RTL                  |
    |       | stalled at the input are caught by |          | (5.2; Ports and Registers, 5.3)  | also while the slot is stalled   |                                    |
@@ -246,9 +253,9 @@ Bench runs are named as in the testbench.
    |       |                                    |          |                                  |                                  | review, 3.5).                      |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
    | DR-21 | A hold margin of 10 ps on every    | Major    | Margin 5 ps on register paths,   | Tile sign-off; flat timing at FF | Passes: 342 hold buffers a tile;   |
-   |       | tile path, set for the 4 to 6 ps   |          | which read the same flat as      | in func, func_swoff and shift;   | tile hold +6.6 ps (tile run 12);   |
-   |       | by which flat timing differs from  |          | alone; minimum input budgets     | runs 10 record                   | flat hold +6.0 ps (func, FF) (runs |
-   |       | the tile alone, gives 1,434 hold   |          | from the top's flat arrival at   |                                  | 12).                               |
+   |       | tile path, set for the 4 to 6 ps   |          | which read the same flat as      | in func, func_swoff and shift;   | tile hold +6.6 ps (tile run 16);   |
+   |       | by which flat timing differs from  |          | alone; minimum input budgets     | runs 10 record                   | flat hold +4.1 ps (func and shift, |
+   |       | the tile alone, gives 1,434 hold   |          | from the top's flat arrival at   |                                  | FF) (runs 16).                     |
    |       | buffers a tile (864 on shift       |          | FF: 55 ps on the write ports,    |                                  |                                    |
    |       | paths) and 73.0% routed            |          | 130 ps on the tags, -10 ps on    |                                  |                                    |
    |       | utilisation against 68%.           |          | scan_in (9, 13.2)                |                                  |                                    |
@@ -263,40 +270,43 @@ Bench runs are named as in the testbench.
    | DR-23 | Synthesis merges a clamp into an   | Major    | Each clamp an instantiated kit   | Power-off netlist step, one      | Passes: 420 clamps of their own,   |
    |       | AND3 and splits clamp controls     |          | AND2, which synthesis keeps;     | clamp cell a switched output and | one always-on control; the merged  |
    |       | into buffered copies, so a         |          | from placement on, after         | an always-on control;            | copy fails the netlist step (runs  |
-   |       | switched-tile output no longer     |          | buffer_ports, the clamp and its  | power-off-merged fails on one    | 12).                               |
+   |       | switched-tile output no longer     |          | buffer_ports, the clamp and its  | power-off-merged fails on one    | 16).                               |
    |       | passes a clamp of its own.         |          | data net from the tile are       | merged clamp                     |                                    |
    |       |                                    |          | dont_touch (8.4)                 |                                  |                                    |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
    | DR-24 | Top chains 24 to 28 end on FIFO    | Major    | Every chain ends on the flop     | Power-off run, every scan_out    | Passes: every scan_out known in    |
    |       | slot flops without reset, so       |          | with reset nearest its scan_out  | checked in every phase after the | every phase after the first reset; |
    |       | scan_out[24..28] are unknown from  |          | pin (11); scan_out defined after | first reset; scan flush          | flush of 32 chains, 0 misses (runs |
-   |       | reset into traffic while the east  |          | reset in func and func_swoff     |                                  | 12).                               |
+   |       | reset into traffic while the east  |          | reset in func and func_swoff     |                                  | 16).                               |
    |       | tiles are off; scan_out is a block |          | (Ports and Registers, 10.3)      |                                  |                                    |
    |       | output.                            |          |                                  |                                  |                                    |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
    | DR-25 | The chain trace takes only INV     | Major    | Trace classes cells by their     | Scan flush of all 32 chains; its | Passes: flush of 32 chains by      |
-   |       | cells as inverters and misses tile |          | Liberty function, and an         | two bad inputs (unclassed cell   | Liberty class, 0 misses (runs 12); |
-   |       | chain 2 through a CKINVDCx20 that  |          | unclassed cell fails it; CKINVDC | fails, CKINVDC pair passes)      | both bad inputs seen.              |
-   |       | repair put on it.                  |          | cells barred from data paths in  |                                  |                                    |
+   |       | cells as inverters and misses tile |          | Liberty function, and an         | two bad inputs (unclassed cell   | Liberty class, 0 misses (runs 16); |
+   |       | chain 2 through a CKINVDCx20 that  |          | unclassed cell fails it; CKINVDC | fails, CKINVDC pair passes)      | both bad inputs seen on an earlier |
+   |       | repair put on it.                  |          | cells barred from data paths in  |                                  | build.                             |
    |       |                                    |          | the flow (13.2)                  |                                  |                                    |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
-   | DR-26 | Flat hold is +0.2 ps (-0.5 ps on   | Major    | Top ECO stage at FF in func and  | Flat timing, nine mode and       | Passes: flat hold +6.0 ps func FF, |
-   |       | the trial outline) on disp_slot_i  |          | shift: one BUFx2 at each end     | corner sessions; top sign-off    | +7.3 ps func_swoff and shift FF;   |
-   |       | into u_dispatch.u_fifo.slot_q,     |          | under 10 ps on paths from input  | hold                             | top hold +11.0 ps (top run 12).    |
-   |       | where the top's own view shows 6   |          | ports and under 3 ps on register |                                  |                                    |
+   | DR-26 | Flat hold is +0.2 ps (-0.5 ps on   | Major    | Top ECO stage at FF in func and  | Flat timing, nine mode and       | Passes: flat hold +4.1 ps in func  |
+   |       | the trial outline) on disp_slot_i  |          | shift: one BUFx2 at each end     | corner sessions; top sign-off    | and shift at FF, +7.3 ps in        |
+   |       | into u_dispatch.u_fifo.slot_q,     |          | under 10 ps on paths from input  | hold                             | func_swoff at FF; top hold +10.0   |
+   |       | where the top's own view shows 6   |          | ports and under 3 ps on register |                                  | ps (top run 16).                   |
    |       | ps: the view counts port budgets   |          | paths (13.2)                     |                                  |                                    |
    |       | from the top's registers' mean     |          |                                  |                                  |                                    |
    |       | arrival, 7.1 ps from the flat      |          |                                  |                                  |                                    |
    |       | reference.                         |          |                                  |                                  |                                    |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
-   | DR-27 | Three drawn mutants survive at the | Minor    | None: design and draw unchanged. | Sign-off mutant check at the     | Open: mutant check on commit       |
-   |       | top: a lost reset of the request   |          | No input sequence at the ports   | top; power run (reset in RUN     | deb42e9 passes, all 100% (30 of    |
-   |       | synchroniser's first stage, a lost |          | with ``scan_en`` at 0 tells 98   | with every east queue issuing);  | 30), control 90% (18 of 20), in    |
-   |       | clear of a west drain counter, a   |          | or 108 apart (this review, 3.6). | clock_enable run (repeated       | 539 s; 98 and 108 survive, listed  |
-   |       | lost reset of an east tile's issue |          | The bench does not reach inside  | drain, mask race, reset in       | with the tests tried (3.6).        |
-   |       | valid flop.                        |          | dut, so the off tiles get no     | WDRAIN and WSTART)               | Coverage as before: lines 99.114%, |
-   |       |                                    |          | deposited state; the power run   |                                  | branches 97.487%. Mutant 17 caught |
-   |       |                                    |          | stops them with grants set.      |                                  | since the register port change.    |
+   | DR-27 | Three drawn mutants survive at the | Minor    | None: design and draw unchanged. | Sign-off mutant check at the     | Open: the mutant check of top run  |
+   |       | top: a lost reset of the request   |          | No input sequence at the ports   | top; power run (reset in RUN     | 16 passes, all 100% (30 of 30),    |
+   |       | synchroniser's first stage, a lost |          | with ``scan_en`` at 0 tells 98   | with every east queue issuing);  | control 95% (19 of 20); 98         |
+   |       | clear of a west drain counter, a   |          | or 108 apart (this review, 3.6). | clock_enable run (repeated       | survives, listed with the tests    |
+   |       | lost reset of an east tile's issue |          | The bench does not reach inside  | drain, mask race, reset in       | tried (3.6). 108 of runs 12 is not |
+   |       | valid flop.                        |          | dut, so the off tiles get no     | WDRAIN and WSTART)               | in the draw of runs 16; its        |
+   |       |                                    |          | deposited state; the power run   |                                  | hand-made copy passes the bench    |
+   |       |                                    |          | stops them with grants set.      |                                  | (3.6). Coverage: lines 99.1%,      |
+   |       |                                    |          |                                  |                                  | branches 98.1% (top run 16).       |
+   |       |                                    |          |                                  |                                  | Mutant 17 is caught by the reset   |
+   |       |                                    |          |                                  |                                  | run.                               |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
    | DR-28 | A reset meets the register port's  | Critical | A round trip starts only while   | reset run, each domain alone in  | Closed. The reset run tests each   |
    |       | handshake. After a reset of the    |          | the request flop and the         | traffic with an access in the    | outcome of Ports and Registers,    |
@@ -336,12 +346,12 @@ Bench runs are named as in the testbench.
    |       |                                    |          |                                  |                                  | equivalence concerned release 1.1, |
    |       |                                    |          |                                  |                                  | which release 1.2 supersedes.      |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
-   | DR-31 | A retiming flop beside the west    | Minor    | The stall crosses flop to flop   | ECO sign-off setup at SS in      | Passes: ECO setup +31.9 ps at SS,  |
-   |       | stall flop does not shorten the    |          | to a retiming flop beside the    | every mode; flat timing          | flat setup +28.7 ps (ECO run 14).  |
-   |       | long stage: the same wire and the  |          | counter, which loads the stall   |                                  | A plain 32-bit count missed setup  |
-   |       | same enable logic follow it into   |          | AND the armed flop; the count is |                                  | by 299 ps at placement (17.1).     |
-   |       | 32 counter flops, and the slack    |          | four 8-bit segments with all-    |                                  |                                    |
-   |       | moves by one clock-to-output.      |          | ones flags, so no path runs      |                                  |                                    |
+   | DR-31 | A retiming flop beside the west    | Minor    | The stall crosses flop to flop   | ECO sign-off setup at SS in      | Passes: top setup +39.6 ps at SS   |
+   |       | stall flop does not shorten the    |          | to a retiming flop beside the    | every mode; flat timing          | in every mode (top run 16), flat   |
+   |       | long stage: the same wire and the  |          | counter, which loads the stall   |                                  | setup +28.7 ps (runs 16). In the   |
+   |       | same enable logic follow it into   |          | AND the armed flop; the count is |                                  | release 1.1 ECO, a plain 32-bit    |
+   |       | 32 counter flops, and the slack    |          | four 8-bit segments with all-    |                                  | count missed setup by 299 ps at    |
+   |       | moves by one clock-to-output.      |          | ones flags, so no path runs      |                                  | placement.                         |
    |       |                                    |          | through 32 bits (17.1).          |                                  |                                    |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
    | DR-32 | Nothing in 1.0 keeps the reset     | Minor    | One flop loaded from the         | reset run: STALL_CNT reads 0 at  | Passes: the reset run reads 0 at   |
@@ -353,15 +363,18 @@ Bench runs are named as in the testbench.
    |       | after a core reset alone returns 1 |          |                                  |                                  | (reads 2) on the bench of release  |
    |       | or 2, not 0.                       |          |                                  |                                  | 1.1.                               |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
-   | DR-33 | Extending a clock leaf shifts the  | Minor    | The new flops spread over the    | ECO sign-off hold at FF in every | Passes on the ECO: hold +11.4 ps   |
-   |       | sinks already on it:               |          | four small core_clk leaves next  | mode; flat hold; the clocks      | at FF, flat hold +7.1 ps, clocks   |
-   |       | u_regs.rdata_q[4] sits on a BUFx8  |          | to the register file, at most 12 | check's port-register window     | check (ECO run 14); touched ends'  |
-   |       | leaf with 4 sinks (2.6 fF) on the  |          | on each; every data net of a     |                                  | hold +21.8 ps in the flow. With    |
-   |       | top's worst hold path (+11.0 ps,   |          | sink of a leaf that gains a load |                                  | the counter in the top's RTL, its  |
-   |       | shift, FF); 32 more sinks take it  |          | counts as touched and is timed   |                                  | flops are in the clock tree when   |
-   |       | to about 25 fF and about 8 ps      |          | and repaired.                    |                                  | it is built, and no leaf gains a   |
-   |       | later at FF, which a repair of new |          |                                  |                                  | load after it.                     |
-   |       | nets alone would skip.             |          |                                  |                                  |                                    |
+   | DR-33 | Extending a clock leaf shifts the  | Minor    | The new flops spread over the    | ECO sign-off hold at FF in every | Concerns the ECO of release 1.1,   |
+   |       | sinks already on it:               |          | four small core_clk leaves next  | mode; flat hold; the clocks      | which release 1.2 supersedes;      |
+   |       | u_regs.rdata_q[4] sits on a BUFx8  |          | to the register file, at most 12 | check's port-register window     | there it passed with hold +11.4 ps |
+   |       | leaf with 4 sinks (2.6 fF) on the  |          | on each; every data net of a     |                                  | at FF, flat hold +7.1 ps and the   |
+   |       | top's worst hold path (+11.0 ps,   |          | sink of a leaf that gains a load |                                  | clocks check (ECO run 14). In      |
+   |       | shift, FF); 32 more sinks take it  |          | counts as touched and is timed   |                                  | release 1.2 the counter is in the  |
+   |       | to about 25 fF and about 8 ps      |          | and repaired.                    |                                  | top's RTL, its flops are in the    |
+   |       | later at FF, which a repair of new |          |                                  |                                  | clock tree when it is built, and   |
+   |       | nets alone would skip.             |          |                                  |                                  | no leaf gains a load after it: top |
+   |       |                                    |          |                                  |                                  | hold +10.0 ps at FF in every mode, |
+   |       |                                    |          |                                  |                                  | clocks check passes (top run 16),  |
+   |       |                                    |          |                                  |                                  | flat hold +4.1 ps (runs 16).       |
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
 
 
@@ -378,13 +391,13 @@ Bench runs are named as in the testbench.
 * Checked: the chain map 3q + j, the 32 ``scan_in`` and ``scan_out`` pins of
   the top, the three clamps on the chain outputs of each east tile, and the
   top's eight chains, each in one clock and one power domain.
-* Found: no failing case. The floorplan and scan check of CI passes on the
-  placed tile (3 chains of 1,168 flops) and on the placed top (8 chains,
-  longest 1,208 flops, 8,506 scan flops each on one chain).
+* Found: no failing case. The placed tile holds 3 chains of 1,168 flops and
+  the placed top 8 chains, longest 1,213 flops, 8,546 scan flops each on one
+  chain (placement scan reports of runs 16).
 * Covered by: the scan flush of DR-5, which shifts 0011 and a walking 1
   through every chain of the routed netlists and finds each length equal to
-  the flow's chain order (1,168 flops a tile chain, 55 to 1,208 at the
-  top).
+  the flow's chain order (1,168 flops a tile chain, 57 to 1,213 at the top;
+  runs 16).
 
 3.2 DR-17 Crossbar head register and second tag compare
 -------------------------------------------------------

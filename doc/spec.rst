@@ -185,12 +185,12 @@ FIFO's done bits do not fit in D3 together.
 The measured slack so far is the following.
 
 * The routed tile meets setup at SS with +32.4 ps and hold at FF with
-  +6.6 ps (tile run 12, SIGNOFF PASS).
-* The routed top meets setup at SS with +32.3 ps and hold at FF with
-  +11.0 ps (top run 12, SIGNOFF PASS, every mode).
+  +6.6 ps (tile run 16, SIGNOFF PASS).
+* The routed top meets setup at SS with +39.6 ps and hold at FF with
+  +10.0 ps (top run 16, SIGNOFF PASS, every mode).
 * Flat, the top with its eight tiles: worst setup +28.7 ps (func, SS) and
-  worst hold +6.0 ps (func, FF), over nine mode and corner sessions
-  (runs 12).
+  worst hold +4.1 ps (func and shift, FF), over nine mode and corner
+  sessions (runs 16).
 
 
 3 Dispatch FIFO and matcher
@@ -791,8 +791,8 @@ Every tile port except ``clk`` is driven by BUFx2_ASAP7_75t_R and loaded with
 5 fF, and ``clk`` by BUFx8_ASAP7_75t_R, as at the top.
 
 The minimum budgets come from flat timing of the top with its eight tiles at
-FF (build of runs 07, u_tile0, every end within 200 ps of hold slack), less a
-margin of at least 15 ps for a new top layout:
+FF (build of runs 07, which predates release 1.2; u_tile0, every end within
+200 ps of hold slack), less a margin of at least 15 ps for a new top layout:
 
 * Register-to-register ends inside the tile read the same hold slack flat as
   alone, within 0.02 ps. The tile's hold margin (5 ps in the flow) therefore
@@ -1127,9 +1127,9 @@ The clock budgets are given in the following table.
 * The top's port budgets count from the mean register arrival. The top's own
   view, with the tiles as timing models, takes that mean over the top's
   registers; flat timing takes it over every register, the tiles' included.
-  At FF the flat reference stands 7.1 ps earlier (build of runs 07, ``func``:
-  a ``u_tile1`` register at 250.7 ps against ``u_dispatch.u_xbar.head_q`` at
-  257.8 ps), so paths from the top's input ports lose 7.1 ps of hold flat.
+  At FF the flat mean stands 5.7 ps before the top's (266.1 ps against
+  271.8 ps, top flat clock report of runs 16), so paths from the top's input
+  ports lose about that much hold flat.
 * The top's ECO stage therefore holds every path from an input port to 10 ps
   of hold slack at FF, in ``func`` and in ``shift``, with one BUFx2 at the
   end, and register paths to 3 ps. An end keeps its path when its setup slack
