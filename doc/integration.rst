@@ -417,8 +417,8 @@ The block relies on the following from its neighbours and the chip.
   counted as section 8 gives them.
 * No input is driven faster than through BUFx2_ASAP7_75t_R with its wire,
   and no input changes earlier than its minimum budget after the edge: with
-  the inputs' driving cell taken away, hold into the dispatch FIFO keeps
-  only 1.2 ps at FF (section 8.2).
+  the inputs' driving cell taken away, hold into the dispatch FIFO misses by
+  1.1 ps at FF (section 8.2).
 
 
 8 Port budgets by mode
@@ -534,12 +534,13 @@ except the clocks is driven by BUFx2_ASAP7_75t_R and every output loaded with
 * The table is printed by ``make handoff-figures`` from the three files.
 * The minimum budget of 0 ps on ``disp_slot_i`` leaves the least hold margin.
   In the session that writes the FF model, whose constraints have no driving
-  cell on the inputs, hold from ``disp_slot_i[307]`` into the dispatch FIFO
-  (``u_dispatch.u_fifo.slot_q[1843]``) keeps 1.2 ps at FF in the layout
-  tool's timer, and the next two ends 1.7 and 1.8 ps (``work/liberty_FF.log``
-  of ``make handoff``, the build of runs 13, commit 421d4d8). The chip
-  therefore drives the dispatch inputs through no less delay than a
-  BUFx2_ASAP7_75t_R gives (section 7).
+  cell on the inputs, hold from ``disp_slot_i[290]`` into the dispatch FIFO
+  (``u_dispatch.u_fifo.slot_q[1826]``) misses by 1.1 ps at FF in the layout
+  tool's timer, and the next two ends by 0.8 ps each (``work/liberty_FF.log``
+  of ``make handoff``, the build of runs 16, commit fe436c4). With the
+  driving cell of the sign-off constraints the top's hold at FF is +10.0 ps
+  (top run 16). The chip therefore drives the dispatch inputs through no
+  less delay than a BUFx2_ASAP7_75t_R gives (section 7).
 
 
 9 What was run on the views
