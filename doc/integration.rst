@@ -352,8 +352,8 @@ following table.
 Each view is read back once as the chip reads it, in the sessions of the
 following table. A view that is missing, a read that fails or a check that
 fails ends ``make handoff`` with an error; ``handoff.tsv`` gives each view's
-result. The counts in the table are those of the build of runs 13 (commit
-421d4d8), from ``readback/*.tsv``.
+result. The counts in the table are those of the build of runs 16 (commit
+fe436c4), from ``readback/*.tsv``.
 
 .. table:: Read-back sessions
 
@@ -361,7 +361,7 @@ result. The counts in the table are those of the build of runs 13 (commit
    | Session                       | Reads and checks                                              | Views                       |
    +===============================+===============================================================+=============================+
    | Layout tool, one mode and     | Kit and tile LEF, Liberty of the corner, the top netlist      | ``vagos_disp.v``, SPEF of   |
-   | corner a session: ``func`` at | linked (72,705 instances, 8 tiles), the top's SPEF, the       | the top, the three SDC,     |
+   | corner a session: ``func`` at | linked (70,258 instances, 8 tiles), the top's SPEF, the       | the top, the three SDC,     |
    | SS, ``func_swoff`` at TT,     | mode's SDC, the UPF: domains, PD_SW's elements, the isolation | UPF                         |
    | ``shift`` at FF               | strategy and its control net in the netlist                   |                             |
    +-------------------------------+---------------------------------------------------------------+-----------------------------+
@@ -494,7 +494,7 @@ except the clocks is driven by BUFx2_ASAP7_75t_R and every output loaded with
    +-----------------------------------------------+-----+----------+-----------+-----------------+-----------+
    | ``rp_ack_o``, ``rp_rdata_o``                  | out | rp_clk   | 0 / 2000  | 0 / 2000        | 0 / 2000  |
    +-----------------------------------------------+-----+----------+-----------+-----------------+-----------+
-   | ``scan_en``                                   | in  | core_clk | 0 / 300   | 0 / 300         | 0 / 300   |
+   | ``scan_en``                                   | in  | core_clk | 0 / 300   | 0 / 300         | 0 / 2000  |
    |                                               |     |          | (held 0)  | (held 0)        | (free)    |
    +-----------------------------------------------+-----+----------+-----------+-----------------+-----------+
    | ``test_mode``                                 | in  | core_clk | 0 / 300   | 0 / 300         | 0 / 300   |
@@ -546,13 +546,13 @@ except the clocks is driven by BUFx2_ASAP7_75t_R and every output loaded with
 9 What was run on the views
 ===========================
 
-The views of the build of runs 13 were built and read back by one run of
-``make handoff THREADS=8`` from an empty ``build/handoff``, on a clean
-checkout of commit 421d4d8, which took 6 min. The layout databases are those
-of ``make signoff`` on a clean checkout of commit 83b5230 (runs 13); the
-commits between change the hand-off scripts only. Its figures are in
-``handoff.tsv`` and ``readback/*.tsv`` and are printed by
-``make handoff-figures``.
+The views of the build of runs 16 were built and read back by ``make
+handoff``, the last part of ``make signoff THREADS=8`` on a clean checkout of
+commit fe436c4, from an empty ``build/handoff``; it took 7 min. The views
+name their build as that of commit fe436c4 with uncommitted changes: the
+one file changed in the checkout is ``runs/signoff.csv``, which sign-off's
+``--record`` writes. The figures are in ``handoff.tsv`` and
+``readback/*.tsv`` and are printed by ``make handoff-figures``.
 
 9.1 Run
 -------
@@ -560,22 +560,23 @@ commits between change the hand-off scripts only. Its figures are in
 * Every view was written and read back, and every read-back check passed:
   23 views, none failed.
 * Stand-alone SDC in sign-off's timer, worst slack against sign-off's run of
-  the same mode and corner: ``func`` at SS, setup 31.9 ps (sign-off
-  32.3 ps) and hold 39.2 ps (39.7 ps); ``func_swoff`` at TT, setup 165.1 ps
-  (165.2 ps) and hold 25.1 ps (25.1 ps); ``shift`` at FF, setup 464.5 ps
-  (464.5 ps) and hold 10.9 ps (11.0 ps).
+  the same mode and corner: ``func`` at SS, setup 39.6 ps (sign-off
+  39.6 ps) and hold 31.9 ps (31.9 ps); ``func_swoff`` at TT, setup 171.6 ps
+  (171.7 ps) and hold 18.5 ps (18.7 ps); ``shift`` at FF, setup 439.3 ps
+  (439.3 ps) and hold 10.0 ps (10.0 ps).
 * Power-down run on the hand-off netlists (``make power-off-sim``): PASSED
-  in every phase, 105 s, 3.8 GB. No unknown value reached an always-on flop
+  in every phase, 102 s, 3.9 GB. No unknown value reached an always-on flop
   or an output while VDD_SW was off, across a reset while off, or after
   power-up.
 * The same run with every clamp tied to pass (``make power-off-defeated``,
   shortened as in vagos-disp Power-Off Simulation on Netlist, section 6):
-  FAILED in 7 phases, as required, with unknown values at 5,227 always-on
-  flops and 815 output bits in the first phase off; 78 s.
+  FAILED in 7 phases, as required, with unknown values at 5,044 always-on
+  flops and 816 output bits in the first phase off; 66 s.
 * Checks of the hand-off scripts on bad inputs (``make handoff-test``): a bump
   filed under the wrong net, an exception without its reason and a helper
   variable left in an SDC each fail their script; a missing view fails the
-  table.
+  table. ``make signoff`` does not run them, and they were not run on the
+  views of runs 16.
 
 9.2 Not run
 -----------
@@ -587,9 +588,9 @@ commits between change the hand-off scripts only. Its figures are in
   but a chip router that treats such an overlap as blocked was not tried.
 * The timing models were not compared with flat timing of the block, and the
   SDC was read in the project's two timers only. The layout tool's own timer
-  reads the same files with 31.9 ps of setup slack in ``func`` at SS
-  (``readback/top_func.tsv``), against sign-off's 32.3 ps; the figures
-  compared with sign-off are those of sign-off's timer.
+  reads the same files, with the tile's Liberty model, with 24.2 ps of setup
+  slack in ``func`` at SS (``readback/top_func.tsv``), against sign-off's
+  39.6 ps; the figures compared with sign-off are those of sign-off's timer.
 * The UPF was read by the layout tool only. No power-aware simulation reads
   it: the power-down run forces the east tiles unknown from the bench, and
   does not model the current drawn by the buffers whose inputs float while
@@ -614,7 +615,7 @@ Specification, section 17). For the chip it means the following.
   The budgets and the clock latency they assume (section 8) do not depend on
   it.
 * Its 38 flops are scan flops on the top's ``core_clk`` chains (24 to 30).
-* The hand-off figures of these notes are those of the build of runs 13
-  (commit 421d4d8), whose RTL held neither the counter nor the present
-  register port front end (Ports and Registers, sections 8.2 and 10.5). No
-  hand-off of the present RTL is recorded.
+* The hand-off figures of these notes are those of the build of runs 16
+  (commit fe436c4), whose RTL holds the counter and the present register
+  port front end (Ports and Registers, sections 8.2 and 10.5). The bump
+  picture of section 5 alone predates release 1.2.
