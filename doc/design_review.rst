@@ -254,8 +254,8 @@ Bench runs are named as in the testbench.
    +-------+------------------------------------+----------+----------------------------------+----------------------------------+------------------------------------+
    | DR-21 | A hold margin of 10 ps on every    | Major    | Margin 5 ps on register paths,   | Tile sign-off; flat timing at FF | Passes: 342 hold buffers a tile;   |
    |       | tile path, set for the 4 to 6 ps   |          | which read the same flat as      | in func, func_swoff and shift;   | tile hold +6.6 ps (tile run 16);   |
-   |       | by which flat timing differs from  |          | alone; minimum input budgets     | runs 10 record                   | flat hold +4.1 ps (func and shift, |
-   |       | the tile alone, gives 1,434 hold   |          | from the top's flat arrival at   |                                  | FF) (runs 16).                     |
+   |       | by which flat timing differs from  |          | alone; minimum input budgets     | runs 10 record                   | flat hold +4.1 ps at FF in func    |
+   |       | the tile alone, gives 1,434 hold   |          | from the top's flat arrival at   |                                  | and shift (runs 16).               |
    |       | buffers a tile (864 on shift       |          | FF: 55 ps on the write ports,    |                                  |                                    |
    |       | paths) and 73.0% routed            |          | 130 ps on the tags, -10 ps on    |                                  |                                    |
    |       | utilisation against 68%.           |          | scan_in (9, 13.2)                |                                  |                                    |
