@@ -50,8 +50,8 @@ The block has three supply nets, given in the following table.
   net the UPF names as ``-isolation_signal``, active low at the clamps; the
   net's name is taken from the netlist by the script that writes the UPF,
   since synthesis renamed the RTL's ``clamp_iso``.
-* In the netlist of the build of runs 13 (commit 421d4d8), 27 of the 420
-  east outputs pass one to eight buffers on VDD, added by timing repair, before
+* In the netlist of the build of runs 16 (commit fe436c4), 35 of the 420
+  east outputs pass one to six buffers on VDD, added by timing repair, before
   their clamp (``vagos_disp.upf`` lists them). The inputs of these buffers
   float while VDD_SW is off. The power-down run shows no unknown past the
   clamps (section 9), but it does not model the current such a floating input
@@ -158,7 +158,7 @@ Registers, section 8.1).
 * Both clocks run during a reset of both domains. A reset of one domain
   alone stops the other domain's clock (section 4).
 
-The insertion delays of the build of runs 13 (commit 421d4d8) are given in
+The insertion delays of the build of runs 16 (commit fe436c4) are given in
 the following table. Each corner was timed in a session of its own, with the
 hand-off netlists of both levels linked flat and their SPEF, in mode
 ``func``. An arrival is taken midway between its early and late values
@@ -171,21 +171,21 @@ is the latest late arrival. The figures are ``clock_insertion.tsv`` of
    +----------+--------+-----------+-----------+----------------+-----------+-------------+
    | Clock    | Corner | Registers | Mean (ps) | Range (ps)     | Skew (ps) | Latest (ps) |
    +==========+========+===========+===========+================+===========+=============+
-   | core_clk | SS     | 36487     | 433.2     | 420.7 to 445.2 | 24.5      | 477.2       |
+   | core_clk | SS     | 36525     | 435.3     | 420.1 to 448.7 | 28.6      | 480.8       |
    +----------+--------+-----------+-----------+----------------+-----------+-------------+
-   | core_clk | TT     | 36487     | 327.8     | 317.4 to 339.0 | 21.6      | 363.0       |
+   | core_clk | TT     | 36525     | 329.9     | 318.2 to 341.6 | 23.4      | 365.7       |
    +----------+--------+-----------+-----------+----------------+-----------+-------------+
-   | core_clk | FF     | 36487     | 268.6     | 259.1 to 279.0 | 19.9      | 298.5       |
+   | core_clk | FF     | 36525     | 270.6     | 259.9 to 281.2 | 21.3      | 300.7       |
    +----------+--------+-----------+-----------+----------------+-----------+-------------+
-   | rp_clk   | SS     | 59        | 420.4     | 418.9 to 422.3 | 3.4       | 448.1       |
+   | rp_clk   | SS     | 61        | 423.1     | 419.9 to 423.9 | 4.0       | 449.8       |
    +----------+--------+-----------+-----------+----------------+-----------+-------------+
-   | rp_clk   | TT     | 59        | 312.6     | 311.1 to 314.4 | 3.3       | 333.4       |
+   | rp_clk   | TT     | 61        | 313.9     | 312.4 to 314.9 | 2.5       | 333.9       |
    +----------+--------+-----------+-----------+----------------+-----------+-------------+
-   | rp_clk   | FF     | 59        | 249.0     | 247.3 to 250.9 | 3.6       | 265.8       |
+   | rp_clk   | FF     | 61        | 249.3     | 248.2 to 250.5 | 2.2       | 265.3       |
    +----------+--------+-----------+-----------+----------------+-----------+-------------+
 
-* The latest ``core_clk`` arrival, 477.2 ps at SS, is within the 640 ps
-  limit, and the skew over all 36,487 registers, 24.5 ps at SS, within the
+* The latest ``core_clk`` arrival, 480.8 ps at SS, is within the 640 ps
+  limit, and the skew over all 36,525 registers, 28.6 ps at SS, within the
   120 ps limit (Specification, section 13.2).
 
 
@@ -227,12 +227,12 @@ is the latest late arrival. The figures are ``clock_insertion.tsv`` of
 The block's supply pins are its bump pads on M9. The bump map and its picture
 are written by ``make handoff`` from the bump file of the top's grid stage,
 which sign-off's IR analysis reads as well. The figures of this section are
-those of the build of runs 13 (commit 421d4d8): ``vagos_disp_bumps.csv`` and
+those of the build of runs 16 (commit fe436c4): ``vagos_disp_bumps.csv`` and
 ``tiles.tsv`` of ``make handoff``, printed by ``make handoff-figures``.
 
-* The bumps sit at 50 um pitch over the whole outline of 403.488 x
-  201.744 um: 8 columns (x = 26.5 to 376.5 um) and 4 rows (y = 26.0 to
-  176.0 um), 32 sites.
+* The bumps sit at 50 um pitch over the whole outline of 402.192 x
+  201.096 um: 8 columns (x = 26.0 to 376.0 um) and 4 rows (y = 25.5 to
+  175.5 um), 32 sites.
 * Each pad is 16 um square on M9, centred on its site. The LEF abstract gives
   each of the supply pins VDD, VDD_SW and VSS as its pads, one port a pad.
 * Power and ground alternate. Site (i, j), counted from the south-west, is a
@@ -248,13 +248,13 @@ those of the build of runs 13 (commit 421d4d8): ``vagos_disp_bumps.csv`` and
    +--------+------+---------------------------------------------------------------+
    | Net    | Pads | Bumps (centre x, y in um)                                     |
    +========+======+===============================================================+
-   | VDD    | 12   | B00 (26.5, 26.0), B02 (26.5, 126.0), B05 (76.5, 76.0),        |
-   |        |      | B07 (76.5, 176.0), B08 (126.5, 26.0), B10 (126.5, 126.0),     |
-   |        |      | B13 (176.5, 76.0), B15 (176.5, 176.0), B18 (226.5, 126.0),    |
-   |        |      | B21 (276.5, 76.0), B26 (326.5, 126.0), B29 (376.5, 76.0)      |
+   | VDD    | 12   | B00 (26.0, 25.5), B02 (26.0, 125.5), B05 (76.0, 75.5),        |
+   |        |      | B07 (76.0, 175.5), B08 (126.0, 25.5), B10 (126.0, 125.5),     |
+   |        |      | B13 (176.0, 75.5), B15 (176.0, 175.5), B18 (226.0, 125.5),    |
+   |        |      | B21 (276.0, 75.5), B26 (326.0, 125.5), B29 (376.0, 75.5)      |
    +--------+------+---------------------------------------------------------------+
-   | VDD_SW | 4    | B16 (226.5, 26.0) over q2, B23 (276.5, 176.0) over q6,        |
-   |        |      | B24 (326.5, 26.0) over q3, B31 (376.5, 176.0) over q7         |
+   | VDD_SW | 4    | B16 (226.0, 25.5) over q2, B23 (276.0, 175.5) over q6,        |
+   |        |      | B24 (326.0, 25.5) over q3, B31 (376.0, 175.5) over q7         |
    +--------+------+---------------------------------------------------------------+
    | VSS    | 16   | Every other site: B01, B03, B04, B06, B09, B11, B12, B14,     |
    |        |      | B17, B19, B20, B22, B25, B27, B28, B30                        |
@@ -265,8 +265,10 @@ those of the build of runs 13 (commit 421d4d8): ``vagos_disp_bumps.csv`` and
 
    Bump map of vagos_disp: pads by net over the tiles, west tiles on VDD (grey)
    and east tiles on VDD_SW (orange). Drawn by ``scripts/handoff/bump_picture.py``
-   from ``vagos_disp_bumps.csv`` of the build of runs 13 (commit 421d4d8);
-   ``make handoff-doc-picture`` draws it again into ``doc/images``.
+   from ``vagos_disp_bumps.csv`` of the build of runs 13 (commit 421d4d8),
+   which predates release 1.2: its outline is 403.488 x 201.744 um and its
+   lattice lies 0.5 um east and north of the one given above. ``make
+   handoff-doc-picture`` draws it again into ``doc/images``.
 
 
 6 Hand-off views
@@ -350,8 +352,8 @@ following table.
 Each view is read back once as the chip reads it, in the sessions of the
 following table. A view that is missing, a read that fails or a check that
 fails ends ``make handoff`` with an error; ``handoff.tsv`` gives each view's
-result. The counts in the table are those of the build of runs 13 (commit
-421d4d8), from ``readback/*.tsv``.
+result. The counts in the table are those of the build of runs 16 (commit
+fe436c4), from ``readback/*.tsv``.
 
 .. table:: Read-back sessions
 
@@ -359,7 +361,7 @@ result. The counts in the table are those of the build of runs 13 (commit
    | Session                       | Reads and checks                                              | Views                       |
    +===============================+===============================================================+=============================+
    | Layout tool, one mode and     | Kit and tile LEF, Liberty of the corner, the top netlist      | ``vagos_disp.v``, SPEF of   |
-   | corner a session: ``func`` at | linked (72,705 instances, 8 tiles), the top's SPEF, the       | the top, the three SDC,     |
+   | corner a session: ``func`` at | linked (70,258 instances, 8 tiles), the top's SPEF, the       | the top, the three SDC,     |
    | SS, ``func_swoff`` at TT,     | mode's SDC, the UPF: domains, PD_SW's elements, the isolation | UPF                         |
    | ``shift`` at FF               | strategy and its control net in the netlist                   |                             |
    +-------------------------------+---------------------------------------------------------------+-----------------------------+
@@ -415,8 +417,8 @@ The block relies on the following from its neighbours and the chip.
   counted as section 8 gives them.
 * No input is driven faster than through BUFx2_ASAP7_75t_R with its wire,
   and no input changes earlier than its minimum budget after the edge: with
-  the inputs' driving cell taken away, hold into the dispatch FIFO keeps
-  only 1.2 ps at FF (section 8.2).
+  the inputs' driving cell taken away, hold into the dispatch FIFO misses by
+  1.1 ps at FF (section 8.2).
 
 
 8 Port budgets by mode
@@ -435,8 +437,8 @@ mode with the reference register written in, so that they source nothing.
   clock pin.
 * The constraints name one reference register a clock, the top register
   nearest that mean at every corner:
-  ``u_dispatch.u_xbar.head_q[725]$_DFF_P_/CLK`` for ``core_clk`` and
-  ``u_rp_front.wdata_q[9]$_DFFE_PP_/CLK`` for ``rp_clk``.
+  ``u_dispatch.u_fifo.match_class_high_o[25]$_DFF_P_/CLK`` for ``core_clk``
+  and ``u_rp_front.rdata_q[4]$_DFFE_PP_/CLK`` for ``rp_clk``.
 * A chip that times the block flat with the hand-off netlists and SPEF uses
   that register's arrival at each corner, as sign-off does. A chip that
   budgets its neighbours from the clock pin adds the latency of the following
@@ -448,20 +450,20 @@ mode with the reference register written in, so that they source nothing.
    | Clock    | Corner | Top registers' mean | Reference register      | Reference against mean   |
    |          |        | (ps)                | (ps)                    | (ps)                     |
    +==========+========+=====================+=========================+==========================+
-   | core_clk | SS     | 436.5               | 436.5                   | -0.0                     |
+   | core_clk | SS     | 439.5               | 439.5                   | +0.0                     |
    +----------+--------+---------------------+-------------------------+--------------------------+
-   | core_clk | TT     | 331.3               | 331.3                   | +0.0                     |
+   | core_clk | TT     | 335.2               | 335.2                   | -0.0                     |
    +----------+--------+---------------------+-------------------------+--------------------------+
-   | core_clk | FF     | 271.9               | 271.9                   | -0.0                     |
+   | core_clk | FF     | 276.3               | 276.3                   | +0.0                     |
    +----------+--------+---------------------+-------------------------+--------------------------+
-   | rp_clk   | SS     | 420.4               | 420.5                   | +0.0                     |
+   | rp_clk   | SS     | 423.1               | 423.2                   | +0.1                     |
    +----------+--------+---------------------+-------------------------+--------------------------+
-   | rp_clk   | TT     | 312.6               | 312.5                   | -0.1                     |
+   | rp_clk   | TT     | 313.9               | 313.8                   | -0.1                     |
    +----------+--------+---------------------+-------------------------+--------------------------+
-   | rp_clk   | FF     | 249.0               | 248.9                   | -0.1                     |
+   | rp_clk   | FF     | 249.3               | 249.2                   | -0.1                     |
    +----------+--------+---------------------+-------------------------+--------------------------+
 
-The figures are those of the build of runs 13 (commit 421d4d8),
+The figures are those of the build of runs 16 (commit fe436c4),
 ``clock_reference.tsv`` of ``make handoff``, from the same sessions as
 section 3. Each constraints file states them in its header.
 
@@ -492,7 +494,7 @@ except the clocks is driven by BUFx2_ASAP7_75t_R and every output loaded with
    +-----------------------------------------------+-----+----------+-----------+-----------------+-----------+
    | ``rp_ack_o``, ``rp_rdata_o``                  | out | rp_clk   | 0 / 2000  | 0 / 2000        | 0 / 2000  |
    +-----------------------------------------------+-----+----------+-----------+-----------------+-----------+
-   | ``scan_en``                                   | in  | core_clk | 0 / 300   | 0 / 300         | 0 / 300   |
+   | ``scan_en``                                   | in  | core_clk | 0 / 300   | 0 / 300         | 0 / 2000  |
    |                                               |     |          | (held 0)  | (held 0)        | (free)    |
    +-----------------------------------------------+-----+----------+-----------+-----------------+-----------+
    | ``test_mode``                                 | in  | core_clk | 0 / 300   | 0 / 300         | 0 / 300   |
@@ -532,24 +534,25 @@ except the clocks is driven by BUFx2_ASAP7_75t_R and every output loaded with
 * The table is printed by ``make handoff-figures`` from the three files.
 * The minimum budget of 0 ps on ``disp_slot_i`` leaves the least hold margin.
   In the session that writes the FF model, whose constraints have no driving
-  cell on the inputs, hold from ``disp_slot_i[307]`` into the dispatch FIFO
-  (``u_dispatch.u_fifo.slot_q[1843]``) keeps 1.2 ps at FF in the layout
-  tool's timer, and the next two ends 1.7 and 1.8 ps (``work/liberty_FF.log``
-  of ``make handoff``, the build of runs 13, commit 421d4d8). The chip
-  therefore drives the dispatch inputs through no less delay than a
-  BUFx2_ASAP7_75t_R gives (section 7).
+  cell on the inputs, hold from ``disp_slot_i[290]`` into the dispatch FIFO
+  (``u_dispatch.u_fifo.slot_q[1826]``) misses by 1.1 ps at FF in the layout
+  tool's timer, and the next two ends by 0.8 ps each (``work/liberty_FF.log``
+  of ``make handoff``, the build of runs 16, commit fe436c4). With the
+  driving cell of the sign-off constraints the top's hold at FF is +10.0 ps
+  (top run 16). The chip therefore drives the dispatch inputs through no
+  less delay than a BUFx2_ASAP7_75t_R gives (section 7).
 
 
 9 What was run on the views
 ===========================
 
-The views of the build of runs 13 were built and read back by one run of
-``make handoff THREADS=8`` from an empty ``build/handoff``, on a clean
-checkout of commit 421d4d8, which took 6 min. The layout databases are those
-of ``make signoff`` on a clean checkout of commit 83b5230 (runs 13); the
-commits between change the hand-off scripts only. Its figures are in
-``handoff.tsv`` and ``readback/*.tsv`` and are printed by
-``make handoff-figures``.
+The views of the build of runs 16 were built and read back by ``make
+handoff``, the last part of ``make signoff THREADS=8`` on a clean checkout of
+commit fe436c4, from an empty ``build/handoff``; it took 7 min. The views
+name their build as that of commit fe436c4 with uncommitted changes: the
+one file changed in the checkout is ``runs/signoff.csv``, which sign-off's
+``--record`` writes. The figures are in ``handoff.tsv`` and
+``readback/*.tsv`` and are printed by ``make handoff-figures``.
 
 9.1 Run
 -------
@@ -557,22 +560,23 @@ commits between change the hand-off scripts only. Its figures are in
 * Every view was written and read back, and every read-back check passed:
   23 views, none failed.
 * Stand-alone SDC in sign-off's timer, worst slack against sign-off's run of
-  the same mode and corner: ``func`` at SS, setup 31.9 ps (sign-off
-  32.3 ps) and hold 39.2 ps (39.7 ps); ``func_swoff`` at TT, setup 165.1 ps
-  (165.2 ps) and hold 25.1 ps (25.1 ps); ``shift`` at FF, setup 464.5 ps
-  (464.5 ps) and hold 10.9 ps (11.0 ps).
+  the same mode and corner: ``func`` at SS, setup 39.6 ps (sign-off
+  39.6 ps) and hold 31.9 ps (31.9 ps); ``func_swoff`` at TT, setup 171.6 ps
+  (171.7 ps) and hold 18.5 ps (18.7 ps); ``shift`` at FF, setup 439.3 ps
+  (439.3 ps) and hold 10.0 ps (10.0 ps).
 * Power-down run on the hand-off netlists (``make power-off-sim``): PASSED
-  in every phase, 105 s, 3.8 GB. No unknown value reached an always-on flop
+  in every phase, 102 s, 3.9 GB. No unknown value reached an always-on flop
   or an output while VDD_SW was off, across a reset while off, or after
   power-up.
 * The same run with every clamp tied to pass (``make power-off-defeated``,
   shortened as in vagos-disp Power-Off Simulation on Netlist, section 6):
-  FAILED in 7 phases, as required, with unknown values at 5,227 always-on
-  flops and 815 output bits in the first phase off; 78 s.
+  FAILED in 7 phases, as required, with unknown values at 5,044 always-on
+  flops and 816 output bits in the first phase off; 66 s.
 * Checks of the hand-off scripts on bad inputs (``make handoff-test``): a bump
   filed under the wrong net, an exception without its reason and a helper
   variable left in an SDC each fail their script; a missing view fails the
-  table.
+  table. ``make signoff`` does not run them, and they were not run on the
+  views of runs 16.
 
 9.2 Not run
 -----------
@@ -584,9 +588,9 @@ commits between change the hand-off scripts only. Its figures are in
   but a chip router that treats such an overlap as blocked was not tried.
 * The timing models were not compared with flat timing of the block, and the
   SDC was read in the project's two timers only. The layout tool's own timer
-  reads the same files with 31.9 ps of setup slack in ``func`` at SS
-  (``readback/top_func.tsv``), against sign-off's 32.3 ps; the figures
-  compared with sign-off are those of sign-off's timer.
+  reads the same files, with the tile's Liberty model, with 24.2 ps of setup
+  slack in ``func`` at SS (``readback/top_func.tsv``), against sign-off's
+  39.6 ps; the figures compared with sign-off are those of sign-off's timer.
 * The UPF was read by the layout tool only. No power-aware simulation reads
   it: the power-down run forces the east tiles unknown from the bench, and
   does not model the current drawn by the buffers whose inputs float while
@@ -611,7 +615,7 @@ Specification, section 17). For the chip it means the following.
   The budgets and the clock latency they assume (section 8) do not depend on
   it.
 * Its 38 flops are scan flops on the top's ``core_clk`` chains (24 to 30).
-* The hand-off figures of these notes are those of the build of runs 13
-  (commit 421d4d8), whose RTL held neither the counter nor the present
-  register port front end (Ports and Registers, sections 8.2 and 10.5). No
-  hand-off of the present RTL is recorded.
+* The hand-off figures of these notes are those of the build of runs 16
+  (commit fe436c4), whose RTL holds the counter and the present register
+  port front end (Ports and Registers, sections 8.2 and 10.5). The bump
+  picture of section 5 alone predates release 1.2.

@@ -185,12 +185,12 @@ FIFO's done bits do not fit in D3 together.
 The measured slack so far is the following.
 
 * The routed tile meets setup at SS with +32.4 ps and hold at FF with
-  +6.6 ps (tile run 12, SIGNOFF PASS).
-* The routed top meets setup at SS with +32.3 ps and hold at FF with
-  +11.0 ps (top run 12, SIGNOFF PASS, every mode).
+  +6.6 ps (tile run 16, SIGNOFF PASS).
+* The routed top meets setup at SS with +39.6 ps and hold at FF with
+  +10.0 ps (top run 16, SIGNOFF PASS, every mode).
 * Flat, the top with its eight tiles: worst setup +28.7 ps (func, SS) and
-  worst hold +6.0 ps (func, FF), over nine mode and corner sessions
-  (runs 12).
+  worst hold +4.1 ps (func and shift, FF), over nine mode and corner
+  sessions (runs 16).
 
 
 3 Dispatch FIFO and matcher
@@ -791,8 +791,8 @@ Every tile port except ``clk`` is driven by BUFx2_ASAP7_75t_R and loaded with
 5 fF, and ``clk`` by BUFx8_ASAP7_75t_R, as at the top.
 
 The minimum budgets come from flat timing of the top with its eight tiles at
-FF (build of runs 07, u_tile0, every end within 200 ps of hold slack), less a
-margin of at least 15 ps for a new top layout:
+FF (build of runs 07, which predates release 1.2; u_tile0, every end within
+200 ps of hold slack), less a margin of at least 15 ps for a new top layout:
 
 * Register-to-register ends inside the tile read the same hold slack flat as
   alone, within 0.02 ps. The tile's hold margin (5 ps in the flow) therefore
@@ -869,7 +869,7 @@ case analysis (Integration Notes, section 8).
   checks all 32 bits in every phase after the first reset.
 
 The chains are numbered as given in the following table. The flop counts come
-from the scan reports of the placement of the tile and of the top.
+from the scan reports of the placement of the tile and of the top, runs 16.
 
 .. table:: Scan chains
 
@@ -880,17 +880,17 @@ from the scan reports of the placement of the tile and of the top.
    | to 7, j = 0 to |                              |                |               |                               |
    | 2)             |                              |                |               |                               |
    +----------------+------------------------------+----------------+---------------+-------------------------------+
-   | 24 to 30       | top core_clk flops           | core_clk       | VDD           | 1,207 or 1,208 each, 8,451 in |
+   | 24 to 30       | top core_clk flops           | core_clk       | VDD           | 1,212 or 1,213 each, 8,489 in |
    |                |                              |                |               | all                           |
    +----------------+------------------------------+----------------+---------------+-------------------------------+
-   | 31             | top rp_clk flops (register   | rp_clk         | VDD           | 55                            |
+   | 31             | top rp_clk flops (register   | rp_clk         | VDD           | 57                            |
    |                | port front end)              |                |               |                               |
    +----------------+------------------------------+----------------+---------------+-------------------------------+
 
-The counts are those of the placement of the release 1.0 top, whose RTL
-held neither the 38 flops of the stall counter (section 17) nor the register
-port front end's flops of an acknowledged request and of the flush (section
-7.1). No placement of the present RTL has been reported.
+* The top's chains hold 8,546 scan flops, each on one chain. Chain 30
+  holds the 38 flops of the stall counter (section 17).
+* Chain 31 holds the front end's ``seen_q`` and ``flush_q``, the flops of
+  an acknowledged request and of the flush (section 7.1).
 
 At 28 entries the tile holds 3,504 flops (section 6.7). Two chains would
 hold 1,752 each, over the limit, so the tile has three, of 1,168 each. Three
@@ -927,10 +927,10 @@ the following table.
    | Shape                    | 1.66 : 1, long side      | Sets the die at 2:1 around the spine of section 12.3     |
    |                          | along the spine          | with channels of about 10 um                             |
    +--------------------------+--------------------------+----------------------------------------------------------+
-   | Utilisation at placement | 64.46%, 18,181 cells     | Tile placement size report                               |
+   | Utilisation at placement | 64.46%, 18,181 cells     | Tile placement size report, runs 16                      |
    |                          | (18,863 with taps)       |                                                          |
    +--------------------------+--------------------------+----------------------------------------------------------+
-   | Utilisation routed       | 67.68%, 18,828 cells     | Tile final size report, runs 12. The requirements' 68%,  |
+   | Utilisation routed       | 67.68%, 18,828 cells     | Tile final size report, runs 16. The requirements' 68%,  |
    |                          | (19,510 with taps),      | held to 68 +- 1.5% by the floorplan check and to at      |
    |                          | 3,084.2 um² with taps    | most 68% by the utilisation script.                      |
    +--------------------------+--------------------------+----------------------------------------------------------+
@@ -944,8 +944,10 @@ the following table.
   straps.
 * Tap cells stand 25 um apart, under the kit's 30 um.
 
-The routed tile of runs 12 is shown in the following figure (``make
-doc-pictures``).
+The routed tile is shown in the following figure (``make doc-pictures``).
+The picture was drawn from the build of runs 12, which predates release 1.2.
+The tile of runs 16 has the same cell count, wire length and slacks (tile
+run 16).
 
 .. figure:: images/vagos_tile.png
 
@@ -1105,7 +1107,7 @@ The clock budgets are given in the following table.
    | Trunk and H-tree                            | 350 ps         | Plan                                       |
    +---------------------------------------------+----------------+--------------------------------------------+
    | Tile tree, pin to registers                 | 220 ps         | Plan. 157.5 ps mean at SS in the routed    |
-   |                                             |                | tile (runs 12).                            |
+   |                                             |                | tile (runs 16).                            |
    +---------------------------------------------+----------------+--------------------------------------------+
    | Spare                                       | 70 ps          | Plan                                       |
    +---------------------------------------------+----------------+--------------------------------------------+
@@ -1125,9 +1127,9 @@ The clock budgets are given in the following table.
 * The top's port budgets count from the mean register arrival. The top's own
   view, with the tiles as timing models, takes that mean over the top's
   registers; flat timing takes it over every register, the tiles' included.
-  At FF the flat reference stands 7.1 ps earlier (build of runs 07, ``func``:
-  a ``u_tile1`` register at 250.7 ps against ``u_dispatch.u_xbar.head_q`` at
-  257.8 ps), so paths from the top's input ports lose 7.1 ps of hold flat.
+  At FF the flat mean stands 5.7 ps before the top's (266.1 ps against
+  271.8 ps, top flat clock report of runs 16), so paths from the top's input
+  ports lose about that much hold flat.
 * The top's ECO stage therefore holds every path from an input port to 10 ps
   of hold slack at FF, in ``func`` and in ``shift``, with one BUFx2 at the
   end, and register paths to 3 ps. An end keeps its path when its setup slack
@@ -1135,8 +1137,8 @@ The clock budgets are given in the following table.
 * Clock-tree cells serve no data path. The trees use BUF cells alone, and the
   flow bars the kit's CKINVDC inverters from synthesis and every repair.
 
-The routed top of runs 12 gives the figures in the following table in its
-flow. They are flow figures; the record of runs 12 gives the sign-off
+The routed top of runs 16 gives the figures in the following table in its
+flow. They are flow figures; the record of runs 16 gives the sign-off
 clocks check and the flat clock budget of the same build.
 
 .. table:: Clock figures of the routed top, flow
@@ -1144,20 +1146,20 @@ clocks check and the flat clock budget of the same build.
    +----------------------------------------------+--------------------+--------------------+--------------------------------+
    | Item                                         | SS                 | FF                 | Source                         |
    +==============================================+====================+====================+================================+
-   | Corner pin to the tile clock pins (trunk,    | 270.6 to 279.2 ps  | 171.3 to 177.2 ps  | Top final tile-pin report      |
+   | Corner pin to the tile clock pins (trunk,    | 271.1 to 281.3 ps  | 171.3 to 178.3 ps  | Top final tile-pin report      |
    | H-tree, tile clock gates)                    |                    |                    |                                |
    +----------------------------------------------+--------------------+--------------------+--------------------------------+
    | Tile tree, pin to registers, mean            | 157.5 ps           | 92.1 ps            | Tile final latency report      |
    +----------------------------------------------+--------------------+--------------------+--------------------------------+
-   | Insertion, flat, latest register             | 474.1 ps           | 294.4 ps           | Top flat clock report          |
+   | Insertion, flat, latest register             | 476.0 ps           | 295.5 ps           | Top flat clock report          |
    +----------------------------------------------+--------------------+--------------------+--------------------------------+
-   | Skew, flat, 36,487 registers of the top and  | 23.7 ps            | 19.5 ps            | Top flat clock report          |
+   | Skew, flat, 36,525 registers of the top and  | 27.2 ps            | 20.5 ps            | Top flat clock report          |
    | the eight tiles                              |                    |                    |                                |
    +----------------------------------------------+--------------------+--------------------+--------------------------------+
-   | Top port registers (D0, FIFO valid, stall,   | within 10.8 ps     | within 6.9 ps      | Top final latency report       |
+   | Top port registers (D0, FIFO valid, stall,   | within 14.1 ps     | within 7.2 ps      | Top final latency report       |
    | E0, free count) against the top's mean       |                    |                    |                                |
    +----------------------------------------------+--------------------+--------------------+--------------------------------+
-   | Register port registers against their mean   | within 2.5 ps      | within 2.3 ps      | Top final latency report       |
+   | Register port registers against their mean   | within 3.6 ps      | within 1.1 ps      | Top final latency report       |
    +----------------------------------------------+--------------------+--------------------+--------------------------------+
 
 
@@ -1201,16 +1203,16 @@ Peak power is the workload run of the testbench, with all queues dispatching
 and issuing at full rate and every result tag toggling. Its activity is used
 from the first placement on.
 
-The routed tile shows 0.46% against its 0.5% (tile run 12), and the top
-1.46% against its 1.9% (top run 12). Summed per rail at 1.25 x peak: VDD
-2.16%, VDD_SW 2.12%, VSS 2.40%, against 3% (runs 12).
+The routed tile shows 0.46% against its 0.5% (tile run 16), and the top
+1.27% against its 1.9% (top run 16). Summed per rail at 1.25 x peak: VDD
+2.03%, VDD_SW 1.97%, VSS 2.16%, against 3% (runs 16).
 
 14.3 Bump lattice
 -----------------
 
-* Bumps sit at 50 um pitch over the whole outline. On the die of 403.488 x
-  201.744 um the lattice has 8 columns (x = 26.5 to 376.5 um) and 4 rows
-  (y = 26.0 to 176.0 um), 32 sites (top grid bump report, runs 12).
+* Bumps sit at 50 um pitch over the whole outline. On the die of 402.192 x
+  201.096 um the lattice has 8 columns (x = 26.0 to 376.0 um) and 4 rows
+  (y = 25.5 to 175.5 um), 32 sites (top grid bump report, runs 16).
 * Power and ground alternate. Site (i, j), counted from the south-west, is
   a power site when i + j is even.
 * With this parity every east tile has exactly one power site and one
@@ -1313,20 +1315,20 @@ given in the following table.
    +--------------------------------------+----------------------------------+--------------------------------------+
    | Tile, flow synthesis at 28 entries   | 16,404 cells                     | 3,504 flops, 28 clock gates          |
    +--------------------------------------+----------------------------------+--------------------------------------+
-   | Tile, placement at 28 entries        | 18,181 cells, 18,863 with taps   | Tile placement size report, runs 12  |
+   | Tile, placement at 28 entries        | 18,181 cells, 18,863 with taps   | Tile placement size report, runs 16  |
    +--------------------------------------+----------------------------------+--------------------------------------+
-   | Tile, routed at 28 entries           | 18,828 cells, 19,510 with taps   | Tile final size report, runs 12.     |
+   | Tile, routed at 28 entries           | 18,828 cells, 19,510 with taps   | Tile final size report, runs 16.     |
    |                                      |                                  | Routed over synthesised area 1.24,   |
    |                                      |                                  | the growth the floorplan uses.       |
    +--------------------------------------+----------------------------------+--------------------------------------+
-   | Top, flow synthesis                  | 49,805 cells and the eight tiles | Top synthesis report, runs 12        |
+   | Top, flow synthesis                  | 49,889 cells and the eight tiles | Top synthesis report, runs 16        |
    +--------------------------------------+----------------------------------+--------------------------------------+
-   | Top, placement                       | 70,935 cells, 78,413 with taps   | Top placement size report, runs 12   |
+   | Top, placement                       | 70,557 cells, 78,005 with taps   | Top placement size report, runs 16   |
    +--------------------------------------+----------------------------------+--------------------------------------+
-   | Top, routed                          | 72,697 cells, 80,175 with taps   | Top final size report, runs 12       |
+   | Top, routed                          | 70,250 cells, 77,698 with taps   | Top final size report, runs 16       |
    +--------------------------------------+----------------------------------+--------------------------------------+
-   | Whole block at 28 entries            | 181,037 synthesised; 216,383     | 8 x tile + top, runs 12. With taps   |
-   |                                      | placed; 223,321 routed           | 229,317 placed and 236,255 routed.   |
+   | Whole block at 28 entries            | 181,121 synthesised; 216,005     | 8 x tile + top, runs 16. With taps   |
+   |                                      | placed; 220,874 routed           | 228,909 placed and 233,778 routed.   |
    +--------------------------------------+----------------------------------+--------------------------------------+
    | Requirement                          | About 275,000 placed instances   | Requirements                         |
    +--------------------------------------+----------------------------------+--------------------------------------+
@@ -1343,7 +1345,7 @@ given in the following table.
   added to reach it and no function is cut.
 * The requirements give the size as an estimate. With ``QUEUE_ENTRIES`` at
   the top of its range and nothing padded, the planned size is the measured
-  one: 223,321 placed cells at the final DEFs (runs 12), 19% below the
+  one: 220,874 placed cells at the final DEFs (runs 16), 19.7% below the
   estimate. It is a reported figure, not a missed target (Design Review,
   DR-29).
 * Three scan chains a tile (section 11) hold the tile at any value of the
@@ -1398,8 +1400,9 @@ a stopped clock meets it. The checks are the following.
   regport, power, reset and power_literal runs. Any written value clears.
 * The stall_reset run holds one stall from its start, clears the count and
   reads it exactly past 2^8 and past 2^16 and once more after (263, 65,544
-  and 65,598). A carry into segment 1 or 2 that is lost, or a segment flag
-  stuck at 1, gives a read off the count. The run takes 67,589 cycles.
+  and 65,580 in the bench check of top run 16). A carry into segment 1 or 2
+  that is lost, or a segment flag stuck at 1, gives a read off the count.
+  The run takes 67,373 cycles.
 * STALL_CNT reads 0 at the first access after each reset, a reset of the
   core domain alone included.
 * The count goes on with the east group off.
