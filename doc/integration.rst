@@ -210,10 +210,11 @@ is the latest late arrival. The figures are ``clock_insertion.tsv`` of
   front end's first round trip after its reset is a flush on its reset
   fields, a read of address 0x00 with no acknowledge.
 * A request held high across a reset and not acknowledged before it is
-  performed once after it, on the reset values, and acknowledged. A request
-  acknowledged before the reset and still held is not performed again and
-  gets no new acknowledge; the next request is taken once ``rp_req_i`` has
-  been sampled low (Ports and Registers, sections 10.5 and 10.6).
+  performed once after it and acknowledged (Ports and Registers, sections
+  10.5 and 10.6). A request acknowledged before the reset and still held is
+  not performed again and gets no new acknowledge; the next request is
+  taken once ``rp_req_i`` has been sampled low (Ports and Registers,
+  sections 10.5 and 10.6).
 * ``scan_en`` and ``test_mode`` are 0 in functional use. For scan shift both
   are 1 and VDD_SW is on.
 * The 32 scan chains are given in Ports and Registers, section 11: three

@@ -988,9 +988,9 @@ Edges A1 to R5 are those of section 10.2 in the domain that is reset.
    |                          | already acknowledged keeps its data on ``rp_rdata_o``. The acknowledge falls   |
    |                          | at the first edge after ``rp_clk`` restarts that samples ``rp_req_i`` low.     |
    +--------------------------+--------------------------------------------------------------------------------+
-   | Register port alone      | ``clk`` is stopped before ``rst_n`` falls and stays stopped until after        |
-   |                          | ``rst_n`` rises. ``rst_n`` is low for at least 3 ``rp_clk`` periods (15 ns)    |
-   |                          | with ``rp_clk`` running.                                                       |
+   | Register port alone      | ``clk`` is stopped before ``rst_n`` falls and stays stopped until at least 8   |
+   |                          | ``clk`` periods (6.7 ns) after ``rst_n`` rises. ``rst_n`` is low for at least  |
+   |                          | 3 ``rp_clk`` periods (15 ns) with ``rp_clk`` running.                          |
    |                          |                                                                                |
    |                          | The front end is reset at P3 and samples ``rp_req_i`` from Q3. The core domain |
    |                          | keeps its state: registers, ops, power states. ``rp_ack_o`` is 0 from P3 and   |

@@ -563,9 +563,10 @@ op's ready bits come from the issue valid flop, so the issue register holds
   samples them two edges after the first edge that sees the flop high. After
   a reset of the register port alone, with ``clk`` stopped, the core's
   synchroniser may still hold a request from before the reset. The flush
-  drains it: the core performs it on the reset fields, loaded at P3 while
-  ``clk`` was stopped, and the next request starts only once the core's done
-  of the flush has fallen, when both synchroniser stages hold 0. The read
+  drains it: the core performs it on the reset fields, loaded at P3, at
+  least two ``clk`` periods before ``clk`` restarts (Ports and Registers,
+  section 10.6), and the next request starts only once the core's done of
+  the flush has fallen, when both synchroniser stages hold 0. The read
   data is stable for at least one ``rp_clk`` period before the front end
   samples it, because it is loaded with the access and done arrives through
   two synchroniser flops.
