@@ -2685,34 +2685,68 @@ module vagos_tb;
   // the FIFO head while west ops issue. The PWR_CTRL write is performed at C3, two clk edges
   // after C1, the first clk edge after the rp_clk edge that takes the request. RUN follows at
   // C3 + 10. The op's group is matched again every 4 cycles, so its first D1 cycle after RUN
-  // ends at C3 + 11 to C3 + 14, and it issues at C3 + 18 to C3 + 21.
+  // ends at C3 + 11 to C3 + 14, and it issues at C3 + 18 to C3 + 21 (Ports and Registers,
+  // section 10.6). Its issue cycle is therefore exact: the one in that window that lies
+  // 9 + 4k cycles after its transfer. One power-up alone can hide a shorter sequence behind the
+  // 4-cycle rematch, so the power-up repeats, each time one clk cycle later against the rp_clk
+  // edges, until the window has been met at all four of its cycles.
   task automatic east_reset_alone();
     vagos_op op;
     int      c1;
     int      waited;
+    int      phase;
+    int      expected;
+    bit      seen [4];
+    int      phases;
+    int      tries;
 
     set_class(9, 8'hCC);
     traffic_off();
-    waited = 0;
-    while (env.rename_q.size() > 0 && waited < 100) begin
-      tick(1);
-      waited++;
+    phases = 0;
+    tries = 0;
+    while (phases < 4 && tries < 16) begin
+      if (tries > 0) begin
+        power_down_east();
+      end
+      waited = 0;
+      while (env.rename_q.size() > 0 && waited < 100) begin
+        tick(1);
+        waited++;
+      end
+      // Moves the op's transfer one cycle later against the rp_clk edges at each try
+      tick(tries);
+      op = env.push_op(9);
+      tick(20);
+      expect_err_stat(32'h0000_0901);
+      c1 = -1;
+      fork
+        power_up_east();
+        wait_c1(c1);
+      join
+      tick(10);
+      phase = ((op.transfer + ISSUE_AFTER_TRANSFER - (c1 + 20)) % 4 + 4) % 4;
+      expected = c1 + 20 + phase;
+      if (op.transfer < 0 || c1 < 0) begin
+        env.error("bench: east power-up with the op's transfer or C1 unknown");
+      end else if (op.issued_at != expected) begin
+        env.error($sformatf("east-only op issued at cycle %0d after power-up, expected %0d (C3 + %0d, in C3 + 18 to 21 and 9 + 4k after its transfer at %0d)",
+                            op.issued_at, expected, 18 + phase, op.transfer));
+      end else begin
+        env.note($sformatf("east power-up with the write performed at C3 = %0d: east-only op issued at C3 + %0d, %0d cycles after its transfer",
+                           c1 + 2, 18 + phase, op.issued_at - op.transfer));
+      end
+      if (!seen[phase]) begin
+        seen[phase] = 1'b1;
+        phases++;
+      end
+      reg_write(ADDR_ERR_STAT, 32'h1);
+      expect_err_stat(32'h0);
+      tries++;
     end
-    op = env.push_op(9);
-    tick(20);
-    expect_err_stat(32'h0000_0901);
-    c1 = -1;
-    fork
-      power_up_east();
-      wait_c1(c1);
-    join
-    tick(10);
-    if (op.issued_at < c1 + 20 || op.issued_at > c1 + 23) begin
-      env.error($sformatf("east-only op issued at cycle %0d after power-up, expected %0d to %0d (C3 + 18 to 21)",
-                          op.issued_at, c1 + 20, c1 + 23));
+    if (phases < 4) begin
+      env.error($sformatf("bench: east power-up sweep met %0d of the 4 issue cycles in C3 + 18 to 21 in %0d tries",
+                          phases, tries));
     end
-    reg_write(ADDR_ERR_STAT, 32'h1);
-    expect_err_stat(32'h0);
     env.cfg.enable = 1'b1;
     tick(100);
   endtask
